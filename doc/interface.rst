@@ -1,0 +1,153 @@
+LLRT interface
+==============
+
+This page gives what you see at the block's ports and registers. Frame and
+lane word formats and the retry rules are in :doc:`spec`.
+
+
+Ports
+-----
+
+Lane ports (L is a0, a1, b0 or b1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ============  ==========================================
+port               dir  width  clock         function
+=================  ===  =====  ============  ==========================================
+``lclk_L``         in   1                    lane clock from the PHY, 781.25 MHz
+``lane_L_rst_n``   in   1      async         lane reset, active low
+``lane_L_data``    in   256    ``lclk_L``    lane data, changes 150 to 600 ps after
+                                             the rising edge, captured on the next one
+``lane_L_ctrl``    in   16     ``lclk_L``    lane control bits, timed as the data
+=================  ===  =====  ============  ==========================================
+
+Trace output (D is a or b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  =====  ============  ====================================
+port                   dir  width  clock         function
+=====================  ===  =====  ============  ====================================
+``trc_D_valid``        out  1      ``core_clk``  a word is offered
+``trc_D_ready``        in   1      ``core_clk``  the storage controller takes it
+``trc_D_data``         out  512    ``core_clk``  frame word
+``trc_D_vl``           out  2      ``core_clk``  virtual lane
+``trc_D_sof``          out  1      ``core_clk``  first word of a frame
+``trc_D_eof``          out  1      ``core_clk``  last word of a frame
+``trc_D_bytes``        out  7      ``core_clk``  content bytes in the word, 0 to 64
+``trc_D_timestamp``    out  48     ``core_clk``  frame timestamp
+=====================  ===  =====  ============  ====================================
+
+Clock, reset, timebase and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ============  ==============================================
+port               dir  width  clock         function
+=================  ===  =====  ============  ==============================================
+``core_clk``       in   1                    core clock, 1.0625 GHz
+``core_rst_n``     in   1      async         block reset, active low
+``timebase``       in   48     ``core_clk``  chip timebase, registered on entry
+``test_mode``      in   1      static        1 in scan shift and capture
+``scan_en``        in   1      ``core_clk``  scan shift enable, also the clock gates'
+                                             test enable
+``scan_in``        in   16     ``core_clk``  scan chain inputs
+``scan_out``       out  16     ``core_clk``  scan chain outputs
+=================  ===  =====  ============  ==============================================
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave runs on ``cfg_clk``, which leaves the block on ``cfg_clk_out``.
+Clock the master from ``cfg_clk_out``: the port budgets count from that pin.
+Addresses are byte addresses of 32-bit registers, and the two low address
+bits are ignored.
+
+==================  ===  =====  ==============================================
+port                dir  width  function
+==================  ===  =====  ==============================================
+``cfg_clk_out``     out  1      ``cfg_clk``, 531.25 MHz, low during reset
+``s_axi_awaddr``    in   12     write address
+``s_axi_awvalid``   in   1      write address valid
+``s_axi_awready``   out  1      write address taken
+``s_axi_wdata``     in   32     write data
+``s_axi_wstrb``     in   4      byte enables
+``s_axi_wvalid``    in   1      write data valid
+``s_axi_wready``    out  1      write data taken
+``s_axi_bresp``     out  2      write response
+``s_axi_bvalid``    out  1      write response valid
+``s_axi_bready``    in   1      write response taken
+``s_axi_araddr``    in   12     read address
+``s_axi_arvalid``   in   1      read address valid
+``s_axi_arready``   out  1      read address taken
+``s_axi_rdata``     out  32     read data
+``s_axi_rresp``     out  2      read response
+``s_axi_rvalid``    out  1      read data valid
+``s_axi_rready``    in   1      read data taken
+==================  ===  =====  ==============================================
+
+A write is taken in the cycle in which ``s_axi_awvalid`` and ``s_axi_wvalid``
+are both high: ``s_axi_awready`` and ``s_axi_wready`` rise together, and
+the slave then holds ``s_axi_bvalid`` until ``s_axi_bready``. A read is taken
+when ``s_axi_arvalid`` is high and no read data is waiting, and
+``s_axi_rvalid`` is held until ``s_axi_rready``. One write and one read can be
+outstanding at once. Both channels are served independently: the order
+between a read and a write is free, except that a read and a write taken in
+the same cycle at one address return the value from before the write.
+
+Responses are OKAY (0) for every register below and SLVERR (2) for an address
+that holds no register, which reads as zero and ignores writes. Writes to
+read-only registers are ignored with OKAY. A byte whose ``s_axi_wstrb`` bit is
+low is not written.
+
+
+Registers
+---------
+
+=========  =================  ====  ===========  ==============================================
+offset     name               type  reset        contents
+=========  =================  ====  ===========  ==============================================
+0x000      ``ID``             RO    0x4C4C5254   block identifier, "LLRT"
+0x004      ``CTRL``           RW    0            bit 0 ``ENABLE_A``, bit 1 ``ENABLE_B``
+0x008      ``CLEAR``          WO    0            write 1 to bit 0 to clear A's counters, bit 1
+                                                 for B's; reads as zero
+0x00C      ``STATUS``         RO    see below    lane, alignment and place status
+0x100      ``A_COUNTERS``     RO    0            twelve counters of direction A
+0x140      ``B_COUNTERS``     RO    0            twelve counters of direction B
+=========  =================  ====  ===========  ==============================================
+
+``STATUS`` reads live values:
+
+=======  ===============  =============================================================
+bits     name             meaning
+=======  ===============  =============================================================
+3:0      ``LANE_RESET``   lane a0, a1, b0, b1 is held in reset (read side)
+5:4      ``ALIGNED``      direction A, B has both lanes aligned
+11:8     ``LOST_A``       virtual lane 0 to 3 of direction A has lost its place
+15:12    ``LOST_B``       the same for direction B
+31:16    reserved         zero
+=======  ===============  =============================================================
+
+Counters
+~~~~~~~~
+
+Each direction has twelve 32-bit counters at base + 4*i. They count on
+``core_clk``, so an event of one core cycle is never missed, wrap at 2^32, and
+clear at ``core_rst_n`` and at a write of ``CLEAR``. A counter read returns
+its value at the ``cfg_clk`` edge at which the read is taken. When a clear and
+an event fall in one cycle, the clear wins.
+
+====  ===================  ================================================================
+i     name                 counts
+====  ===================  ================================================================
+0     ``ACCEPTED``         data frames committed to the buffer
+1     ``EMITTED``          frames whose last word left on ``trc_D_*``
+2     ``FCS_ERRORS``       bad frames (residue, ``err``, length, type, breaks)
+3     ``REPLAYS``          good data frames dropped as replays
+4     ``GAPS``             good data frames dropped as gaps
+5     ``OVERFLOWS``        good data frames dropped for lack of window room
+6     ``SKIPPED``          sequence numbers skipped, as the retry rules count them
+7     ``CONTROL``          good control frames
+8     ``REWINDS``          NACKs from the other direction that changed this direction's state
+9     ``LANE0_BREAKS``     breaks in lane 0's word tags
+10    ``LANE1_BREAKS``     breaks in lane 1's word tags
+11    ``DESKEW_LOSSES``    realignments of the two lanes
+====  ===================  ================================================================

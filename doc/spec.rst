@@ -1,0 +1,477 @@
+LLRT specification
+==================
+
+The link-level retry trace reconstruction unit (``llrt``) watches both
+directions of one 400G scale-up link at the capture PHY and hands the trace
+storage controller each virtual lane's data frames in the order in which the
+far receiver accepted them. Replays, frames that failed their FCS and frames
+that a NACK discarded never reach the output. The block is one flat level on
+ASAP7 at 1.0625 GHz (941 ps), with 16 frame buffer macros, two window
+descriptor arrays and an L-shaped outline around the PHY.
+
+Direction A is carried by lanes a0 and a1, direction B by lanes b0 and b1.
+The retry fields in A's headers acknowledge B's frames, and B's acknowledge
+A's. Every unit from the lane FIFO to the release unit has one instance per
+direction, and the two directions meet only where a frame's ACK or NACK is
+handed to the other direction's tracker.
+
+The ports and registers are listed in :doc:`interface`. The review findings
+and the tests that cover them are in :doc:`design_review`.
+
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane_a0 -> capture -> cdc_fifo -+
+                                   +-> frame_aligner(+crc32) -> retry_tracker -> frame_buffer -> release -> trc_a_*
+   lane_a1 -> capture -> cdc_fifo -+          |                      ^
+                                              +--- ACK/NACK of A ----|----> retry_tracker B
+   (direction B likewise, its ACK/NACK going to tracker A)
+
+=====================  =========  ===========  =============================================
+unit                   instances  clock        function
+=====================  =========  ===========  =============================================
+``llrt_lane_capture``  4          ``lclk_L``   272 capture flops at the pins, FIFO write
+``llrt_cdc_fifo``      4          both         crossing into ``core_clk``, ``DEPTH`` entries
+``llrt_frame_aligner`` 2          ``core_clk`` deskew, 512-bit words, delimiting, header
+``llrt_crc32``         2          ``core_clk`` CRC-32 over one word a cycle, residue check
+``llrt_retry_tracker`` 2          ``core_clk`` per virtual lane sequence state and window
+``llrt_frame_buffer``  2          ``core_clk`` 1,024-bit lines in eight SRAMs
+``llrt_release``       2          ``core_clk`` ordered read-out and trace output
+``llrt_regfile``       1          ``cfg_clk``  AXI4-Lite, configuration, counters on
+                                  and          ``core_clk``
+                                  ``core_clk``
+``llrt_clock_reset``   1          all          divider, test muxes, reset synchronizers
+=====================  =========  ===========  =============================================
+
+Each direction carries one 512-bit word per core cycle, 544 Gb/s, against a
+line of 400 Gb/s.
+
+
+Lane words
+----------
+
+A lane delivers one 272-bit word on each rising edge of its clock: 256 data
+bits on ``lane_L_data`` and 16 control bits on ``lane_L_ctrl``.
+
+========  ==========  ===============================================================
+bits      name        meaning
+========  ==========  ===============================================================
+0         ``valid``   the word carries frame data; an idle word is not stored
+1         ``sof``     first word of a frame
+2         ``eof``     last word of a frame
+3         ``err``     the PHY saw a symbol error in this word; the frame is bad
+7:4       ``tag``     word tag, one more (modulo 16) on every valid word
+15:8      reserved    ignored
+========  ==========  ===============================================================
+
+Lane 0 of a direction (a0, b0) carries bytes 0 to 31 of each 512-bit word
+and lane 1 (a1, b1) bytes 32 to 63. Byte *n* of a lane word is
+``data[8n+7:8n]``. Both lanes carry the same ``sof``, ``eof`` and ``tag``
+for the two halves of one word, and ``err`` on either half marks the word.
+The aligner takes ``sof`` and ``eof`` from lane 0.
+
+The tag lets the aligner pair the halves and detect lost words. A lane whose
+consecutive valid words do not carry consecutive tags has lost words (a FIFO
+overrun or a PHY fault): the aligner counts a lane break and
+realigns. The two lanes may be skewed by at most one lane clock cycle.
+
+
+Frames
+------
+
+A frame is two or four words (128 or 256 bytes) that start with ``sof`` and
+end with ``eof``. Its first eight bytes are the retry header, and its last four
+bytes are the CRC-32 FCS over every byte before them. Bit *k* of the header is
+bit *k* of the frame's first word.
+
+=========  ============  ==============================================================
+bits       field         meaning
+=========  ============  ==============================================================
+1:0        ``type``      0 data, 1 control; 2 and 3 are malformed
+3:2        ``vl``        virtual lane
+15:4       ``seq``       sequence number of a data frame (modulo 4,096)
+23:16      ``length``    content bytes ahead of the FCS, header included
+25:24      ``ack_kind``  0 none, 1 ACK, 2 NACK, 3 malformed
+27:26      ``ack_vl``    virtual lane of the opposite direction that the field names
+39:28      ``ack_seq``   ACK: last frame accepted; NACK: first frame wanted again
+47:40      ``credit``    credit return for the opposite direction, traced only
+49:48      ``credit_vl`` virtual lane of the credit
+63:50      reserved      zero when sent, ignored
+=========  ============  ==============================================================
+
+A two-word frame has a ``length`` from 8 to 124, and a four-word frame from
+125 to 252. A control frame is two words long and is never stored. A frame is
+*good* when its residue check passes, no word has ``err``, its word count is
+two or four and agrees with ``length``, ``type`` and ``ack_kind`` are not
+malformed, and no lane break or realignment fell inside it. Every other frame
+is *bad*. The retry fields of a bad frame are never used, and a bad frame is
+counted in ``FCS_ERRORS``.
+
+The FCS is the standard Ethernet CRC-32 (reflected polynomial 0xEDB88320,
+initial value all ones, final inversion), sent least significant byte first
+in bytes 124 to 127 or 252 to 255. The check runs the whole frame, FCS
+included, through the CRC and compares the register with the residue
+0xC704DD7B (before the final inversion; 0xDEBB20E3 after it), so the CRC
+always handles whole words.
+
+
+Retry rules
+-----------
+
+Sequence numbers are compared in a half space: *x* is at or after *y* when
+``(x - y) mod 4096 < 2048``. Each direction's tracker keeps these for each
+virtual lane:
+
+=========  ====================================================================
+state      meaning
+=========  ====================================================================
+``E``      expected sequence, the next frame to accept
+``A``      ACK point, the first frame not yet released
+``O``      oldest frame not yet read out by the release unit
+``lost``   the lane has lost its place and waits to resynchronize
+``R``      resynchronization floor, valid when ``rv`` is set
+``valid``  32 bits, one per slot: the slot holds a committed frame not yet read out
+=========  ====================================================================
+
+While a lane has its place, ``O <= A <= E`` and ``E - O <= 32``. Frames in
+``[O, A)`` are released and wait for read-out, frames in ``[A, E)`` are
+accepted and wait for an ACK. The slot of sequence *s* is ``s mod 32``.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A good data frame of lane *v* with ``seq = E`` is accepted when the window has
+room, ``E - O < 32``: it is committed in its slot, ``E`` becomes ``E + 1`` and
+``ACCEPTED`` counts. Room is counted from ``O``, not from ``A``, because the
+output can be stalled while the input cannot (finding R1).
+
+A good ACK for lane *v* with ``A <= ack_seq < E`` releases the frames up to
+and including it: ``A`` becomes ``ack_seq + 1``. A good NACK with
+``A <= ack_seq <= E`` releases the frames before it, discards the accepted
+frames from it on (their ``valid`` bits are cleared), and rewinds:
+``A`` and ``E`` become ``ack_seq``. ``REWINDS`` counts each NACK that
+changes the state.
+
+The release unit reads the released frames of each lane in sequence order,
+skips a slot whose ``valid`` bit is clear, and returns each frame's slot once
+its last line has been read from the buffer. Only then does ``O`` move on.
+
+Drops
+~~~~~
+
+A good data frame that is not accepted is dropped and counted:
+
+* ``seq`` before ``E``: a replay (``REPLAYS``).
+* ``seq`` after ``E``: a gap (``GAPS``). The lane keeps its place and waits for
+  the replay that the far receiver will ask for.
+* ``seq = E`` without room: a window overflow (``OVERFLOWS``). The lane
+  loses its place with ``R = E``.
+* A frame of a lane whose direction is disabled (``CTRL``) is dropped without
+  a count.
+
+Stale and early ACKs and NACKs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An ACK or NACK before ``A`` is stale (a replayed frame repeats old retry
+  fields) and changes nothing.
+* An ACK at or after ``E`` means that the far receiver accepted a frame that
+  this block missed (damaged on the tap only, finding R6). All accepted frames
+  are released (``A = E``), the lane loses its place with ``R = ack_seq + 1``,
+  and ``SKIPPED`` counts ``ack_seq + 1 - E``.
+* A NACK after ``E`` means the same for the frames from ``E`` to
+  ``ack_seq - 1``. When ``ack_seq - O <= 32``, their slots are marked empty
+  (their ``valid`` bits are already clear), ``A`` and ``E`` become
+  ``ack_seq``, and ``SKIPPED`` counts ``ack_seq - E``; the lane keeps its
+  place. Otherwise ``A = E``, the lane loses its place with ``R = ack_seq``,
+  and ``SKIPPED`` counts ``ack_seq - E``.
+
+Lost lanes and resynchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane loses its place at reset and when its direction is enabled (both with
+``rv`` clear), at a window overflow, and at an ACK or NACK after ``E``. While
+it is lost:
+
+* A good ACK in ``[A, E)`` still releases frames. A good ACK at or after
+  ``R`` (or any ACK while ``rv`` is clear) moves the floor: ``R`` becomes
+  ``ack_seq + 1``, ``rv`` is set, ``A = E``, and ``SKIPPED`` counts the step
+  ``ack_seq + 1 - R`` when ``rv`` was set.
+* A good NACK in ``[A, E]`` rewinds as usual and the lane regains its place,
+  because every frame before ``ack_seq`` is held or released. A good NACK
+  after ``E`` moves the floor to ``ack_seq`` as an ACK of ``ack_seq - 1``
+  would.
+* A good data frame resynchronizes the lane when ``rv`` is clear or its
+  ``seq`` is at or after ``R``, and the window is empty (``O = E``). It is
+  accepted into its slot, ``O`` and ``A`` become ``seq``, ``E`` becomes
+  ``seq + 1``, and ``SKIPPED`` counts ``seq - R`` when ``rv`` was set. Any
+  other data frame is dropped as a replay.
+
+Waiting for an empty window keeps a resynchronized frame from landing on a
+slot whose frame is still being read out. Read-out is faster than the line,
+so the wait is short. Following ACKs while lost keeps a replay of frames that
+were already emitted from being taken as a new place.
+
+Order within a cycle
+~~~~~~~~~~~~~~~~~~~~
+
+In one core cycle a lane can receive its own frame's result, an ACK or NACK
+from the other direction, and a slot return from the release unit. The ACK or
+NACK is applied first and the frame is judged against the state that it
+leaves. The slot return moves ``O`` at the end of the cycle, so room and the
+empty-window test use ``O`` as it was at the start.
+
+
+Sizes and margins
+-----------------
+
+The frame buffer holds 32 slots of two 1,024-bit lines for each of four
+virtual lanes, 256 lines, which is the depth of one ``fakeram_256x128``; eight
+macros side by side give the 1,024-bit line. The descriptor array holds one
+64-bit entry per slot, 128 entries.
+
+A direction's traffic is at most one word per core cycle. Lines are written on
+even cycles and read on odd ones, so one line in and one line out every two
+cycles carries one word a cycle each way. Reading is therefore at least as
+fast as the line (400 Gb/s is 0.74 words a cycle), and a lane's window of 32
+frames drains while the output is ready.
+
+
+Trace output
+------------
+
+Each direction's release unit emits a frame as its two or four words on
+``trc_D_data`` with ``trc_D_valid``, under the usual valid/ready rule: a word
+moves in a cycle in which both ``trc_D_valid`` and ``trc_D_ready`` are high,
+and while ``trc_D_valid`` is high and ``trc_D_ready`` low the outputs hold.
+The words of one frame are emitted back to back when ``trc_D_ready`` allows,
+and frames are never interleaved.
+
+=====================  ======================================================
+output                 value
+=====================  ======================================================
+``trc_D_data``         the frame's word, as received, FCS included
+``trc_D_vl``           the frame's virtual lane
+``trc_D_sof``          high on the first word
+``trc_D_eof``          high on the last word
+``trc_D_bytes``        content bytes in this word:
+                       ``min(64, max(0, length - 64*i))`` for word *i*
+``trc_D_timestamp``    the frame's timestamp, on every word of the frame
+=====================  ======================================================
+
+The timestamp is the value of ``timebase`` registered in the core cycle in
+which the aligner joins the frame's first word. The delay from the lane pins
+to that cycle varies by up to two core cycles with the crossing, so you can
+rely on the order of timestamps within a direction but not on their exact
+distance from the lane clock.
+
+Within a virtual lane, frames leave in sequence order. Between virtual lanes
+the release unit serves, among the lanes that have a released frame waiting,
+the one with the fewest free slots (``32 - (E - O)``), the lowest lane number
+breaking ties. A lane that is filling its window is thus drained first, so a
+burst of one lane that follows a release of all four does not overflow while
+``trc_D_ready`` stays high.
+
+
+Window descriptors
+------------------
+
+Each accepted frame's descriptor is written at its slot, address
+``{vl, slot}``, when the frame commits. The release unit reads it before the
+frame's lines.
+
+=======  ==============  ================================================
+bits     field           meaning
+=======  ==============  ================================================
+6:0      ``seq_high``    ``seq[11:5]``, kept for debug reads of the array
+7        ``four``        the frame has four words
+15:8     ``length``      the header's ``length``
+63:16    ``timestamp``   the frame's timestamp
+=======  ==============  ================================================
+
+The ``valid`` bits live in flip-flops in the tracker, so a stale descriptor
+never has to be told apart from a live one, and a NACK needs no read of the
+array.
+
+
+Frame buffer lines
+------------------
+
+A frame's words are written to lines ``{vl, slot, n}`` with *n* 0 for words
+0 and 1 and 1 for words 2 and 3. Word 0 of a pair is bits 511:0 of the line.
+Macro *m* of a direction holds line bits ``128m+127:128m``. A two-word frame
+uses one line.
+
+
+Enable
+------
+
+``CTRL.ENABLE_A`` and ``CTRL.ENABLE_B`` start at zero. While a direction is
+disabled, its lanes are still captured and aligned, and its frames' retry
+fields still reach the other direction, but its tracker accepts no data frame.
+Frames already released still drain to the output. When a direction is
+enabled, each of its virtual lanes loses its place with ``rv`` clear and
+resynchronizes on its next good data frame once its window is empty.
+
+
+Clocks
+------
+
+=================  =========  ==============================================================
+clock              period     source
+=================  =========  ==============================================================
+``core_clk``       941 ps     port, from the chip clock generator
+``cfg_clk``        1,882 ps   ``core_clk`` divided by two on the block, synchronous to it
+``cfg_clk_out``    1,882 ps   ``cfg_clk`` forwarded to the AXI4-Lite master
+``lclk_a0`` to     1,280 ps   ports, forwarded by the capture PHY, asynchronous to
+``lclk_b1``                   ``core_clk`` and to each other
+=================  =========  ==============================================================
+
+A lane clock crosses into ``core_clk`` only through its FIFO's Johnson-coded
+pointers and through the synchronizers of its reset. Every crossing is bounded
+by ``set_max_delay -ignore_clock_latency`` of one destination period with
+``set_false_path -hold``. Paths between ``core_clk`` and ``cfg_clk`` are
+timed as ordinary synchronous paths, so the core counters are read directly.
+
+In the ``shift`` mode ``test_mode`` is 1. Each lane clock mux then selects
+``core_clk``, the ``cfg_clk`` divider is bypassed, the reset synchronizers are
+bypassed, and every flop shifts on ``core_clk`` at 100 MHz through sixteen
+chains, each within one functional clock domain. All flops take reset through
+D, so that every flop can be a scan flop. Only the reset synchronizers and the
+divider have asynchronous resets, and they stay out of the chains.
+
+
+Resets
+------
+
+All resets are active low and asserted asynchronously at the pins.
+
+=================  ==================================================================
+pin                resets
+=================  ==================================================================
+``core_rst_n``     the ``core_clk`` and ``cfg_clk`` domains, and every lane's capture
+                   and FIFO (both sides)
+``lane_L_rst_n``   lane L's capture and both sides of its FIFO
+=================  ==================================================================
+
+Each reset is synchronized into every domain that it clears by a synchronizer
+of two asynchronous-reset flops, followed by two ordinary flops. Only the
+second ordinary flop drives logic, so assertion reaches running logic
+synchronously, and no flop that stays out of reset samples a reset that is
+changing. A lane's capture and both sides of its FIFO are held while either
+its own reset or ``core_rst_n`` is asserted.
+
+What a reset of one domain alone does:
+
+* ``lane_L_rst_n`` alone: lane L stops writing its FIFO and its FIFO empties.
+  The aligner of its direction counts a lane break if a frame was open,
+  closes that frame as bad, and discards its partner's words until both lanes
+  deliver words with matching tags again. The trackers, the buffer and the
+  output keep running, and the virtual lanes keep their places: frames lost
+  during the reset are recovered by replay or by resynchronization.
+* ``core_rst_n``: everything is reset, the lanes included. The counters clear,
+  the configuration returns to its reset values, every virtual lane is lost,
+  and ``trc_D_valid`` is low for the whole reset.
+
+While a domain is in reset its ports accept nothing: the lane words are not
+written, ``trc_D_valid`` is low, and ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are low.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Every reset pin must be held low for at least 5.12 ns, four periods of the
+slowest clock (the lane clock). The binding case is a lane FIFO: its read side
+must still be in reset when the writer's zero pointer has passed the read
+side's two-flop pointer synchronizer, which needs three lane cycles less two
+core cycles (about 2.0 ns) after the writer enters reset. Four lane cycles also
+give every domain at least five core cycles and two ``cfg_clk`` cycles of
+reset, so every pipeline valid bit and AXI4-Lite handshake flop is cleared.
+
+The ``cfg_clk`` divider is cleared by the first half of the core reset
+synchronizer, which asserts with ``core_rst_n`` and releases on a
+``core_clk`` edge, so ``cfg_clk`` and ``cfg_clk_out`` rest low during the
+reset and restart without a runt pulse. The ``cfg_clk`` domain's reset
+is released two ``cfg_clk`` cycles after the divider restarts, so its
+synchronous resets take effect. An access in the first ``cfg_clk`` cycle after
+``s_axi_awready`` or ``s_axi_arready`` first rises is served.
+
+After ``core_rst_n`` rises, the core logic leaves reset four core cycles
+later, the ``cfg_clk`` domain up to eight core cycles later, and each lane
+up to four lane cycles later.
+
+
+Tracker pipeline
+----------------
+
+A frame is written to its slot as it arrives, so the decision to write is
+taken at its header, while the commit or abort waits for its FCS result, two
+to eight cycles after the header. The tracker therefore has two stages that
+touch the per-lane state, and a queue of the frames between them.
+
+Header stage
+~~~~~~~~~~~~
+
+In the cycle in which the aligner delivers a frame's first word, the tracker
+decodes the header and classifies the frame against its speculative copy of
+the lane's state, ``Eh`` and ``lost_h``, and the committed ``O``, ``E``,
+``R`` and ``rv``:
+
+===========  ===========================================================================
+class        condition
+===========  ===========================================================================
+``none``     control frame or malformed type: nothing is stored
+``off``      the direction is disabled
+``write``    not ``lost_h``, ``seq = Eh`` and ``seq - O < 32``; or ``lost_h``, the
+             window is empty (``O = E``) and ``rv`` is clear or ``seq`` is at or after
+             ``R``. ``Eh`` becomes ``seq + 1`` and ``lost_h`` is cleared
+``noroom``   not ``lost_h``, ``seq = Eh`` and the window is full
+``replay``   ``seq`` before ``Eh``, or ``lost_h`` without the ``write`` condition
+``gap``      not ``lost_h`` and ``seq`` after ``Eh``
+===========  ===========================================================================
+
+A ``write`` frame's words go to lines ``{vl, seq mod 32, n}`` one cycle later.
+The class, the header fields and the timestamp join a four-entry queue. Frames
+of two words arrive at most every two cycles and their results at most eight
+cycles after their headers, so four entries are enough.
+
+Commit stage
+~~~~~~~~~~~~
+
+In the cycle of a frame's result, the tracker takes the head of the queue and,
+in this order, applies the registered ACK or NACK from the other direction, and
+then judges the frame by the retry rules against the state that the ACK or
+NACK left:
+
+* A bad frame counts in ``FCS_ERRORS`` and changes no state.
+* A good data frame that the rules accept is committed only if its class is
+  ``write``, because only then are its words in the buffer. Its ``valid`` bit
+  is set and its descriptor written.
+* A good data frame that the rules accept but whose class is not ``write`` is
+  counted as its class says: ``noroom`` as a window overflow (the lane loses
+  its place with ``R = E``), ``replay`` and ``gap`` as such. This happens only
+  when an ACK, a NACK or an abort moved ``E`` between the header and the
+  result.
+* Any other good data frame is dropped and counted as the rules say.
+
+Whenever the commit stage changes ``E`` other than by accepting a frame,
+changes ``lost``, or does not accept a ``write`` frame, it reloads ``Eh`` and
+``lost_h`` from its own new values. A header in the same cycle is classified
+against the reloaded values. Frames of the same lane already in the queue are
+then judged at their own results, normally as gaps.
+
+These are the only bypasses. The input cannot be stalled, and nothing waits
+for the descriptor array: the ``valid`` bits are flip-flops, so the NACK path
+reads no memory.
+
+NACK latency
+~~~~~~~~~~~~
+
+A NACK from direction A reaches tracker B's state in three cycles after the
+cycle in which A's CRC reports the residue: A's aligner output register, the
+register at the inner corner of the L (tracker B's input register), and the
+commit stage's state write. That is inside the budget of five core cycles, and
+a release read in the same cycle cannot delay it, since the rewind uses no
+shared port.
