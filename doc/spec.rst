@@ -195,8 +195,9 @@ A lane loses its place at reset and when its direction is enabled (both with
 ``rv`` clear), at a window overflow, and at an ACK or NACK after ``E``. While
 it is lost:
 
-* A good ACK in ``[A, E)`` still releases frames. A good ACK at or after
-  ``R`` (or any ACK while ``rv`` is clear) moves the floor: ``R`` becomes
+* A good ACK before ``A`` is stale here too. A good ACK in ``[A, E)`` still
+  releases frames. A good ACK at or after ``E`` that is also at or after
+  ``R`` (or any such ACK while ``rv`` is clear) moves the floor: ``R`` becomes
   ``ack_seq + 1``, ``rv`` is set, ``A = E``, and ``SKIPPED`` counts the step
   ``ack_seq + 1 - R`` when ``rv`` was set.
 * A good NACK in ``[A, E]`` rewinds as usual and the lane regains its place,
@@ -414,10 +415,10 @@ touch the per-lane state, and a queue of the frames between them.
 Header stage
 ~~~~~~~~~~~~
 
-In the cycle in which the aligner delivers a frame's first word, the tracker
-decodes the header and classifies the frame against its speculative copy of
-the lane's state, ``Eh`` and ``lost_h``, and the committed ``O``, ``E``,
-``R`` and ``rv``:
+The aligner's first word of a frame is registered, and in the next cycle the
+tracker classifies the frame against its speculative copy of the lane's
+state, ``Eh`` and ``lost_h``, and the committed ``O``, ``E``, ``R`` and
+``rv``, as the commit of that same cycle left them:
 
 ===========  ===========================================================================
 class        condition
@@ -432,8 +433,14 @@ class        condition
 ``gap``      not ``lost_h`` and ``seq`` after ``Eh``
 ===========  ===========================================================================
 
-A ``write`` frame's words go to lines ``{vl, seq mod 32, n}`` one cycle later.
-The class, the header fields and the timestamp join a four-entry queue. Frames
+A ``write`` frame's words go to lines ``{vl, seq mod 32, n}``, with the
+write target valid two cycles after the first word. The class, the header
+fields and the timestamp join a four-entry queue.
+
+While a lane's resynchronizing frame waits in the queue, the committed ``O``
+still describes the old window. Room is then counted from that frame's
+sequence instead, so the frames that follow it back to back are written and
+not taken as overflows. Frames
 of two words arrive at most every two cycles and their results at most eight
 cycles after their headers, so four entries are enough.
 
@@ -458,8 +465,10 @@ NACK left:
 
 Whenever the commit stage changes ``E`` other than by accepting a frame,
 changes ``lost``, or does not accept a ``write`` frame, it reloads ``Eh`` and
-``lost_h`` from its own new values. A header in the same cycle is classified
-against the reloaded values. Frames of the same lane already in the queue are
+``lost_h`` from its own new values. The commit of a resynchronizing ``write``
+frame is the exception: the header stage already made the same change, and a
+reload would turn the frames behind it into gaps. A header classified in the
+same cycle sees the reloaded values. Frames of the same lane already in the queue are
 then judged at their own results, normally as gaps.
 
 These are the only bypasses. The input cannot be stalled, and nothing waits
@@ -469,7 +478,7 @@ reads no memory.
 NACK latency
 ~~~~~~~~~~~~
 
-A NACK from direction A reaches tracker B's state in three cycles after the
+A NACK from direction A reaches tracker B's state three cycles after the
 cycle in which A's CRC reports the residue: A's aligner output register, the
 register at the inner corner of the L (tracker B's input register), and the
 commit stage's state write. That is inside the budget of five core cycles, and

@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. A second review added the cases S1 to S4. Each
+row gives the failing case, its severity, the fix now in the specification or
+the reason for none, and the test or run that covers it. Run names are those
+of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - A lane's slot is reused at its ACK while the output is stalled, so a
+       frame 32 later overwrites one not yet emitted.
+     - high
+     - Room is counted from the oldest frame not yet read out, which the
+       release unit returns; a frame without room is dropped as an overflow
+       and the lane resynchronizes.
+     - bench run ``test=stall``
+   * - R2
+     - The CRC of whole words includes the FCS, so comparing it with the FCS
+       field fails every frame.
+     - high
+     - The whole frame, FCS included, runs through the CRC and the register
+       is compared with the residue.
+     - bench run ``test=errors``; unit test of ``llrt_crc32``
+   * - R3
+     - Counters on ``cfg_clk`` miss events that last one core cycle.
+     - medium
+     - Counters count on ``core_clk`` and are read over the synchronous path.
+     - bench run ``test=axi``
+   * - R4
+     - A joint pop holds a word in its FIFO for the crossing plus the skew and
+       a Gray full flag is false at line rate; a single lane reset makes the
+       partner's FIFO lap its reader.
+     - high
+     - Each FIFO is popped as soon as it is non-empty into its own deskew
+       stage, writes are never gated by full, overflow is seen from the word
+       tags, and a lane's words are discarded while its partner is in reset or
+       unaligned.
+     - bench run ``test=deskew``
+   * - R5
+     - Gray pointers change several bits at the wrap for depths 3, 5 and 6.
+     - high
+     - Johnson-coded pointers change one bit per step at every depth.
+     - FIFO bench ``tests/fifo`` at depths 3 to 6
+   * - R6
+     - A frame lost only at the block stalls its lane until the sequence
+       wraps, because the far receiver never NACKs it.
+     - high
+     - A good ACK at or after the expected sequence makes the lane lose its
+       place; it resynchronizes on its next good frame and counts the skip.
+     - bench run ``test=taploss``
+   * - R7
+     - A core reset alone leaves the lane write sides running into FIFOs whose
+       readers were reset.
+     - high
+     - ``core_rst_n`` is synchronized into each lane domain, capture and both
+       FIFO sides are held while either reset is asserted, and each reset has
+       a minimum length.
+     - bench run ``test=resets``
+   * - R8
+     - Lanes at their own clock cannot offer 544 Gb/s, so the capacity run
+       can never show it.
+     - medium
+     - The capacity run clocks the lanes at the core period, and the FIFO
+       derivation shows one word per core period at the chosen depth.
+     - bench run ``test=capacity``
+   * - R9
+     - The output budget looks 25 ps short when the full clock insertion is
+       added to it.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so
+       the insertion cancels. The spread of the port registers' arrival is
+       watched by the clock report.
+     - sign-off ``clocks`` check, from the first routed run
+   * - R10
+     - A NACK counted from the header, and a release read holding the
+       descriptor port, exceed the five-cycle rewind budget.
+     - medium
+     - The rewind counts from the cycle in which the FCS is known good and
+       reads no memory (the valid bits are flip-flops), so no port conflict
+       can delay it.
+     - assertion in ``llrt_retry_tracker``; bench run ``test=nack``
+   * - R11
+     - Sixteen macros in one row leave 3.7 um channels.
+     - medium
+     - A's macros form one row of four mirrored pairs and B's a block of two
+       by two pairs at the right edge, with 12 um channels.
+     - placement run and ``make check-floorplan``
+   * - S1
+     - Reset synchronizer outputs fall asynchronously into flops that reset
+       through D next to running logic, so some flops reset and some do not.
+     - high
+     - Two ordinary flops follow each synchronizer, and only the second drives
+       logic; their cycles are in the minimum reset length.
+     - bench run ``test=resets``
+   * - S2
+     - A NACK beyond the expected sequence releases a frame that failed only
+       at the block; a stale NACK behind the ACK point rewinds and repeats
+       frames.
+     - high
+     - A NACK before the ACK point changes nothing; one beyond the expected
+       sequence releases only committed frames and counts the rest as skipped.
+     - bench run ``test=review``
+   * - S3
+     - A lost lane resynchronizes on a replay of frames that were already
+       emitted and emits them twice.
+     - high
+     - A lost lane follows good ACKs and resynchronizes only on a frame after
+       the latest ACK, with an empty window.
+     - bench run ``test=review``
+   * - S4
+     - After a release of all four windows, a burst on one lane overflows
+       while the output never stalls, because round-robin read-out frees its
+       slots too slowly.
+     - medium
+     - The release unit serves the lane with the fewest free slots first.
+     - bench run ``test=review``
