@@ -113,9 +113,10 @@ counted in ``FCS_ERRORS``.
 The FCS is the standard Ethernet CRC-32 (reflected polynomial 0xEDB88320,
 initial value all ones, final inversion), sent least significant byte first
 in bytes 124 to 127 or 252 to 255. The check runs the whole frame, FCS
-included, through the CRC and compares the register with the residue
-0xC704DD7B (before the final inversion; 0xDEBB20E3 after it), so the CRC
-always handles whole words.
+included, through the CRC and compares the register, before any final
+inversion, with the residue 0xC704DD7B. A register that shifts least
+significant bit first, as this one does, holds the residue bit-reversed, as
+0xDEBB20E3. The CRC therefore always handles whole words.
 
 
 Retry rules
