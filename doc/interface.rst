@@ -84,11 +84,14 @@ port                dir  width  function
 ``s_axi_rready``    in   1      read data taken
 ==================  ===  =====  ==============================================
 
-A write is taken in the cycle in which ``s_axi_awvalid`` and ``s_axi_wvalid``
-are both high: ``s_axi_awready`` and ``s_axi_wready`` rise together, and
-the slave then holds ``s_axi_bvalid`` until ``s_axi_bready``. A read is taken
+A write is taken when ``s_axi_awvalid`` and ``s_axi_wvalid`` have both been
+high at a ``cfg_clk`` edge: in the next cycle ``s_axi_awready`` and
+``s_axi_wready`` are high together for one cycle, and the slave then holds
+``s_axi_bvalid`` until ``s_axi_bready``. The port budgets leave no time for
+a combinational path from a valid to a ready, so the readies are registered. A read is taken
 when ``s_axi_arvalid`` is high and no read data is waiting, and
-``s_axi_rvalid`` is held until ``s_axi_rready``. One write and one read can be
+``s_axi_rvalid`` is held until ``s_axi_rready``. ``s_axi_arready`` is high
+whenever no read data is waiting. One write and one read can be
 outstanding at once. Both channels are served independently: the order
 between a read and a write is free, except that a read and a write taken in
 the same cycle at one address return the value from before the write.

@@ -385,24 +385,30 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Every reset pin must be held low for at least 5.12 ns, four periods of the
-slowest clock (the lane clock). The binding case is a lane FIFO: its read side
-must still be in reset when the writer's zero pointer has passed the read
-side's two-flop pointer synchronizer, which needs three lane cycles less two
-core cycles (about 2.0 ns) after the writer enters reset. Four lane cycles also
-give every domain at least five core cycles and two ``cfg_clk`` cycles of
-reset, so every pipeline valid bit and AXI4-Lite handshake flop is cleared.
+slowest clock (the lane clock). Every reset output asserts two destination
+clock edges after its pin falls and releases four edges after the pin rises,
+so even a short pulse gives every domain two cycles of reset. The binding case
+is a lane FIFO: its read side must still be in reset when the writer's zero
+pointer has passed the read side's two-flop pointer synchronizer, which needs
+three lane cycles less four core cycles (76 ps) plus a flop's setup time
+after the writer enters reset. The figure of four lane cycles leaves margin
+for that and gives every domain at least five core cycles and two
+``cfg_clk`` cycles of reset, so every pipeline valid bit and AXI4-Lite
+handshake flop is cleared.
 
 The ``cfg_clk`` divider is cleared by the first half of the core reset
 synchronizer, which asserts with ``core_rst_n`` and releases on a
 ``core_clk`` edge, so ``cfg_clk`` and ``cfg_clk_out`` rest low during the
-reset and restart without a runt pulse. The ``cfg_clk`` domain's reset
-is released two ``cfg_clk`` cycles after the divider restarts, so its
-synchronous resets take effect. An access in the first ``cfg_clk`` cycle after
+reset and restart without a runt pulse. A reset clocked by ``cfg_clk``
+itself would hold its released state while the clock is stopped, so the
+``cfg_clk`` domain's reset is the core reset delayed by two more ``core_clk``
+flops: it is asserted at the first two ``cfg_clk`` edges after the divider
+restarts, and the synchronous resets of that domain take effect. An access in the first ``cfg_clk`` cycle after
 ``s_axi_awready`` or ``s_axi_arready`` first rises is served.
 
 After ``core_rst_n`` rises, the core logic leaves reset four core cycles
-later, the ``cfg_clk`` domain up to eight core cycles later, and each lane
-up to four lane cycles later.
+later, the ``cfg_clk`` domain six core cycles later, and each lane four
+lane cycles later.
 
 
 Tracker pipeline

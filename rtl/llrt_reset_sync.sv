@@ -7,7 +7,10 @@ module llrt_reset_sync (
 );
 
   logic stage1;
+  // The core copy also clears the cfg_clk divider asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic stage2;
+  /* verilator lint_on SYNCASYNCNET */
 
   // Assert at once, release on the second clock edge
   always_ff @(posedge clk or negedge rst_n_in) begin

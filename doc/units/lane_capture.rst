@@ -1,0 +1,24 @@
+Lane capture
+============
+
+``llrt_lane_capture`` registers each lane word at the pins on the rising edge
+of its lane clock and offers it to the lane FIFO one cycle later. There is one
+instance per lane, placed along the notch edge of its direction.
+
+=============  ===  =====  ==================================================
+port           dir  width  function
+=============  ===  =====  ==================================================
+``clk``        in   1      lane clock (``core_clk`` in scan)
+``rst``        in   1      lane write-side reset, active high
+``lane_data``  in   256    lane data pins
+``lane_ctrl``  in   16     lane control pins
+``wr_en``      out  1      the registered word is valid and the lane is out
+                           of reset
+``wr_word``    out  272    registered word, ``{lane_ctrl, lane_data}``
+=============  ===  =====  ==================================================
+
+The 272 capture flops have no enable and no reset, so each bit sees only the
+pin, the flop and its clock. This keeps the pin-to-flop delays balanced for the
+per-lane spread target. ``wr_en`` is the captured ``valid`` bit (control bit 0)
+gated by ``rst``, so no word is written while the lane is in reset. An idle
+word (``valid`` low) is not written.
