@@ -1,0 +1,229 @@
+Verification
+============
+
+The top-level testbench ``llrt_tb`` drives all four lanes of ``llrt`` from a
+model of the link, both far endpoints included, and checks every word that
+leaves ``trc_a_*`` and ``trc_b_*``, the AXI4-Lite registers and the twelve
+counters of each direction against a reference model written from
+:doc:`spec` and :doc:`interface`. It was written without reference to the
+unit RTL.
+
+=============================  ==============================================================
+file                           contents
+=============================  ==============================================================
+``model/llrt_ref_pkg.sv``      reference model: frame judgement (CRC-32, lengths, types),
+                               header stage, commit stage and release of each virtual lane,
+                               counter prediction, trace output matching
+``tb/llrt_link_pkg.sv``        link generator: far senders with go-back-N replay, far
+                               receivers with ACK and NACK, frame builder, lane slot queues,
+                               tap damage
+``tb/llrt_tb.sv``              clocks, resets, lane drivers, trace monitor, AXI4-Lite master,
+                               the ten runs
+=============================  ==============================================================
+
+
+Running the bench
+-----------------
+
+Build with Verilator 5 from the repository root, with every RTL file, the
+memory and clock gate models and the bench. The kit's buffer cell model is
+needed because ``llrt_clock_reset`` instantiates ``BUFx4_ASAP7_75t_R``.
+
+.. code-block:: text
+
+   verilator --binary --timing -j 3 --top-module llrt_tb -Wno-fatal \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+     rtl/*.sv model/*.sv tb/*.sv --Mdir build/bench/obj -o llrt_tb
+   build/bench/obj/llrt_tb +test=workload +seed=1 +period_ns=0.9412
+
+Keep ``model/llrt_ref_pkg.sv`` ahead of ``tb/llrt_link_pkg.sv`` and that
+ahead of ``tb/llrt_tb.sv`` in the file list, because the packages must be
+compiled before their users. The last line of a run is ``BENCH PASS`` or
+``BENCH FAIL``. A watchdog ends a run after 120 us of simulated time.
+
+These plusargs help when a run fails and change no check:
+``+debug_dir=D +debug_vl=V`` prints the frames, retry fields, emitted frames
+and open readings of one virtual lane, ``+dump_lo=T +dump_hi=T`` prints
+every trace output cycle in a window (ns), and ``+show_bubbles`` prints idle
+output cycles inside the capacity window.
+
+
+How the checking works
+----------------------
+
+The link generator builds each frame as the specification defines it: the
+header in bits 63:0 of word 0, a length that matches two or four words, the
+Ethernet CRC-32 over every byte before the FCS, stored least significant
+byte first at the end. Lane 0 of a direction carries bytes 0 to 31 of each
+word and lane 1 bytes 32 to 63, with the same ``sof``, ``eof`` and ``tag``
+and random reserved control bits. Lane data changes 0.3 ns after the lane
+clock edge.
+
+Each far endpoint sends data frames on four virtual lanes with sequence
+numbers that start near 4095, so every run crosses the wrap. It replays from
+a NACK in the original bytes, old retry fields included, and retransmits
+after a time-out. Each far receiver accepts frames in order, ACKs the latest
+accepted frame after a delay, and NACKs the frame it expects when a frame
+arrives damaged or after a gap. A frame can be damaged before the tap (bad
+at the tap and at the receiver), after the tap (good at the tap, NACKed by
+the receiver) or on the tap only (bad at the tap, accepted and ACKed by the
+receiver).
+
+The reference model judges every frame from the bits on the lanes and
+applies the header-stage classes and the commit-stage rules of the
+specification to each virtual lane. Because only the ports are visible, the
+order of events inside the block is known only within the spec's bounds: a
+header follows the lane capture by up to 2.5 core cycles, a result comes two
+to eight cycles after its header, and a peer ACK or NACK acts one to four
+cycles after its carrying frame's result. Where these windows overlap, or
+where a rule depends on ``O`` (which the ports show only through the frames
+emitted), the model keeps every reading that the rules allow and drops a
+reading as soon as an emitted frame contradicts it. Readings whose state
+agrees are merged, with each counter kept as a range. A run fails when no
+reading explains the output, or when more than 600 readings stay open.
+
+Every run checks, on both trace outputs:
+
+* each emitted frame is the next frame that some reading releases on its
+  virtual lane: data words, word count, ``vl``, ``sof``, ``eof``, ``bytes``
+  of each word, and the timestamp;
+* the emitted frames of each virtual lane are frames the far receiver
+  accepted, in its order, each once;
+* timestamps lie within three cycles of a common distance from the lane
+  pins, rise within each virtual lane, and follow the arrival order of the
+  frames within a direction;
+* outputs hold while ``trc_D_valid`` is high and ``trc_D_ready`` low, the
+  words of a frame go back to back while ``trc_D_ready`` is high, and
+  frames are never interleaved;
+* ``cfg_clk_out`` runs at half the core clock with no pulse shorter than a
+  core period, and rests low during a core reset;
+* at every quiet point the twelve counters of each direction lie in the
+  model's range, and ``STATUS`` shows no lane in reset, both directions
+  aligned, and the lost bits that every reading agrees on.
+
+
+Runs
+----
+
+=============  =============================================================  ==================
+plusargs       drives and checks                                              findings
+=============  =============================================================  ==================
+``+test=``     Both directions at line rate (1.28 ns lane clocks, random      activity for
+``workload``   phases), frames of two and four words on four virtual lanes,   power
+``+seed=1``    ACKs in the other direction's headers, a few control frames,
+               ``trc_ready`` high 97% of the time in short stalls. About
+               1,300 frames each way, full checking.
+``capacity``   Lanes clocked at the core period, one random phase per         R8
+``+seed=2``    direction and no skew, one data word per core cycle each way,
+               ``trc_ready`` high. After warm-up the outputs are stalled for
+               120 cycles to build a reserve of released frames, then held
+               high. Words delivered over 2,400 cycles give
+               ``FIGURE direction_gbps``, the lower direction, 544 for one
+               word a cycle.
+``nack``       Line rate with 4% of frames damaged after the tap and 1%       R10
+``+seed=3``    before it, so NACKs, replays and gaps are frequent. The far
+               senders replay 10 ns after a NACK passes the tap, so that
+               replays land right after the latest cycle at which the spec
+               lets the NACK act (five cycles after the CRC). The run fails
+               unless at least five replays land in the four cycles after
+               that bound.
+``errors``     A single-bit error in every byte position of a two-word and a  R2
+``+seed=4``    four-word frame, ``err`` on every word and lane half, lengths
+               8, 124, 125 and 252, nonzero reserved header bits, malformed
+               frames (length 0, 7, 125, 200, 253 and 255 on two words, 8,
+               124, 253 and 255 on four, type 2 and 3, ACK kind 3, one and
+               three words), and a 700-cycle output stall that overflows
+               windows.
+``stall``      Full traffic with ACKs flowing while A, then B, then both      R1
+``+seed=5``    outputs stall for 400 to 600 cycles, past the window. After
+               each stall new data waits until the outputs drain. The run
+               fails unless at least one window overflows.
+``resets``     ``core_rst_n`` alone in mid-traffic (30 cycles), then at the    R7
+``+seed=6``    minimum length of 5.12 ns in each of six successive core
+               cycles after a lane edge; each lane reset alone at 5.12 ns
+               and for 25 lane cycles; all lane resets together; every reset
+               together. After each core reset, an AXI4-Lite write and read
+               of ``CTRL`` are held from the first ``cfg_clk`` edge,
+               ``trc_ready`` rises in the first core cycle, and a control
+               frame is the first lane word after the lanes leave reset.
+               After each lane reset the first frame captured after the
+               fifth lane edge must be accepted. A read response is left
+               waiting across the long core reset.
+``axi``        Every register after reset (ID, also at offsets 1 and 3,       R3
+``+seed=7``    ``CTRL``, ``CLEAR``, ``STATUS``, all 24 counters), eight
+               unmapped addresses for SLVERR on read and write, writes to
+               read-only registers, ``wstrb`` of zero and of the upper
+               bytes, a write and a read of ``CTRL`` in the same cycle, late
+               ``bready`` and ``rready``, 200 replays two lane cycles apart
+               on A and 200 control frames on B counted exactly, ``CLEAR``
+               of each direction, and ``STATUS`` while lane a1 is held in
+               reset.
+``deskew``     Line rate with the two lanes of a direction on one clock       R4
+``+seed=8``    phase and one lane cycle apart, a1 behind a0 and b0 behind
+               b1, then the other way round after an idle gap; no breaks
+               or realignments may be counted. Then a single lane reset of
+               a0 and of b1 in mid-traffic.
+``tap_loss``   Line rate with 2% of frames damaged on the tap only (FCS bit   R6
+``+seed=9``    or ``err``), and four frames that lose one word on one lane
+               of the tap, each counted as exactly one lane break.
+``review``     A frame lost on the tap followed by a NACK of the next frame   R6, release
+``+seed=10``   (NACK ahead of the window, six times); stale NACKs and ACKs    order
+               behind the ACK point in control and data frames; a lane lost
+               on the tap that then sees a replay of six frames older than
+               its latest ACK, in each direction; and a burst of four-word
+               frames on virtual lane 3 of A right after all four windows
+               of A, each 26 frames deep, are released together. The burst
+               must not overflow.
+=============  =============================================================  ==================
+
+The ten runs take about 6.5 s together on one core of this machine.
+
+
+Choices the specification leaves open
+-------------------------------------
+
+The bench accepts either reading of each point below.
+
+* Whether the commit stage reloads ``Eh`` when a frame resynchronizes a lane
+  (it changes ``lost``). Read literally, frames of that lane already past
+  their header become gaps.
+* Whether a NACK after ``E`` on a lost lane that only moves the floor counts
+  in ``REWINDS``.
+* The value of ``E`` after reset, which decides whether a NACK regains the
+  place of a lost lane before its first data frame.
+* Which lane counts the break when a lane reset cuts an open frame, and
+  whether a lane break also counts as a realignment in ``DESKEW_LOSSES``.
+* The distance of a timestamp from the lane pins for frames captured within
+  20 ns after a reset of their direction. Their order is still checked.
+* ``s_axi_*ready`` while ``core_rst_n`` is low, when ``cfg_clk`` is stopped.
+  The bench checks that no transfer is taken at the first two ``cfg_clk``
+  edges after the restart and that no response is left over.
+* ``trc_D_valid`` in the first cycles of a core reset, before the
+  synchronizer reaches the logic. It is checked from five core cycles after
+  the pin falls.
+
+The bench also rests on two assumptions of its own. At most four frames of
+one virtual lane are read from the buffer and not yet emitted, which bounds
+``O`` while an output is stalled. Frames of one virtual lane are kept 12 ns
+apart in every run except ``workload`` and ``capacity``, so that each result
+precedes the next header of its lane by the spec's bounds. Without this
+rule the readings after a resynchronization or an abort cannot be told
+apart from the ports.
+
+
+Not checked
+-----------
+
+* Frames longer than four words, a ``sof`` without ``eof`` and four-word
+  control frames, whose handling the specification does not give.
+* Counter wrap at 2^32, and a clear and an event in the same cycle.
+* Counter values read while traffic is running. Counters are compared at
+  quiet points only.
+* That the NACK path wins over a pending release read inside the block. The
+  ``nack`` run only shows at the ports that replays right after the latency
+  bound are accepted while the output is busy.
+* The exact priority among virtual lanes at the output. Only its outcome,
+  no overflow in the ``review`` burst, is checked.
+* Scan shift, ``test_mode`` and ``scan_en``, which stay low.
+* A FIFO overrun at the lane clock, which line-rate traffic cannot cause.
+  Lane breaks are injected on the tap instead.

@@ -1,0 +1,1543 @@
+// LLRT top-level testbench
+
+`timescale 1ns/1ps
+
+module llrt_tb;
+
+  import llrt_ref_pkg::*;
+  import llrt_link_pkg::*;
+
+  localparam logic [11:0] REG_ID     = 12'h000;
+  localparam logic [11:0] REG_CTRL   = 12'h004;
+  localparam logic [11:0] REG_CLEAR  = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_A_BASE = 12'h100;
+  localparam logic [11:0] REG_B_BASE = 12'h140;
+
+  localparam real LANE_NS = 1.28;
+  localparam real MIN_RESET_NS = 5.12;
+
+  string counter_names [NUM_COUNTERS] = '{"ACCEPTED", "EMITTED", "FCS_ERRORS", "REPLAYS", "GAPS",
+                                          "OVERFLOWS", "SKIPPED", "CONTROL", "REWINDS", "LANE0_BREAKS",
+                                          "LANE1_BREAKS", "DESKEW_LOSSES"};
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real core_half;
+  real cfg_sample;
+  real lane_half [4];
+  real lane_phase [4];
+  real watchdog_ns;
+
+  // ports
+  logic core_clk;
+  logic core_rst_n;
+  logic lclk [4];
+  logic lane_rst_n [4];
+  logic [255:0] lane_data [4];
+  logic [15:0] lane_ctrl [4];
+  logic trc_valid [2];
+  logic trc_ready [2];
+  logic [511:0] trc_data [2];
+  logic [1:0] trc_vl [2];
+  logic trc_sof [2];
+  logic trc_eof [2];
+  logic [6:0] trc_bytes [2];
+  logic [47:0] trc_timestamp [2];
+  logic [47:0] timebase;
+  logic cfg_clk_out;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  llrt dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lclk_a0(lclk[0]),
+    .lane_a0_rst_n(lane_rst_n[0]),
+    .lane_a0_data(lane_data[0]),
+    .lane_a0_ctrl(lane_ctrl[0]),
+    .lclk_a1(lclk[1]),
+    .lane_a1_rst_n(lane_rst_n[1]),
+    .lane_a1_data(lane_data[1]),
+    .lane_a1_ctrl(lane_ctrl[1]),
+    .lclk_b0(lclk[2]),
+    .lane_b0_rst_n(lane_rst_n[2]),
+    .lane_b0_data(lane_data[2]),
+    .lane_b0_ctrl(lane_ctrl[2]),
+    .lclk_b1(lclk[3]),
+    .lane_b1_rst_n(lane_rst_n[3]),
+    .lane_b1_data(lane_data[3]),
+    .lane_b1_ctrl(lane_ctrl[3]),
+    .trc_a_valid(trc_valid[0]),
+    .trc_a_ready(trc_ready[0]),
+    .trc_a_data(trc_data[0]),
+    .trc_a_vl(trc_vl[0]),
+    .trc_a_sof(trc_sof[0]),
+    .trc_a_eof(trc_eof[0]),
+    .trc_a_bytes(trc_bytes[0]),
+    .trc_a_timestamp(trc_timestamp[0]),
+    .trc_b_valid(trc_valid[1]),
+    .trc_b_ready(trc_ready[1]),
+    .trc_b_data(trc_data[1]),
+    .trc_b_vl(trc_vl[1]),
+    .trc_b_sof(trc_sof[1]),
+    .trc_b_eof(trc_eof[1]),
+    .trc_b_bytes(trc_bytes[1]),
+    .trc_b_timestamp(trc_timestamp[1]),
+    .timebase(timebase),
+    .cfg_clk_out(cfg_clk_out),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  llrt_model model;
+  link_c link;
+  rng_c bench_rng;
+  int errors;
+  bit started;
+
+  // error report; a message seen often is printed three times and counted
+  int seen [string];
+  function automatic void fail(string text);
+    errors++;
+    if (!seen.exists(text)) seen[text] = 0;
+    seen[text] = seen[text] + 1;
+    if (seen[text] <= 3 && errors <= 200) $display("ERROR %0t: %s", $realtime, text);
+  endfunction
+
+  function automatic real round_ps(real ns);
+    return real'(longint'(ns * 1000.0 + 0.5)) / 1000.0;
+  endfunction
+
+  // ---------------------------------------------------------------- clocks
+
+  initial begin
+    core_clk = 0;
+    for (int l = 0; l < 4; l++) lclk[l] = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9412;
+    core_half = round_ps(period_ns / 2.0);
+    bench_rng = new(seed * 31 + 5);
+
+    // the capacity run clocks every lane at the core period, one phase per direction
+    for (int l = 0; l < 4; l++) begin
+      if (test_name == "capacity") begin
+        lane_half[l] = core_half;
+        lane_phase[l] = (l % 2 == 0) ? round_ps(bench_rng.uniform(0.0, 2.0 * core_half)) : lane_phase[l - 1];
+      end else if (test_name == "deskew") begin
+        lane_half[l] = LANE_NS / 2.0;
+        lane_phase[l] = (l % 2 == 0) ? round_ps(bench_rng.uniform(0.0, LANE_NS)) : lane_phase[l - 1];
+      end else begin
+        lane_half[l] = LANE_NS / 2.0;
+        lane_phase[l] = round_ps(bench_rng.uniform(0.0, LANE_NS));
+      end
+    end
+    core_first_edge = core_half;
+    fork
+      forever #(core_half) core_clk = ~core_clk;
+      begin
+        #(lane_phase[0]);
+        forever #(lane_half[0]) lclk[0] = ~lclk[0];
+      end
+      begin
+        #(lane_phase[1]);
+        forever #(lane_half[1]) lclk[1] = ~lclk[1];
+      end
+      begin
+        #(lane_phase[2]);
+        forever #(lane_half[2]) lclk[2] = ~lclk[2];
+      end
+      begin
+        #(lane_phase[3]);
+        forever #(lane_half[3]) lclk[3] = ~lclk[3];
+      end
+    join_none
+  end
+
+  // timebase counts core cycles from a random start
+  longint timebase_count;
+  initial begin
+    timebase_count = 0;
+    timebase = '0;
+    @(posedge core_clk);
+    forever begin
+      #0.1;
+      timebase = 48'(timebase_start + timebase_count);
+      @(posedge core_clk);
+      timebase_count++;
+    end
+  end
+
+  // ---------------------------------------------------------------- lanes
+
+  always @(posedge lclk[0]) drive_lane(0);
+  always @(posedge lclk[1]) drive_lane(1);
+  always @(posedge lclk[2]) drive_lane(2);
+  always @(posedge lclk[3]) drive_lane(3);
+
+  task automatic drive_lane(int l);
+    slot_t s;
+    if (!started) return;
+    s = link.pop(l, $realtime);
+    #0.3;
+    lane_data[l] = s.data;
+    lane_ctrl[l] = s.ctrl;
+  endtask
+
+  // ---------------------------------------------------------------- trace ready
+
+  int ready_mode [2];
+  int stall_left [2];
+  real ready_high [2];
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_MOSTLY = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_RANDOM = 3;
+
+  always @(posedge core_clk) begin
+    #0.1;
+    for (int d = 0; d < 2; d++) begin
+      case (ready_mode[d])
+        READY_HIGH: trc_ready[d] = 1'b1;
+        READY_LOW: trc_ready[d] = 1'b0;
+        READY_RANDOM: trc_ready[d] = bench_rng.chance(ready_high[d]);
+        default: begin
+          // short stalls of one to eight cycles
+          if (stall_left[d] > 0) begin
+            stall_left[d]--;
+            trc_ready[d] = 1'b0;
+          end else if (bench_rng.chance(1.0 - ready_high[d])) begin
+            stall_left[d] = bench_rng.range(0, 7);
+            trc_ready[d] = 1'b0;
+          end else begin
+            trc_ready[d] = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- trace monitor
+
+  bit open_frame [2];
+  obs_t cur [2];
+  bit last_stalled [2];
+  logic [511:0] hold_data [2];
+  logic [1:0] hold_vl [2];
+  logic hold_sof [2];
+  logic hold_eof [2];
+  logic [6:0] hold_bytes [2];
+  logic [47:0] hold_ts [2];
+  longint words_out [2];
+  real window_lo;
+  real window_hi;
+  longint window_words [2];
+  longint last_ts [2][4];
+  bit have_last_ts [2][4];
+  int intent_ptr [2][4];
+  bit intent_free [2][4];
+  int frames_out [2];
+  int idle_cycles [2];
+
+  real rst_assert_t;
+  real rst_release_t;
+  bit show_bubbles;
+  real dump_lo;
+  real dump_hi;
+  bit output_quiet_until_enable;
+  int cfg_edges_since_restart;
+
+  function automatic void restart_intent();
+    for (int d = 0; d < 2; d++) begin
+      for (int v = 0; v < 4; v++) begin
+        intent_free[d][v] = 1;
+        have_last_ts[d][v] = 0;
+      end
+    end
+  endfunction
+
+  // Emitted frames must be frames the far receiver accepted, each once, in order
+  function automatic void check_intent(int d, obs_t o);
+    int v;
+    int from;
+    int found;
+    v = o.vl;
+    from = intent_free[d][v] ? ((intent_ptr[d][v] > 64) ? intent_ptr[d][v] - 64 : 0) : intent_ptr[d][v];
+    found = -1;
+    for (int i = from; i < link.accepted_ids[d][v].size(); i++) begin
+      frame_c f;
+      f = link.frames[link.accepted_ids[d][v][i]];
+      if (f.words[0] == o.words[0] && f.nwords == o.nwords && (o.nwords < 2 || f.words[1] == o.words[1])) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("trace %s vl %0d: frame seq %0d emitted that the far receiver did not accept after the previous one (duplicate, reordered or unknown)",
+                     d ? "B" : "A", v, o.words[0][15:4]));
+    end else begin
+      intent_ptr[d][v] = found + 1;
+      intent_free[d][v] = 0;
+    end
+    if (have_last_ts[d][v] && o.timestamp <= last_ts[d][v]) begin
+      fail($sformatf("trace %s vl %0d: timestamp %0d not after the previous frame's %0d", d ? "B" : "A", v,
+                     o.timestamp, last_ts[d][v]));
+    end
+    last_ts[d][v] = o.timestamp;
+    have_last_ts[d][v] = 1;
+  endfunction
+
+  task automatic sample_trace(int d, real t_edge);
+    bit xfer;
+    string name;
+    name = d ? "B" : "A";
+
+    // outputs hold while stalled
+    if (last_stalled[d]) begin
+      if (!trc_valid[d]) begin
+        fail($sformatf("trace %s: valid dropped while ready was low", name));
+      end else if (trc_data[d] !== hold_data[d] || trc_vl[d] !== hold_vl[d] || trc_sof[d] !== hold_sof[d] ||
+                   trc_eof[d] !== hold_eof[d] || trc_bytes[d] !== hold_bytes[d] || trc_timestamp[d] !== hold_ts[d]) begin
+        fail($sformatf("trace %s: outputs changed while valid was high and ready low", name));
+      end
+    end
+    last_stalled[d] = (trc_valid[d] === 1'b1) && (trc_ready[d] === 1'b0);
+    hold_data[d] = trc_data[d];
+    hold_vl[d] = trc_vl[d];
+    hold_sof[d] = trc_sof[d];
+    hold_eof[d] = trc_eof[d];
+    hold_bytes[d] = trc_bytes[d];
+    hold_ts[d] = trc_timestamp[d];
+
+    if (trc_valid[d] !== 1'b0 && trc_valid[d] !== 1'b1) fail($sformatf("trace %s: valid unknown", name));
+
+    // nothing leaves while the core is in reset
+    // the reset reaches the logic through its synchronizer, a few cycles after the pin
+    if (!core_rst_n && $realtime - rst_assert_t > 5.0 * period_ns && trc_valid[d] === 1'b1) begin
+      fail($sformatf("trace %s: valid high during core reset", name));
+    end
+    if (output_quiet_until_enable && $realtime - rst_assert_t > 5.0 * period_ns && trc_valid[d] === 1'b1) begin
+      fail($sformatf("trace %s: valid high after core reset before any frame was enabled", name));
+    end
+    if (!core_rst_n) begin
+      open_frame[d] = 0;
+      last_stalled[d] = 0;
+      return;
+    end
+
+    // words of a frame go back to back
+    if (open_frame[d] && trc_ready[d] === 1'b1 && trc_valid[d] !== 1'b1) begin
+      fail($sformatf("trace %s: gap inside a frame while ready was high", name));
+    end
+
+    xfer = (trc_valid[d] === 1'b1) && (trc_ready[d] === 1'b1);
+    if (show_bubbles && t_edge >= window_lo && t_edge < window_hi && !xfer)
+      $display("bubble %s at %0.1f: backlog %0d words", name, t_edge, longint'(link.sent_words[d]) - words_out[d]);
+    if (trc_valid[d] === 1'b1) idle_cycles[d] = 0;
+    else idle_cycles[d]++;
+    if (dump_lo < $realtime && $realtime < dump_hi) begin
+      $display("dump %0t %s v%b r%b sof%b eof%b vl%0d bytes%0d seq%0d", $realtime, name, trc_valid[d], trc_ready[d],
+               trc_sof[d], trc_eof[d], trc_vl[d], trc_bytes[d], trc_data[d][15:4]);
+    end
+    if (!xfer) return;
+    words_out[d]++;
+    if (t_edge >= window_lo && t_edge < window_hi) window_words[d]++;
+    if (trc_sof[d]) begin
+      if (open_frame[d]) fail($sformatf("trace %s: start of frame before the previous frame ended", name));
+      open_frame[d] = 1;
+      cur[d].nwords = 0;
+      cur[d].vl = int'(trc_vl[d]);
+      cur[d].timestamp = trc_timestamp[d];
+    end else if (!open_frame[d]) begin
+      fail($sformatf("trace %s: word without start of frame", name));
+      return;
+    end
+    if (int'(trc_vl[d]) != cur[d].vl || trc_timestamp[d] != cur[d].timestamp) begin
+      fail($sformatf("trace %s: vl or timestamp changed inside a frame", name));
+    end
+    if (trc_bytes[d] > 64) fail($sformatf("trace %s: bytes %0d above 64", name, trc_bytes[d]));
+    if (cur[d].nwords >= 4) begin
+      fail($sformatf("trace %s: frame longer than four words", name));
+    end else begin
+      cur[d].words[cur[d].nwords] = trc_data[d];
+      cur[d].bytes[cur[d].nwords] = int'(trc_bytes[d]);
+      cur[d].nwords++;
+    end
+    if (trc_eof[d]) begin
+      open_frame[d] = 0;
+      cur[d].t = t_edge;
+      for (int i = cur[d].nwords; i < 4; i++) begin
+        cur[d].words[i] = '0;
+        cur[d].bytes[i] = 0;
+      end
+      frames_out[d]++;
+      check_intent(d, cur[d]);
+      model.observe(d, cur[d]);
+    end
+  endtask
+
+  // sample late in each core cycle: the values seen at the next rising edge
+  always @(posedge core_clk) begin
+    if (started) begin
+      #(0.75 * 2.0 * core_half);
+      sample_trace(0, $realtime + 0.5 * core_half);
+      sample_trace(1, $realtime + 0.5 * core_half);
+    end
+  end
+
+  // run the model behind the simulation
+  int step_count;
+  always @(posedge core_clk) begin
+    if (started) begin
+      step_count++;
+      if (step_count % 8 == 0) model.step($realtime);
+    end
+  end
+
+  // ---------------------------------------------------------------- cfg_clk_out
+
+  real cfg_rise_t;
+  real cfg_fall_t;
+  always @(posedge cfg_clk_out) begin
+    if (started && core_rst_n) begin
+      if ($realtime - cfg_fall_t < 0.9 * 2.0 * core_half && cfg_fall_t > 0.0) fail("cfg_clk_out low pulse shorter than a core period");
+      if (cfg_rise_t > 0.0 && $realtime - cfg_rise_t < 1.9 * 2.0 * core_half) fail("cfg_clk_out period shorter than two core periods");
+    end
+    cfg_rise_t = $realtime;
+    cfg_edges_since_restart++;
+  end
+
+  always @(negedge cfg_clk_out) begin
+    if (started && core_rst_n && $realtime - cfg_rise_t < 0.9 * 2.0 * core_half) fail("cfg_clk_out high pulse shorter than a core period");
+    cfg_fall_t = $realtime;
+  end
+
+  // cfg_clk_out rests low in reset
+  always @(posedge core_clk) begin
+    if (started && !core_rst_n && $realtime - rst_assert_t > 0.5 && cfg_clk_out !== 1'b0) begin
+      fail("cfg_clk_out not low during core reset");
+    end
+  end
+
+  // ---------------------------------------------------------------- AXI4-Lite master
+
+  real aw_taken_t;
+  real ar_taken_t;
+  int aw_taken_edge;
+  int ar_taken_edge;
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, input int bready_delay = 0);
+    bit taken;
+    bit got;
+    taken = 0;
+    got = 0;
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    for (int i = 0; i < 400 && !taken; i++) begin
+      #(cfg_sample);
+      if (s_axi_awready !== s_axi_wready) fail($sformatf("axi write %h: awready and wready not together", addr));
+      taken = (s_axi_awready === 1'b1) && (s_axi_wready === 1'b1);
+      @(posedge cfg_clk_out);
+      if (taken) aw_taken_t = $realtime;
+      #0.1;
+      if (taken) aw_taken_edge = cfg_edges_since_restart;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (!taken) begin
+      fail($sformatf("axi write %h never taken", addr));
+      resp = 2'b11;
+      return;
+    end
+
+    // response, with bready held back for a while
+    s_axi_bready = 1'b0;
+    for (int i = 0; i < bready_delay; i++) begin
+      #(cfg_sample);
+      if (got && s_axi_bvalid !== 1'b1) fail("axi bvalid dropped before bready");
+      if (s_axi_bvalid === 1'b1) begin
+        got = 1;
+        resp = s_axi_bresp;
+      end
+      @(posedge cfg_clk_out);
+      #0.1;
+    end
+    s_axi_bready = 1'b1;
+    got = 0;
+    for (int i = 0; i < 400 && !got; i++) begin
+      #(cfg_sample);
+      got = (s_axi_bvalid === 1'b1);
+      resp = s_axi_bresp;
+      @(posedge cfg_clk_out);
+      #0.1;
+    end
+    s_axi_bready = 1'b0;
+    if (!got) fail($sformatf("axi write %h: no response", addr));
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          input int rready_delay = 0);
+    bit taken;
+    bit got;
+    logic [31:0] first_data;
+    taken = 0;
+    got = 0;
+    first_data = '0;
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    for (int i = 0; i < 400 && !taken; i++) begin
+      #(cfg_sample);
+      taken = (s_axi_arready === 1'b1);
+      @(posedge cfg_clk_out);
+      if (taken) ar_taken_t = $realtime;
+      #0.1;
+      if (taken) ar_taken_edge = cfg_edges_since_restart;
+    end
+    s_axi_arvalid = 1'b0;
+    if (!taken) begin
+      fail($sformatf("axi read %h never taken", addr));
+      data = '0;
+      resp = 2'b11;
+      return;
+    end
+    for (int i = 0; i < rready_delay; i++) begin
+      #(cfg_sample);
+      if (got && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== first_data)) fail("axi read data not held before rready");
+      if (s_axi_rvalid === 1'b1 && !got) begin
+        got = 1;
+        first_data = s_axi_rdata;
+      end
+      @(posedge cfg_clk_out);
+      #0.1;
+    end
+    s_axi_rready = 1'b1;
+    got = 0;
+    for (int i = 0; i < 400 && !got; i++) begin
+      #(cfg_sample);
+      got = (s_axi_rvalid === 1'b1);
+      data = s_axi_rdata;
+      resp = s_axi_rresp;
+      @(posedge cfg_clk_out);
+      #0.1;
+    end
+    s_axi_rready = 1'b0;
+    if (!got) fail($sformatf("axi read %h: no data", addr));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                             input logic [1:0] resp_expected, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== resp_expected) fail($sformatf("%s: read %h response %0d, expected %0d", what, addr, resp, resp_expected));
+    if ((data & mask) !== (value & mask)) fail($sformatf("%s: read %h gave %h, expected %h (mask %h)", what, addr, data, value, mask));
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] value, input logic [3:0] strb,
+                              input logic [1:0] resp_expected, input string what);
+    logic [1:0] resp;
+    axi_write(addr, value, strb, resp);
+    if (resp !== resp_expected) fail($sformatf("%s: write %h response %0d, expected %0d", what, addr, resp, resp_expected));
+  endtask
+
+  // Enable both directions and tell the model when it can take effect
+  logic [1:0] ctrl_shadow;
+  task automatic set_ctrl(input logic [1:0] value);
+    logic [1:0] resp;
+    axi_write(REG_CTRL, {30'd0, value}, 4'b0001, resp);
+    if (resp !== 2'b00) fail("CTRL write not OKAY");
+    note_ctrl(value);
+  endtask
+
+  function automatic void note_ctrl(logic [1:0] value);
+    for (int d = 0; d < 2; d++) begin
+      if (value[d] && !ctrl_shadow[d]) model.add_enable(d, enable_lo(aw_taken_t), aw_taken_t + 8.0 * period_ns);
+    end
+    ctrl_shadow = value;
+    output_quiet_until_enable = 0;
+  endfunction
+
+  // Earliest lane capture whose header may already see a register write
+  function automatic real enable_lo(real t);
+    return t - 30.0 * period_ns;
+  endfunction
+
+  task automatic clear_counters(input logic [1:0] which);
+    logic [1:0] resp;
+    axi_write(REG_CLEAR, {30'd0, which}, 4'b1111, resp);
+    if (resp !== 2'b00) fail("CLEAR write not OKAY");
+    for (int d = 0; d < 2; d++) if (which[d]) model.add_clear(d, enable_lo(aw_taken_t), aw_taken_t + 8.0 * period_ns);
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // Frames near a reset may be cut; frames inside a lane's reset are never accepted
+  function automatic void mark_lane_reset(int d, real t_assert, real t_release);
+    real e5;
+    e5 = t_release + 5.0 * LANE_NS + 0.01;
+    link.disrupt(1 << d, t_assert - 12.0, t_assert + 4.0 * LANE_NS, FATE_VANISH | FATE_BAD | FATE_GOOD);
+    link.disrupt(1 << d, t_assert + 4.0 * LANE_NS, e5 - 0.02, FATE_VANISH | FATE_BAD);
+  endfunction
+
+  // Assert one lane reset for len ns; the lane's first frame afterwards is held to the spec
+  task automatic lane_reset(int l, real len, bit strict_first);
+    real ta;
+    real tr;
+    int d;
+    d = l / 2;
+    ta = $realtime;
+    $display("%0t: lane %0d reset for %0.2f ns", $realtime, l, len);
+    ts_relax_lo[d].push_back(ta - 12.0);
+    ts_relax_hi[d].push_back(ta + len + 20.0);
+    lane_rst_n[l] = 1'b0;
+    mark_lane_reset(d, ta, ta + len);
+    for (int k = 0; k < 2; k++) begin
+      model.add_contrib(d, CNT_BREAK0 + k, ta - 10.0, ta + len + 20.0, 0, 1);
+    end
+    model.add_contrib(d, CNT_DESKEW, ta - 10.0, ta + len + 20.0, 0, 1);
+    #(len);
+    lane_rst_n[l] = 1'b1;
+    tr = $realtime;
+    if (strict_first) link.hold_until[d] = tr + 5.0 * LANE_NS + 0.01;
+  endtask
+
+  // Core reset of len ns starting now; returns once the pin is released
+  task automatic core_reset(real len, bit lanes_too);
+    real ta;
+    ta = $realtime;
+    $display("%0t: core reset for %0.2f ns%s", $realtime, len, lanes_too ? " with every lane reset" : "");
+    rst_assert_t = ta;
+    for (int d = 0; d < 2; d++) begin
+      ts_relax_lo[d].push_back(ta - 30.0 * period_ns);
+      ts_relax_hi[d].push_back(ta + len + 20.0);
+    end
+    core_rst_n = 1'b0;
+    if (lanes_too) for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b0;
+    link.disrupt(3, ta - 30.0 * period_ns, ta + 4.0 * LANE_NS, FATE_VANISH | FATE_BAD | FATE_GOOD);
+    link.disrupt(3, ta + 4.0 * LANE_NS, ta + len + 5.0 * LANE_NS, FATE_VANISH | FATE_BAD);
+    fork
+      begin
+        #(3.0 * period_ns + 0.05);
+        model.add_reset(ta - 30.0 * period_ns, ta + 3.0 * period_ns, ta + 3.0 * period_ns);
+        for (int d = 0; d < 2; d++) begin
+          model.add_contrib(d, CNT_BREAK0, ta, ta + len + 20.0, 0, 2);
+          model.add_contrib(d, CNT_BREAK1, ta, ta + len + 20.0, 0, 2);
+          model.add_contrib(d, CNT_DESKEW, ta, ta + len + 20.0, 0, 2);
+        end
+        ctrl_shadow = 2'b00;
+        restart_intent();
+        output_quiet_until_enable = 1;
+      end
+      #(len);
+    join
+    core_rst_n = 1'b1;
+    if (lanes_too) for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b1;
+    rst_release_t = $realtime;
+    cfg_edges_since_restart = 0;
+  endtask
+
+  // First accesses after a core reset: a write and a read held from the first cfg_clk edge
+  task automatic first_access_after_reset();
+    logic [1:0] wresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    int wedge;
+    int redge;
+    fork
+      axi_write(REG_CTRL, 32'h3, 4'b1111, wresp);
+      axi_read(REG_CTRL, rdata, rresp);
+      begin
+        // responses left over from before the reset are gone once the cfg domain has been reset
+        while (cfg_edges_since_restart < 2) begin
+          @(posedge cfg_clk_out);
+          #0.05;
+        end
+        #(cfg_sample - 0.05);
+        if (s_axi_rvalid === 1'b1 || s_axi_bvalid === 1'b1) fail("axi response still pending after core reset");
+      end
+    join
+    wedge = aw_taken_edge;
+    redge = ar_taken_edge;
+    if (wedge <= 2 || redge <= 2) fail($sformatf("axi access taken at cfg_clk edge %0d/%0d after restart, while the cfg domain is in reset", wedge, redge));
+    if (wedge > 8 || redge > 8) fail($sformatf("axi access after reset not served promptly (edges %0d/%0d)", wedge, redge));
+    if (wresp !== 2'b00 || rresp !== 2'b00) fail("axi first access after reset not OKAY");
+    if (wedge == redge && rdata[1:0] !== 2'b00) fail($sformatf("CTRL read in the write's cycle gave %h, expected the value before the write", rdata));
+    if (redge < wedge && rdata[1:0] !== 2'b00) fail("CTRL read before the write did not return the reset value");
+    if (redge > wedge && rdata[1:0] !== 2'b11) fail("CTRL read after the write did not return the new value");
+    note_ctrl(2'b11);
+  endtask
+
+  // ---------------------------------------------------------------- common steps
+
+  task automatic bring_up();
+    logic [1:0] resp;
+    core_rst_n = 1'b0;
+    for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b0;
+    rst_assert_t = 0.0;
+    #(20.0);
+    for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b1;
+    core_rst_n = 1'b1;
+    rst_release_t = $realtime;
+    cfg_edges_since_restart = 0;
+    output_quiet_until_enable = 1;
+  endtask
+
+  task automatic wait_frames(int n, real limit_ns);
+    real t0;
+    t0 = $realtime;
+    while ((link.sent_frames[0] < n || link.sent_frames[1] < n) && $realtime - t0 < limit_ns) cycles(32);
+  endtask
+
+  task automatic wait_frames_dir(int d, int n, real limit_ns);
+    real t0;
+    t0 = $realtime;
+    while (link.sent_frames[d] < n && $realtime - t0 < limit_ns) cycles(32);
+  endtask
+
+  // Stop new data, let the far ends acknowledge everything, and let the output drain
+  task automatic drain(real limit_ns);
+    real t0;
+    t0 = $realtime;
+    for (int d = 0; d < 2; d++) begin
+      link.traffic[d] = 0;
+      link.drain[d] = 1;
+    end
+    while (!link.quiet() && $realtime - t0 < limit_ns) cycles(16);
+    if (!link.quiet()) fail("link did not settle: far ends still waiting for acknowledgements");
+    // wait for both outputs to go idle
+    cycles(100);
+    while ((idle_cycles[0] < 150 || idle_cycles[1] < 150) && $realtime - t0 < limit_ns) cycles(16);
+    if (idle_cycles[0] < 150 || idle_cycles[1] < 150) fail("trace outputs did not drain");
+    for (int d = 0; d < 2; d++) link.drain[d] = 0;
+  endtask
+
+  // Read every counter and compare with the model
+  task automatic check_counters(string when);
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint lo;
+    longint hi;
+    model.finish($realtime);
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < NUM_COUNTERS; i++) begin
+        axi_read((d ? REG_B_BASE : REG_A_BASE) + 12'(4 * i), value, resp);
+        model.counter_range(d, i, lo, hi);
+        if (resp !== 2'b00) fail($sformatf("%s counter read not OKAY", counter_names[i]));
+        if (longint'(value) < lo || longint'(value) > hi) begin
+          fail($sformatf("%s: %s_%s = %0d, model expects %0d to %0d", when, d ? "B" : "A", counter_names[i], value, lo, hi));
+        end
+        $display("  %s %s_%-14s %8d   model %0d..%0d", when, d ? "B" : "A", counter_names[i], value, lo, hi);
+      end
+    end
+  endtask
+
+  task automatic check_status(string when, bit expect_aligned);
+    logic [31:0] value;
+    logic [1:0] resp;
+    int lost;
+    axi_read(REG_STATUS, value, resp);
+    if (value[3:0] !== 4'b0000) fail($sformatf("%s: STATUS lane reset bits %b with no lane in reset", when, value[3:0]));
+    if (expect_aligned && value[5:4] !== 2'b11) fail($sformatf("%s: STATUS aligned bits %b", when, value[5:4]));
+    if (value[31:16] !== 16'h0 || value[7:6] !== 2'b00) fail($sformatf("%s: STATUS reserved bits not zero: %h", when, value));
+    for (int d = 0; d < 2; d++) begin
+      for (int v = 0; v < 4; v++) begin
+        lost = model.vls[d][v].lost_state();
+        if (lost >= 0 && value[8 + 4 * d + v] !== lost[0]) begin
+          fail($sformatf("%s: STATUS lost bit of %s vl %0d is %b, model %0d", when, d ? "B" : "A", v, value[8 + 4 * d + v], lost));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_quiet_point(string when);
+    drain(20000.0);
+    check_counters(when);
+    check_status(when, 1);
+  endtask
+
+  task automatic traffic_on(real p_four);
+    for (int d = 0; d < 2; d++) begin
+      link.traffic[d] = 1;
+      link.drain[d] = 0;
+      link.p_four[d] = p_four;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  task automatic run_workload();
+    ready_mode[0] = READY_MOSTLY;
+    ready_mode[1] = READY_MOSTLY;
+    ready_high[0] = 0.97;
+    ready_high[1] = 0.97;
+    for (int d = 0; d < 2; d++) begin
+      link.p_control[d] = 0.01;
+      link.p_reserved[d] = 0.0;
+    end
+    traffic_on(0.5);
+    wait_frames(1300, 20000.0);
+    check_quiet_point("end");
+  endtask
+
+  task automatic run_capacity();
+    longint offered [2];
+    real figure [2];
+    real gbps;
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+    for (int d = 0; d < 2; d++) begin
+      link.data_only[d] = 1;
+      link.window[d] = 28;
+      link.d_fwd[d] = 4.0;
+      link.d_ack[d] = 6.0;
+    end
+    traffic_on(0.5);
+    cycles(300);
+
+    // build a reserve of released frames, so that the window measures the block and not acknowledgement jitter
+    ready_mode[0] = READY_LOW;
+    ready_mode[1] = READY_LOW;
+    cycles(120);
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+    cycles(400);
+    window_lo = $realtime + 0.25 * period_ns;
+    window_hi = window_lo + 2400.0 * 2.0 * core_half;
+    offered[0] = link.sent_words[0];
+    offered[1] = link.sent_words[1];
+    cycles(2400);
+    offered[0] = link.sent_words[0] - offered[0];
+    offered[1] = link.sent_words[1] - offered[1];
+    cycles(4);
+    for (int d = 0; d < 2; d++) figure[d] = real'(window_words[d]) * 544.0 / 2400.0;
+    gbps = (figure[0] < figure[1]) ? figure[0] : figure[1];
+    $display("capacity: offered A %0d B %0d words, delivered A %0d B %0d words in 2400 cycles",
+             offered[0], offered[1], window_words[0], window_words[1]);
+    $display("FIGURE direction_gbps %0.1f", gbps);
+    if (gbps < 544.0) $display("NOTE capacity below 544 Gb/s in at least one direction");
+    check_quiet_point("end");
+  endtask
+
+  task automatic run_nack();
+    ready_mode[0] = READY_MOSTLY;
+    ready_mode[1] = READY_MOSTLY;
+    ready_high[0] = 0.98;
+    ready_high[1] = 0.98;
+    for (int d = 0; d < 2; d++) begin
+      link.p_after[d] = 0.04;
+      link.p_before[d] = 0.01;
+      link.d_fwd[d] = 10.0;
+      link.d_nack[d] = 2.0;
+    end
+    traffic_on(0.4);
+    wait_frames(1400, 30000.0);
+    check_quiet_point("end");
+    $display("nack: %0d replays landed within four cycles after the NACK's latest effect", r10_tight);
+    if (r10_tight < 5) fail($sformatf("only %0d replays at the NACK latency bound; R10 not exercised", r10_tight));
+  endtask
+
+  task automatic run_errors();
+    item_c it;
+    ready_mode[0] = READY_MOSTLY;
+    ready_mode[1] = READY_MOSTLY;
+    ready_high[0] = 0.98;
+    ready_high[1] = 0.98;
+    for (int d = 0; d < 2; d++) link.d_fwd[d] = 8.0;
+    traffic_on(0.5);
+    cycles(200);
+
+    // boundary lengths, all good
+    foreach (link.p_four[d]) begin
+      int lengths [4] = '{8, 124, 125, 252};
+      foreach (lengths[k]) begin
+        it = new(ITEM_DATA);
+        it.nwords = (lengths[k] <= 124) ? 2 : 4;
+        it.length = lengths[k];
+        link.push_item(d, it);
+      end
+      it = new(ITEM_DATA);
+      it.reserved = 14'h2A5B;
+      link.push_item(d, it);
+    end
+
+    // a single-bit error in every byte position of both frame sizes
+    for (int nw = 2; nw <= 4; nw += 2) begin
+      for (int b = 0; b < 64 * nw; b++) begin
+        it = new(ITEM_DATA);
+        it.nwords = nw;
+        it.vl = b % 4;
+        it.hit = HIT_BEFORE;
+        it.hit_byte = b;
+        link.push_item(b % 2, it);
+        while (!link.idle_queued(b % 2)) cycles(2);
+        cycles(10);
+      end
+    end
+    $display("errors: single-bit errors done at %0t", $realtime);
+
+    // err on every word and lane half
+    for (int nw = 2; nw <= 4; nw += 2) begin
+      for (int w = 0; w < nw; w++) begin
+        for (int l = 0; l < 2; l++) begin
+          it = new(ITEM_DATA);
+          it.nwords = nw;
+          it.hit = HIT_BEFORE;
+          it.err_word = w;
+          it.err_lane = l;
+          link.push_item(1, it);
+          cycles(12);
+        end
+      end
+    end
+
+    // malformed frames that the far end never takes
+    begin
+      int bad_len [6] = '{0, 7, 125, 200, 253, 255};
+      foreach (bad_len[k]) begin
+        it = new(ITEM_JUNK);
+        it.nwords = 2;
+        it.length = bad_len[k];
+        link.push_item(0, it);
+      end
+    end
+    begin
+      int bad_len4 [4] = '{8, 124, 253, 255};
+      foreach (bad_len4[k]) begin
+        it = new(ITEM_JUNK);
+        it.nwords = 4;
+        it.length = bad_len4[k];
+        link.push_item(1, it);
+      end
+    end
+    for (int ft = 2; ft <= 3; ft++) begin
+      it = new(ITEM_JUNK);
+      it.ftype = ft;
+      link.push_item(0, it);
+    end
+    it = new(ITEM_JUNK);
+    it.ack_kind = 3;
+    link.push_item(1, it);
+    for (int nw = 1; nw <= 3; nw += 2) begin
+      it = new(ITEM_JUNK);
+      it.nwords = nw;
+      it.length = 100;
+      link.push_item(0, it);
+      it = new(ITEM_JUNK);
+      it.nwords = nw;
+      it.length = 100;
+      link.push_item(1, it);
+    end
+    cycles(300);
+
+    // a window overflow: stall A's output with acknowledgements flowing
+    stall_then_drain(2'b01, 700);
+    wait_frames(1600, 30000.0);
+    check_quiet_point("end");
+  endtask
+
+  // Stall the outputs in mask for n cycles under full traffic, then hold new data until they drain
+  task automatic stall_then_drain(logic [1:0] mask, int n);
+    real t0;
+    for (int d = 0; d < 2; d++) if (mask[d]) ready_mode[d] = READY_LOW;
+    cycles(n);
+    for (int d = 0; d < 2; d++) begin
+      link.traffic[d] = 0;
+      link.drain[d] = 1;
+      ready_mode[d] = READY_MOSTLY;
+    end
+    t0 = $realtime;
+    cycles(50);
+    while ((idle_cycles[0] < 40 || idle_cycles[1] < 40 || !link.quiet()) && $realtime - t0 < 20000.0) cycles(16);
+    if (idle_cycles[0] < 40 || idle_cycles[1] < 40) fail("outputs did not drain after a stall");
+    for (int d = 0; d < 2; d++) begin
+      link.drain[d] = 0;
+      link.traffic[d] = 1;
+    end
+  endtask
+
+  task automatic run_stall();
+    int overflows;
+    logic [31:0] value;
+    logic [1:0] resp;
+    ready_mode[0] = READY_MOSTLY;
+    ready_mode[1] = READY_MOSTLY;
+    ready_high[0] = 0.98;
+    ready_high[1] = 0.98;
+    traffic_on(0.5);
+    cycles(300);
+
+    // A stalled past the window, then B, then both
+    stall_then_drain(2'b01, 600);
+    cycles(300);
+    stall_then_drain(2'b10, 500);
+    cycles(300);
+    stall_then_drain(2'b11, 400);
+    wait_frames(link.sent_frames[0] + 300, 30000.0);
+    check_quiet_point("end");
+
+    // the case must have overflowed the windows
+    overflows = 0;
+    for (int d = 0; d < 2; d++) begin
+      axi_read((d ? REG_B_BASE : REG_A_BASE) + 12'(4 * CNT_OVERFLOWS), value, resp);
+      overflows += value;
+    end
+    if (overflows == 0) fail("stall run: no window overflow, R1 not exercised");
+  endtask
+
+  task automatic settle(int frames);
+    int n0;
+    n0 = link.sent_frames[0];
+    wait_frames(n0 + frames, 20000.0);
+  endtask
+
+  // Core reset, then an AXI access, trace ready and a lane frame in the first cycle after it
+  task automatic core_reset_first_cycle(real len, bit lanes_too);
+    int mode0;
+    int mode1;
+    mode0 = ready_mode[0];
+    mode1 = ready_mode[1];
+    ready_mode[0] = READY_LOW;
+    ready_mode[1] = READY_LOW;
+    core_reset(len, lanes_too);
+    for (int d = 0; d < 2; d++) link.hold_until[d] = rst_release_t + 5.0 * LANE_NS + 0.01;
+    push_first_control();
+    fork
+      first_access_after_reset();
+      begin
+        @(posedge core_clk);
+        ready_mode[0] = READY_HIGH;
+        ready_mode[1] = READY_HIGH;
+        cycles(12);
+        ready_mode[0] = mode0;
+        ready_mode[1] = mode1;
+      end
+    join
+  endtask
+
+  task automatic run_resets();
+    ready_mode[0] = READY_MOSTLY;
+    ready_mode[1] = READY_MOSTLY;
+    ready_high[0] = 0.97;
+    ready_high[1] = 0.97;
+    traffic_on(0.5);
+    wait_frames(150, 5000.0);
+
+    // core reset alone, long, with a read response left waiting for rready
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_araddr = REG_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      #(cfg_sample);
+      if (s_axi_arready === 1'b1) begin
+        @(posedge cfg_clk_out);
+        #0.1;
+        break;
+      end
+      @(posedge cfg_clk_out);
+      #0.1;
+    end
+    s_axi_arvalid = 1'b0;
+    cycles(6);
+    core_reset_first_cycle(30.0 * period_ns, 0);
+    settle(100);
+
+    // core reset at the minimum length, in each core cycle of a lane word's crossing
+    for (int k = 0; k < 6; k++) begin
+      int which;
+      which = bench_rng.below(4);
+      case (which)
+        0: @(posedge lclk[0]);
+        1: @(posedge lclk[1]);
+        2: @(posedge lclk[2]);
+        default: @(posedge lclk[3]);
+      endcase
+      #(real'(k) * period_ns + 0.05);
+      core_reset_first_cycle(MIN_RESET_NS, 0);
+      settle(60);
+    end
+
+    // each lane reset alone at the minimum length, and long
+    for (int l = 0; l < 4; l++) begin
+      lane_reset(l, MIN_RESET_NS, 1);
+      settle(60);
+      lane_reset(l, 25.0 * LANE_NS, 1);
+      settle(60);
+    end
+
+    // lane resets together, then every reset together
+    fork
+      lane_reset(0, MIN_RESET_NS, 1);
+      lane_reset(1, MIN_RESET_NS, 1);
+      lane_reset(2, MIN_RESET_NS, 1);
+      lane_reset(3, MIN_RESET_NS, 1);
+    join
+    settle(60);
+    for (int d = 0; d < 2; d++) mark_lane_reset(d, $realtime, $realtime + MIN_RESET_NS);
+    core_reset_first_cycle(MIN_RESET_NS, 1);
+    settle(120);
+    check_quiet_point("end");
+  endtask
+
+  // A control frame as the first lane word that the lanes can take after reset
+  function automatic void push_first_control();
+    item_c it;
+    for (int d = 0; d < 2; d++) begin
+      it = new(ITEM_CONTROL);
+      it.ack_kind = ACK_NONE;
+      link.items[d].push_front(it);
+    end
+  endfunction
+
+  task automatic run_axi();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+    logic [1:0] wresp;
+    int unmapped [8] = '{12'h010, 12'h0FC, 12'h130, 12'h13C, 12'h170, 12'h17C, 12'h400, 12'hFFC};
+    item_c it;
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+
+    // registers after reset
+    expect_read(REG_ID, 32'h4C4C5254, 32'hFFFFFFFF, 2'b00, "ID");
+    expect_read(REG_ID + 12'h1, 32'h4C4C5254, 32'hFFFFFFFF, 2'b00, "ID, low address bits ignored");
+    expect_read(REG_ID + 12'h3, 32'h4C4C5254, 32'hFFFFFFFF, 2'b00, "ID, low address bits ignored");
+    expect_read(REG_CTRL, 32'h0, 32'h3, 2'b00, "CTRL reset value");
+    expect_read(REG_CLEAR, 32'h0, 32'hFFFFFFFF, 2'b00, "CLEAR reads zero");
+    expect_read(REG_STATUS, 32'h0000FF00, 32'hFFFFFF0F, 2'b00, "STATUS after reset");
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      expect_read(REG_A_BASE + 12'(4 * i), 32'h0, 32'hFFFFFFFF, 2'b00, {"A_", counter_names[i], " after reset"});
+      expect_read(REG_B_BASE + 12'(4 * i), 32'h0, 32'hFFFFFFFF, 2'b00, {"B_", counter_names[i], " after reset"});
+    end
+    foreach (unmapped[k]) begin
+      expect_read(12'(unmapped[k]), 32'h0, 32'hFFFFFFFF, 2'b10, "unmapped read");
+      expect_write(12'(unmapped[k]), 32'hFFFFFFFF, 4'b1111, 2'b10, "unmapped write");
+    end
+
+    // read-only registers ignore writes
+    expect_write(REG_ID, 32'h0, 4'b1111, 2'b00, "ID write");
+    expect_read(REG_ID, 32'h4C4C5254, 32'hFFFFFFFF, 2'b00, "ID after write");
+    expect_write(REG_STATUS, 32'hFFFFFFFF, 4'b1111, 2'b00, "STATUS write");
+    expect_write(REG_A_BASE, 32'h12345678, 4'b1111, 2'b00, "counter write");
+    expect_read(REG_A_BASE, 32'h0, 32'hFFFFFFFF, 2'b00, "counter after write");
+
+    // byte enables
+    expect_write(REG_CTRL, 32'h3, 4'b0000, 2'b00, "CTRL write without strobes");
+    expect_read(REG_CTRL, 32'h0, 32'h3, 2'b00, "CTRL unchanged without strobes");
+    expect_write(REG_CTRL, 32'hFFFFFF00, 4'b1110, 2'b00, "CTRL upper bytes");
+    expect_read(REG_CTRL, 32'h0, 32'h3, 2'b00, "CTRL byte 0 unchanged");
+
+    // a write and a read of one address in the same cycle
+    fork
+      axi_write(REG_CTRL, 32'h3, 4'b0001, wresp);
+      axi_read(REG_CTRL, rdata, rresp);
+    join
+    if (aw_taken_edge == ar_taken_edge) begin
+      if (rdata[1:0] !== 2'b00) fail($sformatf("CTRL read in the write's cycle gave %h, expected the old value", rdata));
+    end else begin
+      $display("NOTE write and read of CTRL were taken in different cycles");
+    end
+    note_ctrl(2'b11);
+    expect_read(REG_CTRL, 32'h3, 32'h3, 2'b00, "CTRL enabled");
+
+    // held responses
+    axi_write(REG_CTRL, 32'h3, 4'b0001, wresp, 6);
+    if (wresp !== 2'b00) fail("CTRL write with late bready");
+    axi_read(REG_ID, rdata, rresp, 6);
+    if (rdata !== 32'h4C4C5254) fail("ID read with late rready");
+
+    // traffic, status and back-to-back counter events
+    traffic_on(0.5);
+    wait_frames(120, 5000.0);
+    check_quiet_point("traffic");
+
+    // replays every two lane cycles on A, control frames on B
+    begin
+      int v;
+      v = 1;
+      it = new(ITEM_RESEND);
+      it.vl = v;
+      it.seq = link.next_seq[0][v] - 12'd20;
+      it.count = 20;
+      for (int r = 0; r < 10; r++) begin
+        item_c copy;
+        copy = new(ITEM_RESEND);
+        copy.vl = v;
+        copy.seq = it.seq;
+        copy.count = 20;
+        link.push_item(0, copy);
+      end
+      for (int r = 0; r < 200; r++) begin
+        item_c c;
+        c = new(ITEM_CONTROL);
+        c.ack_kind = ACK_NONE;
+        link.push_item(1, c);
+      end
+    end
+    while (!link.idle_queued(0) || !link.idle_queued(1)) cycles(16);
+    check_quiet_point("bursts");
+
+    // clear each direction in turn
+    clear_counters(2'b01);
+    cycles(40);
+    expect_read(REG_A_BASE + 12'(4 * CNT_CONTROL), 32'h0, 32'hFFFFFFFF, 2'b00, "A cleared");
+    clear_counters(2'b10);
+    cycles(40);
+    expect_read(REG_B_BASE + 12'(4 * CNT_CONTROL), 32'h0, 32'hFFFFFFFF, 2'b00, "B cleared");
+
+    // lane reset seen in STATUS
+    traffic_on(0.5);
+    cycles(100);
+    fork
+      lane_reset(1, 40.0 * LANE_NS, 1);
+      begin
+        cycles(20);
+        axi_read(REG_STATUS, value, resp);
+        if (value[3:0] !== 4'b0010) fail($sformatf("STATUS lane reset bits %b while a1 is held", value[3:0]));
+        if (value[4] !== 1'b0) fail("STATUS shows A aligned while a1 is held in reset");
+      end
+    join
+    cycles(100);
+    wait_frames(link.sent_frames[0] + 100, 5000.0);
+    check_quiet_point("end");
+  endtask
+
+  task automatic run_deskew();
+    ready_mode[0] = READY_MOSTLY;
+    ready_mode[1] = READY_MOSTLY;
+    ready_high[0] = 0.98;
+    ready_high[1] = 0.98;
+
+    // one lane cycle of skew: a1 behind a0, b0 behind b1
+    link.skew(1, 1);
+    link.skew(2, 1);
+    traffic_on(0.5);
+    wait_frames(700, 10000.0);
+    drain(20000.0);
+    link.skew(0, 2);
+    link.skew(3, 2);
+    cycles(20);
+    traffic_on(0.5);
+    wait_frames(1400, 10000.0);
+    check_quiet_point("skew");
+
+    // a single lane reset in mid-traffic
+    clear_counters(2'b11);
+    traffic_on(0.5);
+    wait_frames(link.sent_frames[0] + 100, 5000.0);
+    lane_reset(0, MIN_RESET_NS, 1);
+    wait_frames(link.sent_frames[0] + 100, 5000.0);
+    lane_reset(3, 10.0 * LANE_NS, 1);
+    wait_frames(link.sent_frames[0] + 100, 5000.0);
+    check_quiet_point("end");
+  endtask
+
+  task automatic run_tap_loss();
+    item_c it;
+    ready_mode[0] = READY_MOSTLY;
+    ready_mode[1] = READY_MOSTLY;
+    ready_high[0] = 0.98;
+    ready_high[1] = 0.98;
+    for (int d = 0; d < 2; d++) link.p_tap[d] = 0.02;
+    traffic_on(0.5);
+    wait_frames(400, 10000.0);
+
+    // a word lost on one lane of the tap only
+    for (int k = 0; k < 4; k++) begin
+      it = new(ITEM_DATA);
+      it.nwords = 4;
+      it.drop_lane = k % 2;
+      it.drop_word = 1 + k % 3;
+      it.fates = FATE_VANISH | FATE_BAD;
+      link.push_item(k / 2, it);
+      link.disrupt(1 << (k / 2), $realtime, $realtime + 24.0 * LANE_NS, FATE_VANISH | FATE_BAD | FATE_GOOD);
+      model.add_contrib(k / 2, CNT_BREAK0 + k % 2, $realtime, $realtime + 40.0, 1, 1);
+      ts_relax_lo[k / 2].push_back($realtime);
+      ts_relax_hi[k / 2].push_back($realtime + 60.0);
+      model.add_contrib(k / 2, CNT_DESKEW, $realtime, $realtime + 40.0, 0, 1);
+      wait_frames(link.sent_frames[0] + 80, 5000.0);
+    end
+    wait_frames(1300, 20000.0);
+    check_quiet_point("end");
+  endtask
+
+  task automatic run_review();
+    item_c it;
+    logic [31:0] value;
+    logic [1:0] resp;
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+    traffic_on(0.5);
+    wait_frames(100, 5000.0);
+
+    // NACK ahead of the window: n lost on the tap, n+1 lost at the far end
+    for (int k = 0; k < 6; k++) begin
+      it = new(ITEM_DATA);
+      it.vl = k % 4;
+      it.hit = HIT_TAP;
+      link.push_item(k % 2, it);
+      it = new(ITEM_DATA);
+      it.vl = k % 4;
+      it.hit = HIT_AFTER;
+      link.push_item(k % 2, it);
+      wait_frames(link.sent_frames[0] + 40, 5000.0);
+    end
+
+    // stale NACK and stale ACK behind the ACK point
+    for (int k = 0; k < 4; k++) begin
+      it = new(ITEM_CONTROL);
+      it.ack_kind = (k % 2) ? ACK_ACK : ACK_NACK;
+      it.ack_vl = k;
+      it.ack_seq = int'(link.base_seq[1][k] - 12'd10);
+      link.push_item(0, it);
+      it = new(ITEM_DATA);
+      it.ack_kind = (k % 2) ? ACK_NACK : ACK_ACK;
+      it.ack_vl = k;
+      it.ack_seq = int'(link.base_seq[0][k] - 12'd12);
+      link.push_item(1, it);
+      cycles(30);
+    end
+    wait_frames(link.sent_frames[0] + 40, 5000.0);
+
+    // a lost lane sees a replay of frames older than its latest ACK
+    for (int d = 0; d < 2; d++) begin
+      int v;
+      v = 3 - d;
+      it = new(ITEM_DATA);
+      it.vl = v;
+      it.hit = HIT_TAP;
+      link.push_item(d, it);
+      while (!link.idle_queued(d)) cycles(2);
+      link.vl_mask[d] = 4'hF & ~(4'h1 << v);
+      cycles(200);
+      it = new(ITEM_RESEND);
+      it.vl = v;
+      it.seq = link.next_seq[d][v] - 12'd6;
+      it.count = 6;
+      link.push_item(d, it);
+      while (!link.idle_queued(d)) cycles(2);
+      cycles(60);
+      link.vl_mask[d] = 4'hF;
+      wait_frames(link.sent_frames[0] + 40, 5000.0);
+    end
+    check_quiet_point("cases");
+
+    // a burst on one lane right after all four windows are released
+    clear_counters(2'b11);
+    for (int v = 0; v < 4; v++) link.hold_ack[0][v] = 1;
+    link.d_rto = 1.0e6;
+    link.window[0] = 26;
+    link.p_four[0] = 0.5;
+    traffic_on(0.5);
+    begin
+      bit full;
+      full = 0;
+      for (int i = 0; i < 400 && !full; i++) begin
+        cycles(16);
+        full = 1;
+        for (int v = 0; v < 4; v++) if (seq_dist(link.next_seq[0][v], link.base_seq[0][v]) < 26) full = 0;
+      end
+      if (!full) fail("burst case: windows did not fill");
+    end
+    link.vl_mask[0] = 4'h8;
+    link.p_four[0] = 1.0;
+    link.window[0] = 31;
+    for (int v = 0; v < 4; v++) link.hold_ack[0][v] = 0;
+    wait_frames_dir(0, link.sent_frames[0] + 90, 5000.0);
+    link.vl_mask[0] = 4'hF;
+    link.window[0] = 24;
+    check_quiet_point("burst");
+    axi_read(REG_A_BASE + 12'(4 * CNT_OVERFLOWS), value, resp);
+    if (value != 0) fail($sformatf("burst after release of all four windows overflowed %0d times with ready high", value));
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    errors = 0;
+    started = 0;
+    core_rst_n = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      lane_rst_n[l] = 1'b0;
+      lane_data[l] = '0;
+      lane_ctrl[l] = '0;
+    end
+    for (int d = 0; d < 2; d++) begin
+      trc_ready[d] = 1'b0;
+      ready_mode[d] = READY_HIGH;
+      stall_left[d] = 0;
+      ready_high[d] = 1.0;
+      open_frame[d] = 0;
+      last_stalled[d] = 0;
+      words_out[d] = 0;
+      window_words[d] = 0;
+      frames_out[d] = 0;
+      idle_cycles[d] = 0;
+      for (int v = 0; v < 4; v++) begin
+        intent_ptr[d][v] = 0;
+        intent_free[d][v] = 0;
+        have_last_ts[d][v] = 0;
+      end
+    end
+    window_lo = 1.0e30;
+    window_hi = 0.0;
+    if (!$value$plusargs("dump_lo=%f", dump_lo)) dump_lo = -1.0;
+    show_bubbles = $test$plusargs("show_bubbles");
+    if (!$value$plusargs("debug_dir=%d", debug_dir)) debug_dir = -1;
+    if (!$value$plusargs("debug_vl=%d", debug_vl)) debug_vl = -1;
+    if (!$value$plusargs("dump_hi=%f", dump_hi)) dump_hi = -1.0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ctrl_shadow = 2'b00;
+    output_quiet_until_enable = 1;
+    cfg_rise_t = -1.0;
+    cfg_fall_t = -1.0;
+    cfg_edges_since_restart = 0;
+    step_count = 0;
+    rst_assert_t = 0.0;
+    rst_release_t = 0.0;
+    aw_taken_t = 0.0;
+    ar_taken_t = 0.0;
+    aw_taken_edge = 0;
+    ar_taken_edge = 0;
+    #0.01;
+    cfg_sample = 0.8 * 4.0 * core_half;
+    timebase_start = 48'h100000 + longint'(bench_rng.below(1 << 20)) * 256;
+    model = new();
+    model.set_period(2.0 * core_half);
+    link = new(seed, model);
+    for (int l = 0; l < 4; l++) link.lane_period[l] = 2.0 * lane_half[l];
+    watchdog_ns = 120000.0;
+    $display("llrt_tb: test %s seed %0d core period %0.4f ns lane periods %0.3f %0.3f %0.3f %0.3f ns",
+             test_name, seed, 2.0 * core_half, 2.0 * lane_half[0], 2.0 * lane_half[1], 2.0 * lane_half[2], 2.0 * lane_half[3]);
+    started = 1;
+    bring_up();
+    cycles(40);
+    if (test_name != "axi") begin
+      set_ctrl(2'b11);
+      cycles(40);
+    end
+
+    // same-lane frames apart by the spec's header-to-result bound, except in the clean line-rate runs
+    if (test_name != "workload" && test_name != "capacity") begin
+      for (int d = 0; d < 2; d++) link.spacing[d] = (WIN_CROSSING + WIN_RESULT_MAX) * 2.0 * core_half + LANE_NS + 0.6;
+    end
+    case (test_name)
+      "workload": run_workload();
+      "capacity": run_capacity();
+      "nack": run_nack();
+      "errors": run_errors();
+      "stall": run_stall();
+      "resets": run_resets();
+      "axi": run_axi();
+      "deskew": run_deskew();
+      "tap_loss": run_tap_loss();
+      "review": run_review();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total_forks;
+    int worst;
+    total_forks = 0;
+    worst = 0;
+    for (int d = 0; d < 2; d++) for (int v = 0; v < 4; v++) begin
+      total_forks += model.vls[d][v].fork_count;
+      if (model.vls[d][v].max_hyps > worst) worst = model.vls[d][v].max_hyps;
+    end
+    $display("summary: sent A %0d frames (%0d words, %0d damaged, %0d replays), B %0d frames (%0d words, %0d damaged, %0d replays)",
+             link.sent_frames[0], link.sent_words[0], link.corrupted[0], link.replays_sent[0],
+             link.sent_frames[1], link.sent_words[1], link.corrupted[1], link.replays_sent[1]);
+    $display("summary: emitted A %0d frames, B %0d frames; model forks %0d, at most %0d open readings per lane",
+             frames_out[0], frames_out[1], total_forks, worst);
+    foreach (seen[text]) if (seen[text] > 3) $display("ERROR repeated %0d times: %s", seen[text], text);
+    if (model_errors > 0) errors += model_errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #1.0;
+    #(watchdog_ns);
+    $display("ERROR watchdog: run did not finish in %0.0f ns", watchdog_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
