@@ -153,8 +153,8 @@ A good ACK for lane *v* with ``A <= ack_seq < E`` releases the frames up to
 and including it: ``A`` becomes ``ack_seq + 1``. A good NACK with
 ``A <= ack_seq <= E`` releases the frames before it, discards the accepted
 frames from it on (their ``valid`` bits are cleared), and rewinds:
-``A`` and ``E`` become ``ack_seq``. ``REWINDS`` counts each NACK that
-changes the state.
+``A`` and ``E`` become ``ack_seq``. ``REWINDS`` counts each good NACK that
+changes any of ``A``, ``E``, ``lost``, ``R`` or ``rv``.
 
 The release unit reads the released frames of each lane in sequence order,
 skips a slot whose ``valid`` bit is clear, and returns each frame's slot once
@@ -368,18 +368,24 @@ its own reset or ``core_rst_n`` is asserted.
 What a reset of one domain alone does:
 
 * ``lane_L_rst_n`` alone: lane L stops writing its FIFO and its FIFO empties.
-  The aligner of its direction counts a lane break if a frame was open,
-  closes that frame as bad, and discards its partner's words until both lanes
-  deliver words with matching tags again. The trackers, the buffer and the
+  The aligner of its direction counts a deskew loss if the lanes were
+  aligned and, if a frame was open, a break of lane L, closes that frame as
+  bad, and discards its partner's words until both lanes deliver words with
+  matching tags again. The first frames after the lane leaves reset can carry
+  timestamps up to seven core cycles after their arrival at the pins. The trackers, the buffer and the
   output keep running, and the virtual lanes keep their places: frames lost
   during the reset are recovered by replay or by resynchronization.
 * ``core_rst_n``: everything is reset, the lanes included. The counters clear,
   the configuration returns to its reset values, every virtual lane is lost,
-  and ``trc_D_valid`` is low for the whole reset.
+  and ``trc_D_valid`` is low from the second ``core_clk`` edge after the pin
+  falls. After reset every lane has ``E``, ``A`` and ``O`` at zero, is lost
+  and has ``rv`` clear.
 
 While a domain is in reset its ports accept nothing: the lane words are not
 written, ``trc_D_valid`` is low, and ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low.
+``s_axi_arready`` are low. A ready that was high when ``core_rst_n`` fell can
+stay high for up to four core cycles, but ``cfg_clk_out`` has stopped by
+then, so no transfer completes.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
