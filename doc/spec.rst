@@ -196,25 +196,43 @@ A lane loses its place at reset and when its direction is enabled (both with
 ``rv`` clear), at a window overflow, and at an ACK or NACK after ``E``. While
 it is lost:
 
-* A good ACK before ``A`` is stale here too. A good ACK in ``[A, E)`` still
-  releases frames. A good ACK at or after ``E`` that is also at or after
-  ``R`` (or any such ACK while ``rv`` is clear) moves the floor: ``R`` becomes
-  ``ack_seq + 1``, ``rv`` is set, ``A = E``, and ``SKIPPED`` counts the step
+* A good ACK before ``A`` is stale here too, and so is one before ``R``
+  while ``rv`` is set: the other direction repeats its latest ACK in every
+  frame, and a repeat must not count again.
+* A good ACK in ``[A, E)`` still releases frames.
+* A good ACK at or after ``E`` that is also at or after ``R`` (or any such
+  ACK while ``rv`` is clear) moves the floor: ``R`` becomes ``ack_seq + 1``,
+  ``rv`` is set, ``A = E``, and ``SKIPPED`` counts the step
   ``ack_seq + 1 - R`` when ``rv`` was set.
-* A good NACK in ``[A, E]`` rewinds as usual and the lane regains its place,
-  because every frame before ``ack_seq`` is held or released. A good NACK
-  after ``E`` moves the floor to ``ack_seq`` as an ACK of ``ack_seq - 1``
-  would.
+* A good NACK whose ``ack_seq`` is before ``R`` while ``rv`` is set is stale.
+* A good NACK in ``[A, E]`` (and, while ``rv`` is set, at or after ``R``)
+  rewinds as usual and the lane regains its place, because every frame before
+  ``ack_seq`` is held or released. ``SKIPPED`` counts ``ack_seq - R`` when
+  ``rv`` was set.
+* A good NACK after ``E`` (and at or after ``R`` while ``rv`` is set) moves
+  the floor to ``ack_seq`` as an ACK of ``ack_seq - 1`` would.
 * A good data frame resynchronizes the lane when ``rv`` is clear or its
   ``seq`` is at or after ``R``, and the window is empty (``O = E``). It is
   accepted into its slot, ``O`` and ``A`` become ``seq``, ``E`` becomes
   ``seq + 1``, and ``SKIPPED`` counts ``seq - R`` when ``rv`` was set. Any
   other data frame is dropped as a replay.
+* A window overflow of a lane that is already lost counts in ``OVERFLOWS``
+  and leaves ``R`` and ``rv`` as they are. On a lane with its place it sets
+  ``R = E`` and sets ``rv``.
 
 Waiting for an empty window keeps a resynchronized frame from landing on a
 slot whose frame is still being read out. Read-out is faster than the line,
 so the wait is short. Following ACKs while lost keeps a replay of frames that
 were already emitted from being taken as a new place.
+
+The block's place on the link relies on one ordering: a frame's retry field
+reaches the other tracker only after this tracker has the results of the
+frames that the field acknowledges. The far receiver's turnaround and the
+other direction's frame make that true at the tap, and the other direction's
+result path has one register more than a lane's own (the hop register).
+
+A slot that the release unit skips because its ``valid`` bit is clear also
+moves ``O``.
 
 Order within a cycle
 ~~~~~~~~~~~~~~~~~~~~
@@ -470,19 +488,26 @@ NACK left:
   ``write``, because only then are its words in the buffer. Its ``valid`` bit
   is set and its descriptor written.
 * A good data frame that the rules accept but whose class is not ``write`` is
-  counted as its class says: ``noroom`` as a window overflow (the lane loses
-  its place with ``R = E``), ``replay`` and ``gap`` as such. This happens only
-  when an ACK, a NACK or an abort moved ``E`` between the header and the
-  result.
+  counted as its class says: ``noroom`` as a window overflow, ``replay`` and
+  ``gap`` as such. This happens when an ACK, a NACK or an abort moved ``E``,
+  or a slot return moved ``O``, between the header and the result.
+* A ``write`` frame that a reload cancelled (below) is judged and counted at
+  its result like any other frame but never committed, even if the rules
+  would accept it.
 * Any other good data frame is dropped and counted as the rules say.
 
-Whenever the commit stage changes ``E`` other than by accepting a frame,
-changes ``lost``, or does not accept a ``write`` frame, it reloads ``Eh`` and
-``lost_h`` from its own new values. The commit of a resynchronizing ``write``
-frame is the exception: the header stage already made the same change, and a
-reload would turn the frames behind it into gaps. A header classified in the
-same cycle sees the reloaded values. Frames of the same lane already in the queue are
-then judged at their own results, normally as gaps.
+The commit stage reloads ``Eh`` and ``lost_h`` from the lane's new ``E``
+and ``lost`` when an ACK or NACK moves ``E``, when the lane loses or regains
+its place, when a live ``write`` frame is not committed, and when the
+direction is enabled. A reload also cancels the lane's ``write`` frames still
+in the queue: their slots may be written again by a resynchronizing header
+before their results arrive, so they must never commit, and their results
+cause no further reload. Accepting a frame, a resynchronization included,
+never reloads; it only brings ``Eh`` and ``lost_h`` up to the new state when
+``lost_h`` is still set or ``Eh`` is before the new ``E``, without cancelling
+anything. A header classified in the same cycle sees the reloaded values, and
+reads the committed ``O``, ``E``, ``R`` and ``rv`` as they were at the start
+of that cycle.
 
 These are the only bypasses. The input cannot be stalled, and nothing waits
 for the descriptor array: the ``valid`` bits are flip-flops, so the NACK path

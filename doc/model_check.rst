@@ -1,0 +1,235 @@
+Model checking of the retry rules
+=================================
+
+The retry rules and the tracker pipeline are checked with two Murphi models
+in ``model/murphi``. ``link.m`` models the link messages, and ``tracker.m``
+models the tracker pipeline cycle by cycle. Run both with::
+
+   make -C model/murphi model
+
+The target generates each verifier with rumur, compiles it with
+``cc -O2 -mcx16``, runs it on four threads (``THREADS``) and fails when a
+model finds an error or runs past 300 s (``TIME_LIMIT``). Build outputs and
+logs go to ``BUILD``, by default ``/var/cache/llrt-build/murphi``. The target
+is not part of CI.
+
+Each fix that the models found necessary is a constant at the top of the
+model, and 1 selects the fixed rule. ``make -C model/murphi variants`` runs
+each fix switched off, one at a time, and reports the counterexample that
+returns. Every variant is expected to fail.
+
+
+Results
+-------
+
+==========  ==========  ===========  ========  ==========
+model       states      rules fired  run time  result
+==========  ==========  ===========  ========  ==========
+link        1,694,020   5,573,712    17 s      no error
+tracker     1,441,275   8,597,366    84 s      no error
+==========  ==========  ===========  ========  ==========
+
+Most of the tracker run is the liveness proof, which rumur runs on one
+thread.
+
+
+Link model
+----------
+
+The link model has one direction's far sender, the wire, the far receiver,
+the tap and the block's rules for one virtual lane. Each step is one message,
+applied whole.
+
+* The sender keeps a replay buffer of three frames, rewinds on a NACK, frees
+  frames on an ACK, and replays its unacknowledged frames on a timeout when
+  the link is idle.
+* The far receiver accepts in order, sends a NACK once for a damaged frame or
+  a gap, acknowledges cumulatively, and repeats its last ACK while the link
+  is idle.
+* Retry fields pass the tap before they reach the sender. The tap sees each
+  data frame as it is sent.
+* Faults, two in all: a frame damaged on the link, a frame lost on the tap
+  only, a retry field lost on the tap. In addition, one retry field can be
+  seen again later, as a replayed frame of the other direction repeats it.
+* The block keeps ``E``, ``A``, ``O``, ``lost``, ``R``, ``rv`` and the
+  ``valid`` bits as the retry rules state, and the release unit reads out
+  ``[O, A)`` in order at any time, so the output can stall for any length.
+
+Sizes: sequence numbers modulo 16 (half space 8), a window of two slots,
+four frames. The link starts at one of all 16 positions relative to the
+reset value of ``E``, so the sequence wraps and the reset value is on either
+side of the link.
+
+Four frames in a space of 16 keep every live and repeated sequence number
+within the half space. With a space of 8, a repeated field from four frames
+back is read as a future one. That is an artefact of the small space and not
+a fault of the rules, because the real space of 4,096 is far larger than the
+replay span.
+
+
+Tracker model
+-------------
+
+The tracker model runs the pipeline one core cycle per rule, for one virtual
+lane, with the same far side and faults as the link model.
+
+* In a cycle, a header can arrive (at most every second cycle, two-word
+  frames), the head of the four-entry queue can get its result (two or more
+  cycles after its header), the peer register can hold an ACK or NACK, and
+  the release unit can return the oldest slot.
+* The commit stage applies the peer field first and then judges the frame,
+  commits a ``write`` frame that the rules accept, counts the others by class
+  and reloads ``Eh`` and ``lost_h``.
+* The header stage classifies against ``Eh``, ``lost_h`` and the committed
+  ``O``, ``E``, ``R`` and ``rv`` as they were at the start of the cycle, with
+  the reload as the only bypass. A ``write`` frame's line is written in the
+  next cycle.
+* A slot return clears the ``valid`` bit and moves ``O`` at the end of the
+  cycle.
+* A retry field reaches the peer register only after the block has the
+  results of the frames that caused it, because the far receiver sends it
+  after those frames have passed the tap.
+
+Sizes: sequence numbers modulo 16, two slots, four frames, a sender window of
+two, two faults and one repeated field. The link starts at the reset value of
+``E``, two before it, or nine after it.
+
+
+Properties
+----------
+
+Both models check the following.
+
+=====================  ========================================================
+property               check
+=====================  ========================================================
+ownership              no frame is committed or written over a slot whose
+                       ``valid`` bit is set; every set ``valid`` bit belongs
+                       to a frame in ``[O, E)`` at its own slot
+data                   every emitted frame has sequence ``O``, was accepted by
+                       the far receiver, and (tracker) the slot holds that
+                       frame's own words
+order                  frames are emitted in increasing order, none twice
+count                  every accepted frame that is not emitted is counted in
+                       ``SKIPPED``, never twice, and frames are skipped only
+                       after a tap fault, a repeated field or an overflow
+place                  while a lane has its place, ``O <= A <= E`` and
+                       ``E - O`` is at most the window
+progress               from every state, the lane can catch up: every frame
+                       sent is accepted, and emitted or counted
+reclassification       (tracker) a frame that the rules accept but whose class
+                       is not ``write`` was in the queue when ``E``, ``lost``
+                       or ``O`` moved
+unexpected message     an ACK or NACK for which the rules give no outcome is
+                       an error
+=====================  ========================================================
+
+The frames before the lane's first resynchronization or first floor after
+reset are not part of the output record.
+
+
+Decisions
+---------
+
+* A frame damaged on the tap only is seen with its header intact, so the
+  header stage classifies it and the result aborts it. A damaged header that
+  names another virtual lane is not modelled.
+* "Any ACK while ``rv`` is clear" takes precedence over the stale test,
+  because ``E`` is an arbitrary reset value until the first floor.
+* An overflow sets ``rv`` with ``R = E``.
+* The release unit skips a slot whose ``valid`` bit is clear and moves ``O``
+  past it.
+* While a lane has its place, ``R`` and ``rv`` have no meaning and are left
+  undefined.
+
+
+Counterexamples
+---------------
+
+Each counterexample below is a testbench case. Sequence numbers are given
+relative to a start *n*.
+
+**M1, ACK below the floor while lost** (``IGNORE_BETWEEN_E_AND_R``). After
+reset the lane is lost with ``rv`` clear. A B frame carries ACK *n*, which
+sets ``R = n + 1``. The next B frame repeats ACK *n*. It is at or after
+``E``, not after ``R`` and not in ``[A, E)``, so no rule applies (a NACK of
+*n + 1* in the same place likewise). Every frame of the other direction
+repeats the latest ACK, so this happens at once. Fix: while a lane is lost,
+an ACK before ``R``, or a NACK whose ``ack_seq - 1`` is before ``R``, is
+stale.
+
+**M2, repeated NACK counts SKIPPED twice** (``NACK_BELOW_FLOOR_STALE``).
+Frame *n* resynchronizes the lane and is damaged on the link. NACK *n*
+rewinds ``E`` to *n*. The replay of *n* is lost on the tap, frames *n + 1*
+and *n + 2* are gaps. ACK *n + 1* makes the lane lost with ``R = n + 2`` and
+``SKIPPED = 2``. A replayed B frame repeats NACK *n*, which is in
+``[A, E]``, so the lane regains its place at *n*. ACK *n + 2* makes it lost
+again and adds 3, so ``SKIPPED`` is 5 for three frames. In the tracker, the
+same rule lets a NACK at the stale ``E`` regain the place above a floor
+without counting ``ack_seq - R``. Fix: while lost with ``rv`` set, a NACK
+before ``R`` is stale, and a NACK in ``[A, E]`` at or after ``R`` rewinds,
+regains the place and counts ``ack_seq - R`` in ``SKIPPED``.
+
+**M3, resynchronization followed by the next frame** (``RESYNC_ROOM_FROM_SEQ``).
+After reset (``O = E = 0``) the link is at 9. Frame 9 is classified
+``write`` (resynchronization), and frame 10 arrives two cycles later, before
+9's result. Its room test uses ``O = 0``, so it is ``noroom``. At its result
+the rules accept it, and it is counted as an overflow and the lane is lost
+again. Fix: after a ``write`` by resynchronization, the header stage counts
+room from that frame's ``seq`` until it commits (a speculative ``O``),
+including in the cycle of its commit.
+
+**M4, reload behind a queued write** (``FOLLOW_COMMIT``). The lane
+resynchronizes at 9, and frame 10 is queued as ``write``. Frame 9 commits
+and clears ``lost``, so the reload sets ``Eh = 10`` while 10 is in the
+queue. Frame 10 is lost, ACK 10 makes the lane lost and ``SKIPPED`` counts
+a frame that no fault removed. Fix: accepting a frame never reloads. After a
+commit, ``Eh`` and ``lost_h`` are reloaded only if ``lost_h`` is set or
+``Eh`` is before ``E``.
+
+**M5, overflow of a lost lane moves the floor back** (``NOROOM_KEEPS_FLOOR``).
+After reset, frames 3, 4 and 5 follow each other. 3 and 4 are ``write``, and
+5 is ``noroom``. ACK 3 arrives with 3's result, so the lane stays lost with
+``R = 4``, and 3 is not accepted. At 5's result the rules accept it as a
+resynchronization, but its class is ``noroom``, and "lose its place with
+``R = E``" sets ``R`` back to the stale ``E``. A repeated ACK 3 then counts 4
+in ``SKIPPED``. Fix: a ``noroom`` frame of a lane that is already lost counts
+an overflow and leaves ``R`` alone.
+
+**M6, resynchronized write over a queued frame** (``CANCEL_ON_RELOAD``).
+Frames 3 and 4 are queued as ``write`` (slots 1 and 0) after a
+resynchronization, and 5 is ``noroom``. ACK 3 reaches the lane before 3's
+result, so 3 is not accepted and the reload makes the header stage lost. The
+next header, 6, is classified as a resynchronization against the empty
+window and writes slot 0. Then 4 gets its result, the rules accept it as a
+resynchronization, and it commits slot 0, which holds 6's words. The block
+emits frame 4 with the data of frame 6. Fix: a reload cancels the lane's
+``write`` frames still in the queue; they are judged at their results but
+never committed and never cause another reload.
+
+**M7, reclassification after a slot return.** A frame is ``noroom`` at its
+header, the release unit returns a slot before its result, and the rules then
+accept it. It is counted as an overflow, which is the intended outcome
+because its words were not written. The specification's sentence that this
+happens only when an ACK, a NACK or an abort moved ``E`` should also name a
+slot return that moved ``O``. The model's check includes it.
+
+
+What the models leave out
+-------------------------
+
+* Four-word frames. Their second line is written two cycles later into the
+  same slot, which no other event writes in between.
+* More than one virtual lane, the release unit's arbitration between lanes,
+  and damaged headers that name another lane.
+* ``CTRL.ENABLE`` and a lane lost with ``rv`` clear while it still holds
+  accepted frames (enable in mid-traffic).
+* The exact result latency. Any latency of two or more cycles is allowed,
+  and a header is not offered when the four-entry queue is full, so the
+  queue depth itself is not checked.
+* Faults beyond two per run and one repeated retry field; sequences longer
+  than four frames. A link model with five frames and three faults (space
+  16) ran without error in 169 s on two threads but is not part of the
+  target.
+* The tracker model starts the link at three positions relative to the
+  reset value of ``E`` instead of all sixteen, to stay inside five minutes.
