@@ -202,25 +202,54 @@ module llrt_release (
     end
   end
 
-  // Line register and output word
+  // Line register, spare word and output word
 
-  logic [1:0]  held_words_q;
-  logic        word_select_q;
-  logic [1:0]  held_vl_q;
-  logic        held_line_q;
-  logic        held_four_q;
-  logic [7:0]  held_length_q;
-  logic [47:0] held_timestamp_q;
-  logic        take;
-  logic        capture;
-  logic [1:0]  word_number;
-  logic [8:0]  word_remaining;
-  logic [6:0]  word_bytes;
-  logic        out_gclk;
+  logic [1:0]   held_words_q;
+  logic         word_select_q;
+  logic [1:0]   held_vl_q;
+  logic         held_line_q;
+  logic         held_four_q;
+  logic [7:0]   held_length_q;
+  logic [47:0]  held_timestamp_q;
+  logic         spare_valid_q;
+  logic [511:0] spare_data_q;
+  logic         words_waiting;
+  logic         take;
+  logic         take_idle;
+  logic         capture;
+  logic         capture_free;
+  logic         capture_on_take;
+  logic         capture_early;
+  logic         capture_late;
+  logic         spare_load;
+  logic         spare_on_hold;
+  logic         spare_on_take;
+  logic [1:0]   word_number;
+  logic [8:0]   word_remaining;
+  logic [6:0]   word_bytes;
+  logic         out_gclk;
 
   // Take a word whenever the output register is free or leaving
-  assign take    = (held_words_q != 2'd0) & (~trc_valid | trc_ready);
-  assign capture = read_q & ((held_words_q == 2'd0) | ((held_words_q == 2'd1) & take));
+  assign words_waiting = spare_valid_q | (held_words_q != 2'd0);
+  assign take_idle     = words_waiting & ~trc_valid;
+  assign take          = take_idle | (words_waiting & trc_ready);
+
+  // A first line needs the line register empty after this cycle's take.
+  // A second line may also leave one word of the first line behind, and
+  // that word moves to the spare, so a stall on word 0 or 1 never costs
+  // a read cycle in the middle of a frame. A full spare always comes with
+  // two held words, and the spare drains before the line register.
+  assign capture_free    = (held_words_q == 2'd0) | ((held_words_q == 2'd1) & issue_line_q);
+  assign capture_on_take = (held_words_q == 2'd1) | ((held_words_q == 2'd2) & issue_line_q & ~spare_valid_q);
+
+  // Split on trc_ready, which arrives late, so that it passes two gates
+  assign capture_early = read_q & (capture_free | (capture_on_take & take_idle));
+  assign capture_late  = read_q & capture_on_take & words_waiting;
+  assign capture       = capture_early | (capture_late & trc_ready);
+
+  assign spare_on_hold = read_q & issue_line_q & ~spare_valid_q & (held_words_q == 2'd1);
+  assign spare_on_take = read_q & issue_line_q & ~spare_valid_q & (held_words_q == 2'd2);
+  assign spare_load    = take ? spare_on_take : spare_on_hold;
 
   assign rd_capture = capture;
 
@@ -228,13 +257,19 @@ module llrt_release (
     if (rst) begin
       held_words_q  <= 2'd0;
       word_select_q <= 1'b0;
+      spare_valid_q <= 1'b0;
       retry_q       <= 1'b0;
     end else begin
       retry_q <= read_q & ~capture;
+      if (spare_load) begin
+        spare_valid_q <= 1'b1;
+      end else if (take) begin
+        spare_valid_q <= 1'b0;
+      end
       if (capture) begin
         held_words_q  <= 2'd2;
         word_select_q <= 1'b0;
-      end else if (take) begin
+      end else if (take & ~spare_valid_q) begin
         held_words_q  <= held_words_q - 2'd1;
         word_select_q <= 1'b1;
       end
@@ -242,6 +277,7 @@ module llrt_release (
   end
 
   logic held_gclk;
+  logic spare_gclk;
 
   llrt_clock_gate held_gate (
     .clk     (clk),
@@ -258,6 +294,18 @@ module llrt_release (
     held_timestamp_q <= issue_timestamp_q;
   end
 
+  // Save word 1 of a four-word frame, the first line's high half
+  llrt_clock_gate spare_gate (
+    .clk     (clk),
+    .enable  (spare_load),
+    .test_en (test_en),
+    .gclk    (spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    spare_data_q <= line[1023:512];
+  end
+
   // Return a slot once its last line is captured, or at a skip
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,7 +317,8 @@ module llrt_release (
   end
 
   // Bytes in word i: min(64, max(0, length - 64 i))
-  assign word_number    = {held_line_q, word_select_q};
+  // The spare word is word 1, and the held fields already describe its frame
+  assign word_number    = spare_valid_q ? 2'd1 : {held_line_q, word_select_q};
   assign word_remaining = {1'b0, held_length_q} - {1'b0, word_number, 6'd0};
 
   always_comb begin
@@ -290,7 +339,13 @@ module llrt_release (
   );
 
   always_ff @(posedge out_gclk) begin
-    trc_data      <= word_select_q ? line[1023:512] : line[511:0];
+    if (spare_valid_q) begin
+      trc_data <= spare_data_q;
+    end else if (word_select_q) begin
+      trc_data <= line[1023:512];
+    end else begin
+      trc_data <= line[511:0];
+    end
     trc_vl        <= held_vl_q;
     trc_sof       <= word_number == 2'd0;
     trc_eof       <= held_four_q ? word_number == 2'd3 : word_number == 2'd1;

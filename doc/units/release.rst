@@ -11,7 +11,9 @@ Pipeline
 
 A frame moves through four registers: the next line (``next_*``), the line
 being read (``issue_*``), the line register in the frame buffer with its word
-fields (``held_*``), and the output register (``trc_*``).
+fields (``held_*``), and the output register (``trc_*``). A one-word spare
+register (``spare_data_q``) sits beside the line register for word 1 of a
+four-word frame.
 
 =====  ==================  ===========================================================
 cycle  stage               work
@@ -45,25 +47,49 @@ the new ``O``.
 Output and backpressure
 -----------------------
 
-The line register is filled only when it will be empty at the end of the
-capture cycle. When ``trc_ready`` is low and the line register is still
-full, the capture is refused and the same line is read again in the next read
-cycle (``retry_q``); the next line waits. This keeps the SRAM read data
-registered at the macros without a second line buffer.
+The output register takes the next word whenever it is empty or its word
+leaves. It takes the spare word first, then the words of the line register
+in order.
 
-``trc_ready`` reaches only the output register's clock gate, the line and
-word field clock gates, and a few control flops (``trc_valid``, the held
-word count, ``retry_q``, the slot returns and ``ev_emit``). Every ``trc_*``
-output comes from a flop.
+The line register takes a read line at the end of the capture cycle under
+these conditions:
 
-================  =========================================
-output            value
-================  =========================================
-``trc_sof``       word 0
-``trc_eof``       word 1 of a two-word frame, word 3 of a four-word frame
-``trc_bytes``     ``min(64, max(0, length - 64*i))``
-``trc_timestamp`` the descriptor's timestamp, on every word
-================  =========================================
+=========================  ===================================================
+line                       taken when, after this cycle's output take
+=========================  ===================================================
+line 0 of a frame          the line register is empty
+line 1 of a four-word      the line register holds at most one word, which
+frame                      then moves to the spare (word 1 of the same frame)
+=========================  ===================================================
+
+The spare covers the case in which ``trc_ready`` is low while word 0 or word
+1 is offered. Line 1 is then still taken in its first read cycle, so words 2
+and 3 follow word 1 directly. When a line is refused, the same line is read
+again in the next read cycle (``retry_q``) and the next line waits. Line 1 is
+refused only when both words of line 0 are still held and the output register
+is full, and those three words cover the two cycles until the line is read
+again. The words of a frame therefore leave on consecutive cycles whenever
+``trc_ready`` is high. A refused line 0 delays only the start of its frame.
+
+The spare costs 513 flops per direction (512 data flops behind their own
+clock gate, and ``spare_valid_q``), and it widens the output data select from
+two inputs to three. The SRAM read data stays registered at the macros.
+
+``trc_ready`` reaches only the clock gates of the output register, the line
+register, the word fields and the spare, and a few control flops
+(``trc_valid``, the held word count, ``spare_valid_q``, ``retry_q``, the slot
+returns and ``ev_emit``). The take and capture enables are split into terms
+from flops and one late term with ``trc_ready``. Every ``trc_*`` output comes
+from a flop.
+
+=================  ==========================================================
+output             value
+=================  ==========================================================
+``trc_sof``        word 0
+``trc_eof``        word 1 of a two-word frame, word 3 of a four-word frame
+``trc_bytes``      ``min(64, max(0, length - 64*i))``, with *i* = 1 for the spare
+``trc_timestamp``  the descriptor's timestamp, on every word
+=================  ==========================================================
 
 Slot returns
 ------------

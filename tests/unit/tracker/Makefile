@@ -13,7 +13,7 @@ SOURCES := \
   $(REPO)/rtl/llrt_clock_gate.sv \
   $(REPO)/model/fakeram_256x128.sv \
   $(REPO)/model/fakeregfile_128x64.sv \
-  icg_model.sv
+  $(REPO)/model/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: all lint sim clean
 
@@ -23,10 +23,11 @@ lint:
 	@echo "lint: verilator -Wall"
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-DECLFILENAME $(SOURCES)
 	@echo "lint: yosys read_slang"
-	yosys -q -p "read_slang $(SOURCES) --top llrt_retry_tracker --top llrt_frame_buffer --top llrt_release"
+	yosys -q -p "read_slang -D SYNTHESIS --ignore-assertions $(SOURCES) --top llrt_retry_tracker --top llrt_frame_buffer --top llrt_release"
 
 $(BUILD)/obj/Vtb_tracker: $(SOURCES) tb_tracker.sv
 	@echo "build: $(BUILD)/obj"
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_tracker -Mdir $(BUILD)/obj $(SOURCES) tb_tracker.sv -o Vtb_tracker >$(BUILD)/build.log
 

@@ -4,7 +4,7 @@
 
 module tb_tracker;
 
-  localparam int CYCLES = 3000;
+  localparam int CYCLES = 3900;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -224,6 +224,9 @@ module tb_tracker;
   int rewinds = 0;
   int skipped = 0;
   int nack_with_read = 0;
+  int stalled_first_words = 0;
+  bit frame_open = 1'b0;
+  int open_vl = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -238,6 +241,23 @@ module tb_tracker;
         nack_with_read++;
       end
     end
+    // Check words of a frame back to back and never interleaved
+    if (!rst && frame_open && trc_ready && !trc_valid) begin
+      $display("ERROR cycle %0d: gap inside a frame of lane %0d while ready was high", cycle, open_vl);
+      errors++;
+    end
+    if (!rst && trc_valid && trc_ready && frame_open && int'(trc_vl) != open_vl) begin
+      $display("ERROR cycle %0d: lane %0d word inside a frame of lane %0d", cycle, trc_vl, open_vl);
+      errors++;
+    end
+    if (!rst && trc_valid && !trc_ready && trc_sof) begin
+      stalled_first_words++;
+    end
+    if (!rst && trc_valid && trc_ready) begin
+      frame_open <= !trc_eof;
+      open_vl    <= int'(trc_vl);
+    end
+
     if (!rst && trc_valid && trc_ready) begin
       int v;
       int k;
@@ -308,11 +328,57 @@ module tb_tracker;
     end
   endtask
 
+  // Check the counters against their values at the start of a case
+  int case_base [6];
+
+  task automatic check_case(string step, int accept_count, int replay_count, int gap_count, int overflow_count,
+                            int rewind_count, int skipped_count);
+    int now [6];
+    now = '{accepts, replays, gaps, overflows, rewinds, skipped};
+    $display("%-10s cycle %4d: accepted %0d replays %0d gaps %0d overflows %0d rewinds %0d skipped %0d in this case, lost %b",
+             step, cycle, now[0] - case_base[0], now[1] - case_base[1], now[2] - case_base[2], now[3] - case_base[3],
+             now[4] - case_base[4], now[5] - case_base[5], lost);
+    if (now[0] - case_base[0] != accept_count || now[1] - case_base[1] != replay_count
+        || now[2] - case_base[2] != gap_count || now[3] - case_base[3] != overflow_count
+        || now[4] - case_base[4] != rewind_count || now[5] - case_base[5] != skipped_count) begin
+      $display("ERROR %s: expected accepted %0d replays %0d gaps %0d overflows %0d rewinds %0d skipped %0d",
+               step, accept_count, replay_count, gap_count, overflow_count, rewind_count, skipped_count);
+      errors++;
+    end
+  endtask
+
+  task automatic check_lost(string step, int vl, bit expected_lost);
+    if (lost[vl] !== expected_lost) begin
+      $display("ERROR %s: lane %0d lost is %b, expected %b", step, vl, lost[vl], expected_lost);
+      errors++;
+    end
+  endtask
+
+  task automatic check_emitted(string step);
+    for (int v = 0; v < 4; v++) begin
+      if (expected[v].size() != 0) begin
+        $display("ERROR %s: lane %0d has %0d frames not emitted", step, v, expected[v].size());
+        errors++;
+        expected[v].delete();
+      end
+    end
+  endtask
+
   task automatic wait_until(int c);
     while (cycle < c) begin
       @(posedge clk);
     end
     #0.1;
+  endtask
+
+  // Reset the units for three cycles and take the counters as the case base
+  task automatic start_case(int c);
+    wait_until(c);
+    rst = 1'b1;
+    wait_until(c + 3);
+    rst = 1'b0;
+    case_base = '{accepts, replays, gaps, overflows, rewinds, skipped};
+    $display("case       cycle %4d: reset, every lane lost", cycle);
   endtask
 
   initial begin
@@ -433,6 +499,58 @@ module tb_tracker;
       s_ready[i] = random_state[16] | random_state[17];
     end
 
+    // M1: repeated ACK below the floor and NACKs before R are stale
+    peer(3010, ACK, 0, 5);
+    peer(3014, ACK, 0, 5);
+    peer(3018, NACK, 0, 6);
+    peer(3022, NACK, 0, 0);
+    send(3040, 0, 6, 0, 0);
+    send(3042, 0, 7, 0, 0);
+    peer(3060, ACK, 0, 7);
+
+    // M2: a repeated NACK below the floor does not regain the place
+    send(3160, 1, 20, 0, 0);
+    peer(3170, NACK, 1, 20);
+    send(3180, 1, 20, 1, 0, 1'b0);
+    send(3184, 1, 21, 0, 0);
+    send(3186, 1, 22, 0, 0);
+    peer(3200, ACK, 1, 21);
+    peer(3206, NACK, 1, 20);
+    peer(3212, ACK, 1, 22);
+    send(3220, 1, 23, 0, 0);
+    peer(3230, ACK, 1, 23);
+
+    // M4: no reload at a resync commit, none from a cancelled write
+    send(3310, 2, 9, 0, 0);
+    send(3312, 2, 10, 0, 0);
+    send(3314, 2, 11, 0, 0);
+    send(3316, 2, 12, 0, 0);
+    peer(3330, ACK, 2, 12);
+    send(3360, 2, 13, 0, 0, 1'b0);
+    send(3362, 2, 14, 0, 0);
+    send(3364, 2, 13, 1, 0);
+    send(3366, 2, 14, 1, 0);
+    send(3368, 2, 15, 0, 0);
+    peer(3380, ACK, 2, 15);
+
+    // M5: a noroom frame of a lost lane leaves the floor
+    for (int i = 0; i < 32; i++) begin
+      send(3460 + 2 * i, 3, i, 0, 0);
+    end
+    send(3524, 3, 32, 0, 0);
+    peer(3525, NACK, 3, 0);
+    peer(3526, ACK, 3, 0);
+    peer(3534, ACK, 3, 0);
+    send(3540, 3, 1, 1, 0);
+    peer(3550, ACK, 3, 1);
+
+    // M6: a resync header over the slot of a cancelled write
+    send(3660, 0, 3, 0, 0);
+    peer(3661, ACK, 0, 3);
+    send(3662, 0, 4, 0, 0);
+    send(3664, 0, 36, 0, 0);
+    peer(3680, ACK, 0, 36);
+
     repeat (5) @(posedge clk);
     rst = 1'b0;
 
@@ -464,14 +582,77 @@ module tb_tracker;
     end
     check_counts("stream", 452, 2, 1, 1, 3, 5);
 
-    wait_until(CYCLES - 10);
+    wait_until(2990);
     check_counts("stall", 512, 2, 1, 1, 3, 5);
-    for (int v = 0; v < 4; v++) begin
-      if (expected[v].size() != 0) begin
-        $display("ERROR lane %0d: %0d frames not emitted", v, expected[v].size());
-        errors++;
-      end
+    $display("stall      %0d cycles with ready low on a first word", stalled_first_words);
+    if (stalled_first_words == 0) begin
+      $display("ERROR stall: ready was never low on a first word");
+      errors++;
     end
+    check_emitted("stall");
+
+    // Run each model-check case from a reset
+    start_case(3000);
+    expect_frame(3040);
+    expect_frame(3042);
+    wait_until(3030);
+    check_case("m1 stale", 0, 0, 0, 0, 0, 0);
+    check_lost("m1 stale", 0, 1'b1);
+    wait_until(3140);
+    check_case("m1 resync", 2, 0, 0, 0, 0, 0);
+    check_lost("m1 resync", 0, 1'b0);
+    check_emitted("m1");
+
+    start_case(3150);
+    expect_frame(3220);
+    wait_until(3204);
+    check_case("m2 lost", 1, 0, 2, 0, 1, 2);
+    check_lost("m2 lost", 1, 1'b1);
+    wait_until(3210);
+    check_case("m2 repeat", 1, 0, 2, 0, 1, 2);
+    check_lost("m2 repeat", 1, 1'b1);
+    wait_until(3216);
+    check_case("m2 floor", 1, 0, 2, 0, 1, 3);
+    wait_until(3290);
+    check_case("m2 resync", 2, 0, 2, 0, 1, 3);
+    check_lost("m2 resync", 1, 1'b0);
+    check_emitted("m2");
+
+    start_case(3300);
+    for (int i = 0; i < 4; i++) begin
+      expect_frame(3310 + 2 * i);
+    end
+    expect_frame(3364);
+    expect_frame(3366);
+    expect_frame(3368);
+    wait_until(3350);
+    check_case("m4 resync", 4, 0, 0, 0, 0, 0);
+    check_lost("m4 resync", 2, 1'b0);
+    wait_until(3440);
+    check_case("m4 cancel", 7, 0, 1, 0, 0, 0);
+    check_lost("m4 cancel", 2, 1'b0);
+    check_emitted("m4");
+
+    start_case(3450);
+    expect_frame(3540);
+    wait_until(3532);
+    check_case("m5 noroom", 32, 0, 0, 1, 1, 1);
+    check_lost("m5 noroom", 3, 1'b1);
+    wait_until(3538);
+    check_case("m5 repeat", 32, 0, 0, 1, 1, 1);
+    wait_until(3640);
+    check_case("m5 resync", 33, 0, 0, 1, 1, 1);
+    check_lost("m5 resync", 3, 1'b0);
+    check_emitted("m5");
+
+    start_case(3650);
+    expect_frame(3664);
+    wait_until(3720);
+    check_case("m6 cancel", 1, 1, 0, 0, 0, 32);
+    check_lost("m6 cancel", 0, 1'b0);
+    wait_until(CYCLES - 10);
+    check_emitted("m6");
+
     $display("emitted %0d frames, %0d words", emitted, words_out);
     if (errors == 0) begin
       $display("PASS");
