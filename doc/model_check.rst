@@ -13,24 +13,46 @@ model finds an error or runs past 300 s (``TIME_LIMIT``). Build outputs and
 logs go to ``BUILD``, by default ``/var/cache/llrt-build/murphi``. The target
 is not part of CI.
 
-Each fix that the models found necessary is a constant at the top of the
-model, and 1 selects the fixed rule. ``make -C model/murphi variants`` runs
-each fix switched off, one at a time, and reports the counterexample that
-returns. Every variant is expected to fail.
+Every fix that the models found (M1 to M7 below) is now a rule of the
+specification. Each one that changes the rules is still a constant at the top
+of the model. The default, 1, is the specification's rule and 0 the earlier
+text. ``make -C model/murphi variants`` runs each fix switched off, one at a
+time, and expects a counterexample from every one.
+
+``tracker.m`` also holds ``EMPTY_WINDOW_FLOOR``. It is 0 by default, and 1
+selects the rule proposed under T1 below, which the specification does not
+contain.
 
 
 Results
 -------
 
-==========  ==========  ===========  ========  ==========
-model       states      rules fired  run time  result
-==========  ==========  ===========  ========  ==========
-link        1,694,020   5,573,712    17 s      no error
-tracker     1,441,275   8,597,366    84 s      no error
-==========  ==========  ===========  ========  ==========
+The run on four threads gave:
 
-Most of the tracker run is the liveness proof, which rumur runs on one
-thread.
+==========  ==========  ===========  ========  ==============================
+model       states      rules fired  run time  result
+==========  ==========  ===========  ========  ==============================
+link        12,501,722  44,422,142   155 s     no error
+tracker     1,428,244   8,478,334    84 s      progress violated (T1 below)
+==========  ==========  ===========  ========  ==============================
+
+The tracker was also run with ``EMPTY_WINDOW_FLOOR = 1``. See T1 for that
+result. Most of each run is the progress proof, which rumur runs on one
+thread. Without the enable rules (``ENABLES = 0``) the link model has
+1,805,921 states and passes in 21 s.
+
+=====================================  ==============================================
+variant                                counterexample
+=====================================  ==============================================
+link, ``IGNORE_BETWEEN_E_AND_R``       unspecified ACK in ``[E, R)`` while lost
+link, ``NACK_BELOW_FLOOR_STALE``       ``SKIPPED`` counts twice
+tracker, ``IGNORE_BETWEEN_E_AND_R``    unspecified ACK in ``[E, R)`` while lost
+tracker, ``NACK_BELOW_FLOOR_STALE``    ``SKIPPED`` counts twice
+tracker, ``FOLLOW_COMMIT``             a frame skipped without a fault
+tracker, ``RESYNC_ROOM_FROM_SEQ``      a frame reclassified without a move of ``E``
+tracker, ``NOROOM_KEEPS_FLOOR``        ``SKIPPED`` counts twice
+tracker, ``CANCEL_ON_RELOAD``          a frame skipped without a fault
+=====================================  ==============================================
 
 
 Link model
@@ -54,6 +76,15 @@ applied whole.
 * The block keeps ``E``, ``A``, ``O``, ``lost``, ``R``, ``rv`` and the
   ``valid`` bits as the retry rules state, and the release unit reads out
   ``[O, A)`` in order at any time, so the output can stall for any length.
+* An ACK or NACK is tested in the specification's order. A field before
+  ``A`` is stale first, also on a lost lane with ``rv`` clear. A field before
+  ``R`` while ``rv`` is set comes next, and only then ``[A, E)`` or
+  ``[A, E]``. A NACK after ``E`` at ``R`` moves the floor by zero.
+* The direction can be disabled once and enabled again at any point. While
+  it is disabled, data frames are dropped without a count and ACKs and NACKs
+  are still applied, because the specification stops only the acceptance of
+  data frames. The enable makes the lane lost with ``rv`` clear and keeps its
+  ``E``, ``A``, ``O`` and frames, so the lane can hold accepted frames.
 
 Sizes: sequence numbers modulo 16 (half space 8), a window of two slots,
 four frames. The link starts at one of all 16 positions relative to the
@@ -124,8 +155,10 @@ unexpected message     an ACK or NACK for which the rules give no outcome is
                        an error
 =====================  ========================================================
 
-The frames before the lane's first resynchronization or first floor after
-reset are not part of the output record.
+The output record starts again at each resynchronization or floor that a
+lane with ``rv`` clear takes, after reset or after an enable, behind the
+frames that the lane still holds. After an enable, the progress property also
+accepts a lost lane that holds nothing and waits for its next data frame.
 
 
 Decisions
@@ -134,8 +167,8 @@ Decisions
 * A frame damaged on the tap only is seen with its header intact, so the
   header stage classifies it and the result aborts it. A damaged header that
   names another virtual lane is not modelled.
-* "Any ACK while ``rv`` is clear" takes precedence over the stale test,
-  because ``E`` is an arbitrary reset value until the first floor.
+* A frame damaged on the tap, a frame dropped while the direction is
+  disabled, and an enable each excuse a later ``SKIPPED`` count.
 * An overflow sets ``rv`` with ``R = E``.
 * The release unit skips a slot whose ``valid`` bit is clear and moves ``O``
   past it.
@@ -147,7 +180,9 @@ Counterexamples
 ---------------
 
 Each counterexample below is a testbench case. Sequence numbers are given
-relative to a start *n*.
+relative to a start *n*. M1 to M7 were found against the earlier text, and
+their fixes are now the specification's rules. T1 is found against the
+current text.
 
 **M1, ACK below the floor while lost** (``IGNORE_BETWEEN_E_AND_R``). After
 reset the lane is lost with ``rv`` clear. A B frame carries ACK *n*, which
@@ -211,8 +246,34 @@ never committed and never cause another reload.
 header, the release unit returns a slot before its result, and the rules then
 accept it. It is counted as an overflow, which is the intended outcome
 because its words were not written. The specification's sentence that this
-happens only when an ACK, a NACK or an abort moved ``E`` should also name a
+happens only when an ACK, a NACK or an abort moved ``E`` now also names a
 slot return that moved ``O``. The model's check includes it.
+
+**T1, lane that never regains its place after reset.** After reset ``E``,
+``A`` and ``O`` are 0 and the link is at 9, so in a space of 16 every ACK
+from 9 to 12 reads as before ``A``. Frame 9 is damaged on the tap only and is
+classified ``write`` as a resynchronization. Frame 10 follows it back to back
+and is also ``write``. The result of 9 is bad, the reload cancels 10, and 10
+is judged at its result but not committed. The far receiver takes 9 and 10
+and sends ACK 10, which is stale because it is before ``A``. Frame 11 is
+damaged on the tap and cancels 12 in the same way. ACK 11 (seen twice) and
+ACK 12 are stale as well. When the traffic ends the lane is still lost with
+``rv`` clear. No frame was emitted or counted, so the progress property
+fails. No frame is emitted wrongly and no count is wrong, and under
+continued traffic the lane resynchronizes on the first good data frame that a
+reload does not cancel. In the real space of 4,096 this happens whenever the
+link is more than 2,047 frames from the reset value of ``E``. The earlier
+rule moved the floor on such an ACK. The same end state, a lane that holds
+nothing and waits for a data frame, also follows an enable (link model).
+
+A proposed rule that lets an ACK before ``A`` set the floor of a lost lane
+with ``rv`` clear and an empty window (``EMPTY_WINDOW_FLOOR = 1``) was run
+(1,445,034 states, 81 s) and does not close T1. The floor moves to 11 while
+``A`` and ``E`` stay at 0, so ACKs 12 and 13 are again before ``A``. A rule
+that closes it must keep the stale test of a lost lane with an empty window
+relative to ``R`` rather than ``A``, for example by moving ``O``, ``A`` and
+``E`` to ``R`` whenever the floor of such a lane moves. That rule has not
+been checked.
 
 
 What the models leave out
@@ -222,8 +283,9 @@ What the models leave out
   same slot, which no other event writes in between.
 * More than one virtual lane, the release unit's arbitration between lanes,
   and damaged headers that name another lane.
-* ``CTRL.ENABLE`` and a lane lost with ``rv`` clear while it still holds
-  accepted frames (enable in mid-traffic).
+* ``CTRL.ENABLE`` in the tracker model. The link model has one disable and
+  one enable, but the disabled period is limited by the four frames of the
+  run, and no sequence wraps in it.
 * The exact result latency. Any latency of two or more cycles is allowed,
   and a header is not offered when the four-entry queue is full, so the
   queue depth itself is not checked.
@@ -233,3 +295,25 @@ What the models leave out
   target.
 * The tracker model starts the link at three positions relative to the
   reset value of ``E`` instead of all sixteen, to stay inside five minutes.
+
+
+Enable in mid-traffic
+---------------------
+
+A lane that is enabled while it holds accepted frames in ``[A, E)`` is lost
+with ``rv`` clear. An ACK before ``A`` is stale, an ACK in ``[A, E)``
+releases up to it, and an ACK at or after ``E`` moves the floor and sets
+``A = E``. That release is safe. The ACK is cumulative, so the far receiver
+has accepted every sequence up to ``ack_seq``, and the lane accepted each
+frame of ``[A, E)`` in order at its own sequence. A replay carries the same
+frame at the same sequence, so the frames released are exactly the ones that
+the far receiver accepted. The link model checks this with the enable at
+every point (every emitted frame was accepted by the far receiver) and finds
+no error. The argument needs the ACK and the held frames to be less than
+2,048 sequence numbers apart. Because ACKs are still applied while the
+direction is disabled, the first ACK at or after ``E`` releases the held
+frames before the enable, so the lane cannot hold them across a longer
+disabled period. Under the earlier order, which set the floor on any ACK
+while ``rv`` was clear, a stale ACK before ``A`` would have released frames
+that the far receiver had not acknowledged. That case follows from the
+rules and was not run.

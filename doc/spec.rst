@@ -196,10 +196,11 @@ A lane loses its place at reset and when its direction is enabled (both with
 ``rv`` clear), at a window overflow, and at an ACK or NACK after ``E``. While
 it is lost:
 
-* A good ACK before ``A`` is stale here too, and so is one before ``R``
-  while ``rv`` is set: the other direction repeats its latest ACK in every
-  frame, and a repeat must not count again.
-* A good ACK in ``[A, E)`` still releases frames.
+* A good ACK before ``A`` is stale here too.
+* A good ACK in ``[A, E)`` still releases frames, whatever ``R`` is.
+* A good ACK at or after ``E`` but before ``R`` while ``rv`` is set is stale:
+  the other direction repeats its latest ACK in every frame, and a repeat
+  must not count again.
 * A good ACK at or after ``E`` that is also at or after ``R`` (or any such
   ACK while ``rv`` is clear) moves the floor: ``R`` becomes ``ack_seq + 1``,
   ``rv`` is set, ``A = E``, and ``SKIPPED`` counts the step
@@ -219,6 +220,11 @@ it is lost:
 * A window overflow of a lane that is already lost counts in ``OVERFLOWS``
   and leaves ``R`` and ``rv`` as they are. On a lane with its place it sets
   ``R = E`` and sets ``rv``.
+
+Until a lane has synchronized once after reset or enable (``rv`` clear and
+nothing held), its frames are not tracked: a frame that is damaged, or
+cancelled behind a damaged one, is neither emitted nor counted, and the lane
+waits for its next good data frame.
 
 Waiting for an empty window keeps a resynchronized frame from landing on a
 slot whose frame is still being read out. Read-out is faster than the line,
@@ -331,7 +337,8 @@ Enable
 ``CTRL.ENABLE_A`` and ``CTRL.ENABLE_B`` start at zero. While a direction is
 disabled, its lanes are still captured and aligned, and its frames' retry
 fields still reach the other direction, but its tracker accepts no data frame.
-Frames already released still drain to the output. When a direction is
+Frames already released still drain to the output, and the tracker still
+applies the other direction's ACKs and NACKs. When a direction is
 enabled, each of its virtual lanes loses its place with ``rv`` clear and
 resynchronizes on its next good data frame once its window is empty.
 
@@ -449,7 +456,8 @@ Header stage
 The aligner's first word of a frame is registered, and in the next cycle the
 tracker classifies the frame against its speculative copy of the lane's
 state, ``Eh`` and ``lost_h``, and the committed ``O``, ``E``, ``R`` and
-``rv``, as the commit of that same cycle left them:
+``rv`` as they are at the start of the classification cycle, that is, as the
+commits of earlier cycles left them:
 
 ===========  ===========================================================================
 class        condition

@@ -1,9 +1,12 @@
 -- Retry link messages
 
 const
-  -- Select the rules: 0 as the specification writes them, 1 with the fix
+  -- Select the rules: 1 as the specification writes them, 0 as the earlier text
   IGNORE_BETWEEN_E_AND_R: 1;
   NACK_BELOW_FLOOR_STALE: 1;
+
+  -- Disable and enable the direction once in mid-traffic
+  ENABLES: 1;
 
   SEQ_SPACE: 16;
   HALF: 8;
@@ -19,6 +22,8 @@ type
   seq_t: 0..SEQ_SPACE-1;
   slot_t: 0..SLOTS-1;
   count_t: 0..FRAMES;
+  origin_t: -(FRAMES + 4*SEQ_SPACE)..FRAMES;
+  control_t: enum { ENABLED, DISABLED };
   kind_t: enum { ACK, NACK };
   message_t: record
     kind: kind_t;
@@ -49,6 +54,10 @@ var
   faults_left: 0..FAULTS;
   stale_left: 0..STALE_REPEATS;
 
+  -- Direction enable
+  control: control_t;
+  enables_left: 0..ENABLES;
+
   -- Block lane state
   E: seq_t;
   A: seq_t;
@@ -63,7 +72,7 @@ var
   emitted: count_t;
   emit_floor: count_t;
   skipped: 0..4*SEQ_SPACE;
-  origin: count_t;
+  origin: origin_t;
   excused: boolean;
 
 -- Sequence arithmetic
@@ -160,6 +169,22 @@ begin
   end;
 end;
 
+-- Restart the output record at a frame, behind the frames still held
+procedure start_record(frame: count_t);
+var held: 0..SLOTS;
+begin
+  held := 0;
+  for i: slot_t do
+    if valid[i] then
+      held := held + 1;
+    end;
+  end;
+  origin := frame - held - emitted - skipped;
+  if held = 0 then
+    emit_floor := frame;
+  end;
+end;
+
 procedure commit(frame: count_t);
 var slot: slot_t;
 begin
@@ -176,9 +201,7 @@ begin
   if rv then
     count_skipped(distance(inc(s), R));
   else
-    -- Start the output record after the frame named
-    origin := floor_frame;
-    emit_floor := floor_frame;
+    start_record(floor_frame);
   end;
   R := inc(s);
   rv := true;
@@ -187,28 +210,24 @@ end;
 
 procedure apply_ack(s: seq_t; frame: count_t);
 begin
-  if !lost then
-    if before(s, A) then
-      -- stale
-    elsif before(s, E) then
+  if before(s, A) then
+    -- stale
+  elsif !lost then
+    if before(s, E) then
       A := inc(s);
     else
       count_skipped(distance(inc(s), E));
       A := E;
       lose(inc(s));
     end;
+  elsif rv & before(s, R) & IGNORE_BETWEEN_E_AND_R = 1 then
+    -- A repeat of an ACK that already moved the floor
+  elsif before(s, E) then
+    A := inc(s);
+  elsif !rv | at_or_after(s, R) then
+    move_floor(s, frame + 1);
   else
-    if !before(s, A) & before(s, E) then
-      A := inc(s);
-    elsif !rv | at_or_after(s, R) then
-      move_floor(s, frame + 1);
-    elsif before(s, A) then
-      -- stale
-    else
-      if IGNORE_BETWEEN_E_AND_R = 0 then
-        error "unspecified: ACK in [E, R) while lost";
-      end;
-    end;
+    error "unspecified: ACK in [E, R) while lost";
   end;
 end;
 
@@ -216,24 +235,21 @@ procedure apply_nack(s: seq_t; frame: count_t);
 begin
   if before(s, A) then
     -- stale
+  elsif lost & rv & before(s, R)
+        & (at_or_after(E, s) ? NACK_BELOW_FLOOR_STALE = 1 : IGNORE_BETWEEN_E_AND_R = 1) then
+    -- The far receiver has accepted R - 1, so the NACK is a repeat
   elsif at_or_after(E, s) then
-    if lost & rv & before(s, R) & NACK_BELOW_FLOOR_STALE = 1 then
-      -- The far receiver has accepted R - 1, so the NACK is a repeat
-    else
-      if lost & rv & NACK_BELOW_FLOOR_STALE = 1 then
-        count_skipped(distance(s, R));
-      end;
-      discard_from(s);
-      A := s;
-      E := s;
-      if lost & !rv then
-        -- Start the output record at the frame named
-        origin := frame;
-        emit_floor := frame;
-      end;
-      if lost then
-        regain();
-      end;
+    if lost & rv & NACK_BELOW_FLOOR_STALE = 1 then
+      count_skipped(distance(s, R));
+    end;
+    discard_from(s);
+    A := s;
+    E := s;
+    if lost & !rv then
+      start_record(frame);
+    end;
+    if lost then
+      regain();
     end;
   elsif !lost then
     count_skipped(distance(s, E));
@@ -245,15 +261,11 @@ begin
       A := E;
       lose(s);
     end;
-  else
+  elsif !rv | at_or_after(s, R) then
     -- As an ACK of s - 1
-    if !rv | at_or_after((s + SEQ_SPACE - 1) % SEQ_SPACE, R) then
-      move_floor((s + SEQ_SPACE - 1) % SEQ_SPACE, frame);
-    else
-      if IGNORE_BETWEEN_E_AND_R = 0 then
-        error "unspecified: NACK in (E, R] while lost";
-      end;
-    end;
+    move_floor((s + SEQ_SPACE - 1) % SEQ_SPACE, frame);
+  else
+    error "unspecified: NACK in (E, R) while lost";
   end;
 end;
 
@@ -270,7 +282,10 @@ procedure apply_data(frame: count_t);
 var s: seq_t;
 begin
   s := seq_of(frame);
-  if !lost then
+  if control = DISABLED then
+    -- Dropped without a count
+    excused := true;
+  elsif !lost then
     if s = E then
       if distance(E, O) < SLOTS then
         commit(frame);
@@ -285,9 +300,7 @@ begin
       if rv then
         count_skipped(distance(s, R));
       else
-        -- Start the output record at this frame
-        origin := frame;
-        emit_floor := frame;
+        start_record(frame);
       end;
       O := s;
       A := s;
@@ -318,6 +331,8 @@ ruleset start: seq_t do
     undefine remembered;
     faults_left := FAULTS;
     stale_left := STALE_REPEATS;
+    control := ENABLED;
+    enables_left := ENABLES;
 
     E := 0;
     A := 0;
@@ -473,6 +488,28 @@ begin
   pop(sender_queue);
 end;
 
+-- Direction enable
+
+rule "disable direction"
+  control = ENABLED & enables_left > 0
+==>
+begin
+  control := DISABLED;
+  enables_left := enables_left - 1;
+end;
+
+-- The lane keeps E, A, O and its frames and waits to resynchronize
+rule "enable direction"
+  control = DISABLED
+==>
+begin
+  control := ENABLED;
+  excused := true;
+  lost := true;
+  rv := false;
+  undefine R;
+end;
+
 -- Release unit read-out
 
 rule "read out"
@@ -514,7 +551,11 @@ invariant "frames skipped only after a tap fault or an overflow"
 invariant "skipped never counts twice"
   origin + emitted + skipped <= FRAMES;
 
+-- After an enable, a lane that holds nothing may wait for the next data frame
 liveness "lane catches up with the far receiver"
-  next_frame = FRAMES & rx_expected = FRAMES & unacked = FRAMES
+  control = ENABLED
+  & next_frame = FRAMES & rx_expected = FRAMES & unacked = FRAMES
   & wire_count = 0 & tap_queue.count = 0 & sender_queue.count = 0
-  & O = A & origin + emitted + skipped = FRAMES;
+  & O = A
+  & (origin + emitted + skipped = FRAMES
+     | (enables_left = 0 & lost & O = E));

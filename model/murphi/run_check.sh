@@ -31,6 +31,7 @@ if grep -q "No error found" "$log"; then
   exit $?
 fi
 error=$(grep -A2 "error trace for the error" "$log" | grep -v "error trace" | grep . | head -n 1 | sed "s/^[[:space:]]*//")
+[ -n "$error" ] || error=$(grep -m 1 "violated" "$log" | sed "s/^[[:space:]]*//")
 echo "model: $name found an error in $seconds s: $error"
 echo "model: trace in $log"
 [ "$expect" = fail ]

@@ -1,13 +1,17 @@
 -- Retry tracker pipeline
 
 const
-  -- Select the rules: 0 as the specification writes them, 1 with the fix
+  -- Select the rules: 1 as the specification writes them, 0 as the earlier text
   IGNORE_BETWEEN_E_AND_R: 1;
   NACK_BELOW_FLOOR_STALE: 1;
   FOLLOW_COMMIT: 1;
   RESYNC_ROOM_FROM_SEQ: 1;
   NOROOM_KEEPS_FLOOR: 1;
   CANCEL_ON_RELOAD: 1;
+
+  -- Proposed rule, not in the specification: an ACK before A sets the
+  -- floor of a lost lane with rv clear and an empty window
+  EMPTY_WINDOW_FLOOR: 0;
 
   -- Check that a frame is reclassified only after E was moved under it
   CHECK_RECLASSIFY: 1;
@@ -244,28 +248,26 @@ end;
 
 procedure apply_ack(s: seq_t; frame: count_t);
 begin
-  if !lost then
-    if before(s, A) then
-      -- stale
-    elsif before(s, E) then
+  if EMPTY_WINDOW_FLOOR = 1 & lost & !rv & O = E & before(s, A) then
+    move_floor(s, frame + 1);
+  elsif before(s, A) then
+    -- stale
+  elsif !lost then
+    if before(s, E) then
       A := inc(s);
     else
       count_skipped(distance(inc(s), E));
       A := E;
       lose(inc(s));
     end;
+  elsif rv & before(s, R) & IGNORE_BETWEEN_E_AND_R = 1 then
+    -- A repeat of an ACK that already moved the floor
+  elsif before(s, E) then
+    A := inc(s);
+  elsif !rv | at_or_after(s, R) then
+    move_floor(s, frame + 1);
   else
-    if !before(s, A) & before(s, E) then
-      A := inc(s);
-    elsif !rv | at_or_after(s, R) then
-      move_floor(s, frame + 1);
-    elsif before(s, A) then
-      -- stale
-    else
-      if IGNORE_BETWEEN_E_AND_R = 0 then
-        error "unspecified: ACK in [E, R) while lost";
-      end;
-    end;
+    error "unspecified: ACK in [E, R) while lost";
   end;
 end;
 
@@ -273,22 +275,21 @@ procedure apply_nack(s: seq_t; frame: count_t);
 begin
   if before(s, A) then
     -- stale
+  elsif lost & rv & before(s, R)
+        & (at_or_after(E, s) ? NACK_BELOW_FLOOR_STALE = 1 : IGNORE_BETWEEN_E_AND_R = 1) then
+    -- The far receiver has accepted R - 1, so the NACK is a repeat
   elsif at_or_after(E, s) then
-    if lost & rv & before(s, R) & NACK_BELOW_FLOOR_STALE = 1 then
-      -- The far receiver has accepted R - 1, so the NACK is a repeat
-    else
-      if lost & rv & NACK_BELOW_FLOOR_STALE = 1 then
-        count_skipped(distance(s, R));
-      end;
-      discard_from(s);
-      A := s;
-      set_e(s);
-      if lost & !rv then
-        start_record(frame);
-      end;
-      if lost then
-        regain();
-      end;
+    if lost & rv & NACK_BELOW_FLOOR_STALE = 1 then
+      count_skipped(distance(s, R));
+    end;
+    discard_from(s);
+    A := s;
+    set_e(s);
+    if lost & !rv then
+      start_record(frame);
+    end;
+    if lost then
+      regain();
     end;
   elsif !lost then
     count_skipped(distance(s, E));
@@ -300,14 +301,11 @@ begin
       A := E;
       lose(s);
     end;
+  elsif !rv | at_or_after(s, R) then
+    -- As an ACK of s - 1
+    move_floor((s + SEQ_SPACE - 1) % SEQ_SPACE, frame);
   else
-    if !rv | at_or_after((s + SEQ_SPACE - 1) % SEQ_SPACE, R) then
-      move_floor((s + SEQ_SPACE - 1) % SEQ_SPACE, frame);
-    else
-      if IGNORE_BETWEEN_E_AND_R = 0 then
-        error "unspecified: NACK in (E, R] while lost";
-      end;
-    end;
+    error "unspecified: NACK in (E, R) while lost";
   end;
 end;
 
@@ -506,7 +504,6 @@ ruleset start: 0..2 do
     reload := false;
     follow := false;
     resynced := false;
-    resynced := false;
   end;
 end;
 
@@ -684,7 +681,6 @@ ruleset header_in: 0..2; link_good: boolean; result: boolean; peer: 0..3;
     end;
     reload := false;
     follow := false;
-    resynced := false;
     resynced := false;
   end;
 end;
