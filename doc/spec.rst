@@ -499,9 +499,10 @@ NACK left:
   counted as its class says: ``noroom`` as a window overflow, ``replay`` and
   ``gap`` as such. This happens when an ACK, a NACK or an abort moved ``E``,
   or a slot return moved ``O``, between the header and the result.
-* A ``write`` frame that a reload cancelled (below) is judged and counted at
-  its result like any other frame but never committed, even if the rules
-  would accept it.
+* A ``write`` frame that a reload cancelled (below) is never committed. At
+  its result it is counted as the rules say if they drop it, and moves no
+  counter if they would accept it; such a frame is recovered by replay, or
+  counted in ``SKIPPED`` when the lane next resynchronizes.
 * Any other good data frame is dropped and counted as the rules say.
 
 The commit stage reloads ``Eh`` and ``lost_h`` from the lane's new ``E``
@@ -513,9 +514,10 @@ before their results arrive, so they must never commit, and their results
 cause no further reload. Accepting a frame, a resynchronization included,
 never reloads; it only brings ``Eh`` and ``lost_h`` up to the new state when
 ``lost_h`` is still set or ``Eh`` is before the new ``E``, without cancelling
-anything. A header classified in the same cycle sees the reloaded values, and
-reads the committed ``O``, ``E``, ``R`` and ``rv`` as they were at the start
-of that cycle.
+anything. A header classified in the same cycle as a reload is classified
+against the values from before it, and the reload cancels that header's
+write too. Putting the whole commit stage in series with the header compare
+would not fit the cycle, and the frame is judged safely at its result.
 
 These are the only bypasses. The input cannot be stalled, and nothing waits
 for the descriptor array: the ``valid`` bits are flip-flops, so the NACK path

@@ -197,6 +197,10 @@ module llrt_retry_tracker (
   logic [2:0]       queue_count_q;
   logic [3:0][72:0] queue_entry;
   logic [72:0]      queue_head;
+  logic [3:0]       queue_live_q;
+  logic             head_live;
+  logic [3:0]       lane_reload;
+  logic [3:0]       reload_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,6 +233,31 @@ module llrt_retry_tracker (
   end
 
   assign queue_head = queue_entry[queue_read_q];
+  assign head_live  = queue_live_q[queue_read_q] & ~reload_q[queue_head[4:3]];
+
+  // Cancel a lane's queued writes at each reload of that lane, the entry
+  // pushed in the same cycle included, because a resynchronizing header can
+  // write their slots again. The reload is applied from its register one
+  // cycle later to keep it off the commit path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reload_q <= 4'h0;
+    end else begin
+      reload_q <= lane_reload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst) begin
+        queue_live_q[i] <= 1'b0;
+      end else if (header_valid_q & (queue_write_q == i[1:0])) begin
+        queue_live_q[i] <= header_class == CLASS_WRITE;
+      end else begin
+        queue_live_q[i] <= queue_live_q[i] & ~reload_q[queue_entry[i][4:3]];
+      end
+    end
+  end
 
   // Peer hop register
 
@@ -270,6 +299,7 @@ module llrt_retry_tracker (
   logic          ack_from_floor;
   logic          ack_past_floor;
   logic          ack_near;
+  logic          ack_below_floor;
   logic [11:0]   ack_seq_next;
   logic [31:0]   ack_discard_mask;
 
@@ -304,6 +334,7 @@ module llrt_retry_tracker (
   assign ack_from_floor      = ~ack_minus_floor[11];
   assign ack_past_floor      = ack_from_floor & (ack_minus_floor != 12'd0);
   assign ack_near            = ack_minus_oldest <= 12'd32;
+  assign ack_below_floor     = ack_lane_lost & ack_lane_floor_valid & ack_minus_floor[11];
 
   // Mark the slots from the NACK up to E
   for (genvar i = 0; i < 32; i++) begin : g_discard
@@ -341,12 +372,16 @@ module llrt_retry_tracker (
           step_skipped      = ack_lane_floor_valid ? ack_minus_floor + 12'd1 : 12'd0;
         end
       end else begin
+        // Ignore a repeated NACK below the floor
         if (ack_before_expected | ack_at_expected) begin
-          step_ack             = hop_seq_q;
-          step_expected_is_seq = 1'b1;
-          step_lost            = 1'b0;
-          step_clear           = ack_discard_mask;
-          step_rewind          = ~ack_at_expected | (ack_minus_ack != 12'd0) | ack_lane_lost;
+          if (!ack_below_floor) begin
+            step_ack             = hop_seq_q;
+            step_expected_is_seq = 1'b1;
+            step_lost            = 1'b0;
+            step_clear           = ack_discard_mask;
+            step_skipped         = (ack_lane_lost & ack_lane_floor_valid) ? ack_minus_floor : 12'd0;
+            step_rewind          = ~ack_at_expected | (ack_minus_ack != 12'd0) | ack_lane_lost;
+          end
         end else if (!ack_lane_lost) begin
           step_skipped = ack_minus_expected;
           step_rewind  = 1'b1;
@@ -417,7 +452,9 @@ module llrt_retry_tracker (
   logic          frame_overflow;
   logic          frame_replay;
   logic          frame_gap;
+  logic          frame_lose;
   logic          frame_reload;
+  logic          frame_follow;
   logic [11:0]   frame_skipped;
   logic [11:0]   final_expected;
   logic [11:0]   final_ack;
@@ -480,21 +517,25 @@ module llrt_retry_tracker (
   assign rules_gap      = ~base_lost & ~frame_match & ~frame_before;
 
   // Count a frame by its class when the rules accept it
-  assign frame_commit   = frame_good_data & rules_accept & (head_class == CLASS_WRITE);
+  assign frame_commit   = frame_good_data & rules_accept & head_live;
   assign frame_resync   = frame_commit & base_lost;
   assign frame_overflow = frame_good_data & (rules_accept ? head_class == CLASS_NOROOM : rules_overflow);
   assign frame_replay   = frame_good_data & (rules_accept ? head_class == CLASS_REPLAY : rules_replay);
   assign frame_gap      = frame_good_data & (rules_accept ? head_class == CLASS_GAP : rules_gap);
   assign frame_skipped  = (frame_resync & base_floor_valid) ? frame_skip_amount : 12'd0;
 
-  // Reload Eh unless the header's guess was right
-  assign frame_reload = res_valid & ((head_class == CLASS_WRITE & ~frame_commit) | frame_overflow);
+  // Reload Eh when a live write fails or the lane loses its place
+  assign frame_lose   = frame_overflow & ~base_lost;
+  assign frame_reload = res_valid & ((head_live & ~frame_commit) | frame_lose);
+
+  // Bring Eh up after a commit that it fell behind
+  assign frame_follow = frame_commit & (lost_h_q[head_vl] | ~at_or_after(expected_h_q[head_vl], head_seq + 12'd1));
 
   assign final_expected    = frame_commit ? head_seq + 12'd1 : base_expected;
   assign final_ack         = frame_resync ? head_seq : base_ack;
   assign final_lost        = ~frame_commit & (frame_overflow | base_lost);
-  assign final_floor       = frame_overflow ? base_expected : base_floor;
-  assign final_floor_valid = frame_overflow | base_floor_valid;
+  assign final_floor       = frame_lose ? base_expected : base_floor;
+  assign final_floor_valid = frame_lose | base_floor_valid;
 
   // State update
 
@@ -512,7 +553,6 @@ module llrt_retry_tracker (
     for (int v = 0; v < 4; v++) begin
       logic select_frame;
       logic select_step;
-      logic reload;
       logic header_write;
 
       select_frame = res_valid & (head_vl == v[1:0]);
@@ -563,16 +603,20 @@ module llrt_retry_tracker (
         floor_valid_d[v] = 1'b0;
       end
 
-      reload = enable_rise | (select_step & step_reload) | (select_frame & frame_reload);
+      lane_reload[v] = enable_rise | (select_step & step_reload) | (select_frame & frame_reload);
 
+      // Reload first, then this cycle's header, then a follow after a commit
       expected_h_d[v] = expected_h_q[v];
       lost_h_d[v]     = lost_h_q[v];
-      if (reload) begin
+      if (lane_reload[v]) begin
         expected_h_d[v] = expected_d[v];
         lost_h_d[v]     = lost_d[v];
       end else if (header_write) begin
         expected_h_d[v] = header_seq_q + 12'd1;
         lost_h_d[v]     = 1'b0;
+      end else if (select_frame & frame_follow) begin
+        expected_h_d[v] = expected_d[v];
+        lost_h_d[v]     = lost_d[v];
       end
     end
   end
@@ -687,7 +731,7 @@ module llrt_retry_tracker (
 
   logic nack_rewind;
 
-  assign nack_rewind = hop_valid_q & hop_nack_q & ack_from_ack & (ack_before_expected | ack_at_expected);
+  assign nack_rewind = hop_valid_q & hop_nack_q & ack_from_ack & (ack_before_expected | ack_at_expected) & ~ack_below_floor;
 
   // A NACK in the hop register rewinds its lane in the same cycle, even
   // with a release read of the descriptor array pending.

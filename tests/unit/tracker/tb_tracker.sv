@@ -178,8 +178,8 @@ module tb_tracker;
   frame_t expected [4][$];
   frame_t sent [int];
 
-  // Schedule a frame from cycle c, its result two cycles after the last word
-  task automatic send(int c, int vl, int seq, int copy, bit four, bit good = 1'b1);
+  // Schedule a frame from cycle c, its result delay cycles after the last word
+  task automatic send(int c, int vl, int seq, int copy, bit four, bit good = 1'b1, int delay = 2);
     int words;
     int length;
     frame_t frame;
@@ -190,9 +190,9 @@ module tb_tracker;
       s_word_sof[c + k]   = k == 0;
       s_word_data[c + k]  = frame_word(vl, seq, copy, length, k);
     end
-    s_res_valid[c + words + 1] = 1'b1;
-    s_res_good[c + words + 1]  = good;
-    s_res_four[c + words + 1]  = four;
+    s_res_valid[c + words + delay - 1] = 1'b1;
+    s_res_good[c + words + delay - 1]  = good;
+    s_res_four[c + words + delay - 1]  = four;
     frame = '{vl, seq, copy, length, c};
     sent[c] = frame;
   endtask
@@ -526,11 +526,11 @@ module tb_tracker;
     send(3314, 2, 11, 0, 0);
     send(3316, 2, 12, 0, 0);
     peer(3330, ACK, 2, 12);
-    send(3360, 2, 13, 0, 0, 1'b0);
-    send(3362, 2, 14, 0, 0);
-    send(3364, 2, 13, 1, 0);
-    send(3366, 2, 14, 1, 0);
-    send(3368, 2, 15, 0, 0);
+    send(3360, 2, 13, 0, 0, 1'b0, 4);
+    send(3362, 2, 14, 0, 0, 1'b1, 3);
+    send(3365, 2, 13, 1, 0);
+    send(3367, 2, 14, 1, 0);
+    send(3369, 2, 15, 0, 0);
     peer(3380, ACK, 2, 15);
 
     // M5: a noroom frame of a lost lane leaves the floor
@@ -545,10 +545,10 @@ module tb_tracker;
     peer(3550, ACK, 3, 1);
 
     // M6: a resync header over the slot of a cancelled write
-    send(3660, 0, 3, 0, 0);
+    send(3660, 0, 3, 0, 0, 1'b1, 4);
     peer(3661, ACK, 0, 3);
-    send(3662, 0, 4, 0, 0);
-    send(3664, 0, 36, 0, 0);
+    send(3662, 0, 4, 0, 0, 1'b1, 5);
+    send(3666, 0, 36, 0, 0);
     peer(3680, ACK, 0, 36);
 
     repeat (5) @(posedge clk);
@@ -622,9 +622,9 @@ module tb_tracker;
     for (int i = 0; i < 4; i++) begin
       expect_frame(3310 + 2 * i);
     end
-    expect_frame(3364);
-    expect_frame(3366);
-    expect_frame(3368);
+    expect_frame(3365);
+    expect_frame(3367);
+    expect_frame(3369);
     wait_until(3350);
     check_case("m4 resync", 4, 0, 0, 0, 0, 0);
     check_lost("m4 resync", 2, 1'b0);
@@ -646,7 +646,7 @@ module tb_tracker;
     check_emitted("m5");
 
     start_case(3650);
-    expect_frame(3664);
+    expect_frame(3666);
     wait_until(3720);
     check_case("m6 cancel", 1, 1, 0, 0, 0, 32);
     check_lost("m6 cancel", 0, 1'b0);
