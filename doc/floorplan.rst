@@ -1,0 +1,214 @@
+Floorplan
+=========
+
+The block is an L around the capture PHY, which sits in a notch at the lower
+left. Lanes enter on the notch's two inner edges, the SRAM frame buffers line
+the top, and the trace outputs leave upwards from the release registers
+above them. The outline, macros, pins, taps and power grid are made by the
+scripts in ``flow/`` from the data flow below, and ``make check-floorplan``
+holds a placed database to the rules of this page.
+
+.. code-block:: text
+
+        0                 188.8           236   256.5             349.4
+   245.7 +--------------------------------------------------------+
+         |  trc_a_data over A's pairs   trc_a/b ctl  trc_b_data    | top strip 15 um
+   230.6 | [MY|ch|R0][MY|ch|R0][MY|ch|R0][MY|ch|R0]    [MY|ch|R0][MY|ch|R0]
+         |   A pair 0   pair 1   pair 2   pair 3        B pair 2   B pair 3
+   146.6 |                                  B tracker  [MY|ch|R0][MY|ch|R0]
+         |  A FIFOs, aligner, CRC, tracker  and CRC     B pair 0   B pair 1
+         |                  [desc A]       [desc B]    60.5 -------------|
+    99.9 +---- lane a0 pins ---- lane a1 pins ---+        register file, | AXI4-Lite,
+         |                                    b1 |  B FIFOs, aligner   | timebase,
+         |         PHY notch                 pins   east along the     | clock, test
+         |   140.13 x 98.82 um, no cells         |  bottom arm         |
+         |   and no metal                     b0 |                     |
+     0.0 +----------------------------------- pins --------------------+
+
+Outline
+-------
+
+The outline is an L given as a polygon (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/layout.mk``). OpenROAD builds rows only inside the polygon, and
+pdngen keeps its grid inside it, so the notch holds no row, cell or supply
+shape by construction. The routers still work on the bounding box, so the
+notch also gets a placement blockage and a routing obstruction on every
+routing layer (``flow/floorplan.tcl``).
+
+The size comes from the synthesized area at a utilization of 52% over the L:
+
+=================================  ============
+item                               area
+=================================  ============
+cells after synthesis (DEPTH 4)    12,442 um2
+scan flops (22,201 x 0.073 um2)    1,618 um2
+16 fakeram_256x128                 22,471 um2
+2 fakeregfile_128x64               562 um2
+total                              37,094 um2
+L core at 52%                      71,335 um2
+=================================  ============
+
+With a bounding box of W x H, a notch of 0.4 W x 0.4 H and a core margin of
+1.08 um (four rows), the core of the L is (W - 2.16)(H - 2.16) - 0.16 WH.
+The aspect ratio W/H = 1.42 keeps A's row of four pairs (188 um), B's block
+of two pairs (93 um) and a column for B's tracker between them (about 60 um)
+across the top, and leaves about 60 um under B's block for the register
+file. Every coordinate is a multiple of 0.27 um, which is one row and five
+sites, so the rows and the notch corner fall on the placement grid.
+
+==============================  ==============================
+figure                          value
+==============================  ==============================
+bounding box                    350.46 x 246.78 um
+notch                           140.13 x 98.82 um
+L core                          71,353 um2
+utilization at the floorplan    52.0 % (52.4 % with taps)
+==============================  ==============================
+
+
+Frame buffer macros
+-------------------
+
+A direction's line is 1,024 bits in eight macros: macros 0 to 3 hold word 0
+(line bits 0 to 511) and macros 4 to 7 word 1. Macros *m* and *m* + 4
+therefore hold the same bits of the output word, so they form a pair, and
+the release unit's word multiplexer for those 128 bits sits in the channel
+between them. ``flow/macros.tcl`` finds the macros by master and path
+(``llrt::macros`` in ``flow/setup.tcl``): the first level of the path names
+the direction as a word between underscores (``dir_a_buffer``), and the last
+number in the path is the index (``g_macro[5]``).
+
+In a pair, macro *m* is mirrored (MY) on the left and *m* + 4 is in R0 on
+the right, so both pin edges face the channel between them. Pairs stand
+back to back, where no pins are.
+
+==============================  ==========  ===================================
+gap                             width       reason
+==============================  ==========  ===================================
+channel between a pair          12 um       see below
+pair to pair, back to back      2 um        no pins, and no row fits a 1 um halo
+                                            on both sides
+B's lower to upper row          2.16 um     as above, on the row grid
+top strip                       15 um       release output registers
+macro halo to rows              1 um        pin access, taps at row ends
+==============================  ==========  ===================================
+
+Each fakeram_256x128 has 267 pins on its left edge, one every 0.31 um. The
+channel holds the write data and read data registers and the hold buffers
+that the SRAM inputs need (about five buffers a pin at every corner), about
+170 um2 for a pair, against 840 um2 of rows in a 12 um channel (10 um after
+the halos). Its width is set by routing: the 534 nets of a pair leave the
+channel vertically on M3, M5 and M7, about 770 tracks across 12 um less the
+power straps, while M5 to M7 also cross the macros, which block only M1 to
+M4.
+
+Direction A's eight macros form one row of four pairs under the top strip at
+the left, above the band in which A's FIFOs, aligner, CRC and tracker lie.
+Direction B's form two rows of two pairs flush with the right edge: lane b0's
+macros (0, 1, 4, 5) in the lower row, nearer the lane pins, and lane b1's in
+the upper row. The descriptor arrays (fakeregfile_128x64, pins west) lie in
+the band below the macro rows: A's 12 um east of the notch corner, where A's
+tracker meets the NACK path from B, and B's 12 um west of B's block.
+
+
+Pins
+----
+
+``flow/pins.tcl`` places every pin with ``place_pin`` along its edge, in
+list order and evenly spaced, on M5 on horizontal edges and M4 on vertical
+ones.
+
+=======================================  ==========================  ===========
+ports                                    edge                        spacing
+=======================================  ==========================  ===========
+lanes a0 then a1                         notch, horizontal (y 98.82)  0.24 um
+lanes b0 then b1, upwards                notch, vertical (x 140.13)   0.17 um
+``trc_a_data``, 128 bits over each pair  top, over A's pairs          0.36 um
+``trc_b_data``, 256 bits over a column   top, over B's columns        0.18 um
+other ``trc_a_*``, ``trc_b_*``           top, beside their macros     0.33 um
+test, AXI4-Lite, ``cfg_clk_out``,        right, below B's macros      0.28 um
+``core_clk``, ``core_rst_n``,
+``timebase``
+=======================================  ==========================  ===========
+
+A lane's pins run ``data[0]`` to ``data[127]``, ``ctrl[0]`` to ``ctrl[15]``,
+``lclk``, ``rst_n``, ``data[128]`` to ``data[255]``, so its clock pin sits in
+the middle of its 272 capture flops, which keeps the lane tree short and its
+skew low. The notch edges hold 548 pins each. B's pins stop 2 um short of the
+notch corner, and the right edge's pins stop 2 um below B's lower macros,
+whose M4 obstruction would block their escape.
+
+
+Taps
+----
+
+``flow/taps.tcl`` runs the kit's ``tapcell`` with the 1 um macro halo, which
+cuts the rows around the macros and places taps and end caps, and then walks
+every row segment and adds a tap wherever a site is more than 25 um from
+every tap of its row. The stock script gives rows under 14 um beside a macro
+no tap. Here every channel row (9.94 um) has end caps on both ends, which
+are tap cells, so the walk adds none, and it stands for a later change of
+halo or channel.
+
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid over the L: M1 and M2 rails on the rows, M5
+straps (0.12 um, 5.4 um pitch), M6 straps (0.288 um, 5.4 um pitch) and M7
+straps (0.544 um, 10.8 um pitch), which are the block's supply pins. The
+M6 to M7 cuts are spaced 0.34 x 0.08 um, because pdngen's own cut spacing
+breaks the deck's V6 spacing rule. The SRAM supply pins are M4 bars across
+the macro, and a macro grid joins them to the M5 straps that cross it.
+Signals route on M2 to M7 (``MAX_ROUTING_LAYER = M7``).
+
+
+Scan
+----
+
+Every plain flop is swapped for the scan flop of its drive and threshold
+(``flow/scan_replace.tcl``) before the floorplan reads the constraints, so
+that the constraints find the swapped flops under their names. The reset
+synchronizers' first two stages and the ``cfg_clk`` divider have
+asynchronous resets, map to ``DFFASRHQN`` and stay plain. After global
+placement, ``flow/scan.tcl`` sorts the scan flops by the clock that reaches
+their clock pin with ``test_mode`` held low, shares the 16 chains out by
+flop count with at least one a domain, orders each domain along 10 um
+horizontal bands in alternating directions, and stitches ``scan_in[c]``
+through ``SI`` and ``QN`` to ``scan_out[c]``. A chain never ends on a
+synchronizer's first stage.
+
+==========  ===========  ===============
+chains      domain       flops a chain
+==========  ===========  ===============
+0 to 10     core_clk     1,532 to 1,536
+11          cfg_clk      41
+12 to 15    lclk_a0..b1  1,312 to 1,322
+==========  ===========  ===============
+
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+database. It fails on any of these:
+
+* utilization over the L outside 52 +- 2% at the floorplan, or over 60%
+  once placed
+* a row, cell, pin or supply shape in the notch, or a routing layer without
+  an obstruction over it
+* a cell within a macro's 1 um halo
+* a pair that is not MY and R0 with a 12 um channel, pairs closer than 2 um,
+  a top strip other than 15 um, or B's block off the right edge
+* a pin off its edge, lane a0 not wholly before a1 (b0 before b1), or lane
+  data pins out of bit order
+* other than 16 stitched chains, a chain that spans two clock domains or
+  ends on a synchronizer's first stage, a scan flop in no chain or in two
+* a routing setting other than M7, a shape above M7, or supply pins other
+  than on M7
+
+``make ci-place`` runs the flow through global placement and then
+``flow/checks.tcl`` in each mode, which fails on a constraint that matches
+nothing, an unconstrained endpoint or unclocked register, a macro that is
+not fixed, off the grid, outside the L or overlapping another, and a supply
+pin that is not on its net or a grid that ``check_power_grid`` finds open.

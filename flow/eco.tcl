@@ -1,0 +1,1 @@
+# LLRT ECO

@@ -1,0 +1,19 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and the 10% derate on the
+typical-only SRAM views, so every figure that involves the SRAMs is an
+estimate.
+
+===  ==========================  ============  ======  ======  ====  ========  ===  ==========
+run  record                      stage         WNS ps  TNS ns  hold  overflow  DRC  cell area
+===  ==========================  ============  ======  ======  ====  ========  ===  ==========
+001  :doc:`001-first-synthesis`  synthesis     n/a     n/a     n/a   n/a       n/a  12,442 um2
+002  :doc:`002-flow-checks`      global place  n/a     n/a     n/a   n/a       n/a  n/a
+003  :doc:`003-placement`        placement     -859.9  -6.2    n/a   0.193     n/a  14,900 um2
+===  ==========================  ============  ======  ======  ====  ========  ===  ==========
+
+Run 003's WNS is set by the lane chains' scan ports, which the functional
+constraints time against ``core_clk``. Its worst register-to-register path
+is -19.5 ps.

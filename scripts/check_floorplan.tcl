@@ -1,0 +1,341 @@
+# LLRT floorplan and scan check
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_DIR)/setup.tcl
+set failures 0
+
+proc check { condition message } {
+  upvar #0 failures failures
+  if { ![uplevel 1 [list expr $condition]] } {
+    incr failures
+    puts "FAIL: $message"
+  }
+}
+
+# Load the design and its functional constraints
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(LLRT_DB)
+read_sdc $::env(LLRT_SDC)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+lassign [llrt::notch] notch_x notch_y
+set halo [llrt::dbu $llrt::macro_halo]
+puts "check_floorplan: $::env(LLRT_DB)"
+
+# Sort the instances
+set macros {}
+set cells {}
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "BLOCK" } {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+    if { [$inst isPlaced] && ![string match TAPCELL* [$master getName]] } {
+      incr placed
+    }
+  }
+}
+
+# Utilization over the L: cells, taps and macros over the core polygon
+set points [[$block getCoreAreaPolygon] getPoints]
+set core_area 0.0
+for { set i 0 } { $i < [$points size] } { incr i } {
+  set a [$points get $i]
+  set b [$points get [expr { ($i + 1) % [$points size] }]]
+  set core_area [expr { $core_area + double([$a x]) * [$b y] - double([$b x]) * [$a y] }]
+}
+set core_area [expr { abs($core_area) / 2 / 1e6 }]
+set used 0.0
+foreach inst [concat $macros $cells] {
+  set master [$inst getMaster]
+  set used [expr { $used + double([$master getWidth]) * [$master getHeight] / 1e6 }]
+}
+set utilization [expr { 100.0 * $used / $core_area }]
+puts [format "utilization    %5.1f %% of %.0f um2 (L core), %d cells placed" $utilization $core_area $placed]
+
+# Hold the floorplan to 52% and the placed design, with buffers and repair,
+# to at most 60%
+if { $placed == 0 } {
+  check { abs($utilization - 52.0) <= 2.0 } [format "utilization %.1f %% is not 52 +- 2 %%" $utilization]
+} else {
+  check { $utilization <= 60.0 } [format "placed utilization %.1f %% is over 60 %%" $utilization]
+}
+
+# Notch: no row, cell, pin or supply wire, obstructions on every layer
+set in_notch_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] < $notch_x && [$box yMin] < $notch_y } {
+    incr in_notch_rows
+  }
+}
+check { $in_notch_rows == 0 } "$in_notch_rows rows in the notch"
+set in_notch_cells 0
+foreach inst [concat $macros $cells] {
+  set box [$inst getBBox]
+  if { [$inst isPlaced] && [$box xMin] < $notch_x && [$box yMin] < $notch_y } {
+    incr in_notch_cells
+  }
+}
+check { $in_notch_cells == 0 } "$in_notch_cells instances in the notch"
+set in_notch_wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box xMin] < $notch_x && [$box yMin] < $notch_y } {
+        incr in_notch_wires
+      }
+    }
+  }
+}
+check { $in_notch_wires == 0 } "$in_notch_wires supply shapes in the notch"
+set covered {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box xMin] <= [$die xMin] && [$box yMin] <= [$die yMin]
+    && [$box xMax] >= $notch_x && [$box yMax] >= $notch_y } {
+    lappend covered [[$box getTechLayer] getName]
+  }
+}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] eq "ROUTING" } {
+    check { [$layer getName] in $covered } "no routing obstruction over the notch on [$layer getName]"
+  }
+}
+
+# Keep-outs: no cell within the halo of a macro
+set crowded 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set left [expr { [$box xMin] - $halo + 1 }]
+  set right [expr { [$box xMax] + $halo - 1 }]
+  set bottom [expr { [$box yMin] - $halo + 1 }]
+  set top [expr { [$box yMax] + $halo - 1 }]
+  foreach inst $cells {
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top } {
+      incr crowded
+      if { $crowded <= 3 } {
+        puts "  [$inst getName] within the halo of [$macro getName]"
+      }
+    }
+  }
+}
+check { $crowded == 0 } "$crowded cells within a macro halo"
+
+# Macros: pairs of MY and R0 facing a channel, pairs back to back
+foreach direction {a b} {
+  set rams [llrt::macros fakeram_256x128 $direction]
+  check { [llength $rams] == 8 } "direction $direction has [llength $rams] frame buffer macros"
+  for { set pair 0 } { $pair < 4 && [llength $rams] == 8 } { incr pair } {
+    set left [lindex $rams $pair]
+    set right [lindex $rams [expr { $pair + 4 }]]
+    set channel [llrt::um [expr { [[$right getBBox] xMin] - [[$left getBBox] xMax] }]]
+    check { [$left getOrient] eq "MY" && [$right getOrient] eq "R0" } \
+      "pair $direction$pair is [$left getOrient]/[$right getOrient], not MY/R0"
+    check { [[$left getBBox] yMin] == [[$right getBBox] yMin] } "pair $direction$pair is not level"
+    check { abs($channel - $llrt::channel) < 0.1 } "pair $direction$pair channel is $channel um"
+  }
+  foreach inst $rams {
+    foreach other $rams {
+      if { $inst eq $other } {
+        continue
+      }
+      set box [$inst getBBox]
+      set other_box [$other getBBox]
+      set level [expr { [$box yMin] == [$other_box yMin] }]
+      if { $level && [$inst getOrient] eq "R0" && [$other getOrient] eq "MY" && [$other_box xMin] >= [$box xMax] } {
+        set gap [llrt::um [expr { [$other_box xMin] - [$box xMax] }]]
+        check { $gap >= $llrt::pair_gap - 0.01 } "pairs [$inst getName] and [$other getName] are $gap um apart"
+      }
+    }
+  }
+  set files [llrt::macros fakeregfile_128x64 $direction]
+  check { [llength $files] == 1 } "direction $direction has [llength $files] descriptor arrays"
+}
+set rams_a [llrt::macros fakeram_256x128 a]
+set top_strip [llrt::um [expr { [[$block getCoreArea] yMax] - [[[lindex $rams_a 0] getBBox] yMax] }]]
+check { abs($top_strip - $llrt::top_strip) < 0.5 } "top strip is $top_strip um"
+set rightmost [lindex [lsort -integer [lmap inst [llrt::macros fakeram_256x128 b] { [$inst getBBox] xMax }]] end]
+check { $rightmost == [[$block getCoreArea] xMax] } "B's macros do not reach the right edge"
+
+# Pins: each interface on its side, lanes in order along their edge
+proc pin_box { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  return [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+}
+set a_extent [list [lindex [lsort -integer [lmap i $rams_a { [$i getBBox] xMin }]] 0] \
+  [lindex [lsort -integer [lmap i $rams_a { [$i getBBox] xMax }]] end]]
+set b_left [lindex [lsort -integer [lmap i [llrt::macros fakeram_256x128 b] { [$i getBBox] xMin }]] 0]
+set reach [llrt::dbu 25.0]
+set misplaced 0
+set lane_position {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set box [pin_box $name]
+  set layer [[$box getTechLayer] getName]
+  check { $layer in {M4 M5 M6 M7} } "pin $name on $layer"
+  if { [regexp {^(lclk|lane)_a} $name] } {
+    set ok [expr { [$box yMin] == $notch_y && [$box xMax] <= $notch_x }]
+    dict set lane_position $name [$box xMin]
+  } elseif { [regexp {^(lclk|lane)_b} $name] } {
+    set ok [expr { [$box xMin] == $notch_x && [$box yMax] <= $notch_y }]
+    dict set lane_position $name [$box yMin]
+  } elseif { [string match trc_a_* $name] } {
+    set ok [expr { [$box yMax] == [$die yMax] && [$box xMin] >= [lindex $a_extent 0]
+      && [$box xMax] <= [lindex $a_extent 1] + $reach }]
+  } elseif { [string match trc_b_* $name] } {
+    set ok [expr { [$box yMax] == [$die yMax] && [$box xMin] >= $b_left - $reach }]
+  } elseif { [$bterm getSigType] in {POWER GROUND} } {
+    set ok 1
+  } else {
+    set ok [expr { [$box xMax] == [$die xMax] }]
+  }
+  if { !$ok } {
+    incr misplaced
+    if { $misplaced <= 3 } {
+      puts "  pin $name is off its side"
+    }
+  }
+}
+check { $misplaced == 0 } "$misplaced pins off their side"
+foreach lanes {{a0 a1} {b0 b1}} {
+  lassign $lanes first second
+  set first_max [lindex [lsort -integer [dict values [dict filter $lane_position key *_$first*]]] end]
+  set second_min [lindex [lsort -integer [dict values [dict filter $lane_position key *_$second*]]] 0]
+  check { $first_max < $second_min } "lane $first pins are not all before lane $second"
+  foreach lane $lanes {
+    set ordered 1
+    for { set bit 1 } { $bit < 256 } { incr bit } {
+      set here [dict get $lane_position "lane_${lane}_data\[$bit\]"]
+      set before [dict get $lane_position "lane_${lane}_data\[[expr { $bit - 1 }]\]"]
+      set ordered [expr { $ordered && $here > $before }]
+    }
+    check { $ordered } "lane $lane data pins are not in bit order"
+  }
+}
+
+# Scan: trace each chain from scan_in through SI and buffers to scan_out
+set domain_of {}
+dict for {inst clocks} [llrt::clock_domains] {
+  dict set domain_of [$inst getName] $clocks
+}
+proc next_flop { net } {
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [[$iterm getMTerm] getName] eq "SI" } {
+        return $inst
+      }
+      if { [regexp {^(BUF|INV|HB)} $master] && [[$iterm getMTerm] getIoType] eq "INPUT" } {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+set in_chain {}
+set chains 0
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if { $scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL" } {
+    check 0 "chain $chain has no scan ports"
+    continue
+  }
+  set flops {}
+  set flop [next_flop [$scan_in getNet]]
+  while { $flop ne "" && [llength $flops] < 100000 } {
+    lappend flops $flop
+    set flop [next_flop [[$flop findITerm QN] getNet]]
+  }
+  if { [llength $flops] == 0 } {
+    check 0 "chain $chain is not stitched"
+    continue
+  }
+  incr chains
+  set domains [lsort -unique [concat {*}[lmap f $flops {
+    expr { [dict exists $domain_of [$f getName]] ? [dict get $domain_of [$f getName]] : "none" }
+  }]]]
+  set last [lindex $flops end]
+  puts [format "chain %2d  %-8s %5d flops" $chain [join $domains ,] [llength $flops]]
+  check { [llength $domains] == 1 && $domains ne "none" } "chain $chain spans $domains"
+  check { ![string match *stage1* [$last getName]] } "chain $chain ends on [$last getName]"
+  foreach f $flops {
+    dict incr in_chain [$f getName]
+  }
+}
+check { $chains == 16 } "$chains chains stitched, not 16"
+set missing 0
+set repeated 0
+foreach inst $cells {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { ![dict exists $in_chain [$inst getName]] } {
+      incr missing
+    } elseif { [dict get $in_chain [$inst getName]] > 1 } {
+      incr repeated
+    }
+  }
+}
+check { $missing == 0 } "$missing scan flops in no chain"
+check { $repeated == 0 } "$repeated scan flops in more than one chain"
+
+# Routing layers: M1 to M7 only, supplies up to M7
+check { $::env(MAX_ROUTING_LAYER) eq "M7" } "the flow routes up to $::env(MAX_ROUTING_LAYER)"
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set high 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if { [$layer getRoutingLevel] > $top_level } {
+        incr high
+      }
+    }
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    foreach shape [$wire getShapes] {
+      if { [$shape isVia] } {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level } {
+        incr high
+      }
+    }
+  }
+}
+check { $high == 0 } "$high shapes above M7"
+foreach supply {VDD VSS} {
+  set layers {}
+  foreach bterm [[$block findNet $supply] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  check { $layers eq "M7" } "$supply pins on {$layers}, not M7"
+}
+
+if { $failures > 0 } {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: passed"
