@@ -123,3 +123,24 @@ early:
 clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	rm -rf $(STAMPS) $(FLOW_BUILD)/*.done $(FLOW_BUILD)/*.odb
+
+# Unit benches: lane FIFO at every depth, CRC and aligner, tracker group
+.PHONY: unit fifo-test crc-test tracker-test model ci
+unit: fifo-test crc-test tracker-test
+
+fifo-test:
+	$(MAKE) -C tests/fifo
+
+crc-test:
+	$(MAKE) -C tests/unit/crc32 all
+
+tracker-test:
+	$(MAKE) -C tests/unit/tracker
+
+# Murphi models of the retry protocol, outside CI
+model:
+	$(MAKE) -C model/murphi model
+
+# Landing checks, as CI runs them
+ci:
+	bash scripts/ci.sh

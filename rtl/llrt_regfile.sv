@@ -118,8 +118,10 @@ module llrt_regfile (
     end
   end
 
-  assign s_axi_awready = write_ready & ~cfg_rst;
-  assign s_axi_wready = write_ready & ~cfg_rst;
+  // Drive the readies from cfg_clk flops alone: cfg_rst comes from core_clk
+  // flops, and the 940 ps output budget leaves no room for a path from them.
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
 
   // write response
   always_ff @(posedge cfg_clk) begin
@@ -258,8 +260,19 @@ module llrt_regfile (
   logic       read_mapped;
 
   assign read_word = s_axi_araddr[11:2];
-  assign s_axi_arready = ~s_axi_rvalid & ~cfg_rst;
+  logic       read_ready;
+
+  assign s_axi_arready = read_ready;
   assign read_take = s_axi_arvalid & s_axi_arready;
+
+  // ready again once no read data will be waiting
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      read_ready <= 1'b0;
+    end else begin
+      read_ready <= ~read_take & (~s_axi_rvalid | s_axi_rready);
+    end
+  end
 
   // Select the read value; the counters come straight from core_clk flops
   always_comb begin

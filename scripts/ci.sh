@@ -29,7 +29,7 @@ step() {
 
 step lock signoff lock
 step function signoff run signoff/llrt.toml --only lock,design,bench,mutants --out build/ci/function -j 8
-step fifo make fifo-test
+step unit make unit
 step place make ci-place
 step floorplan make check-floorplan
 step early make early

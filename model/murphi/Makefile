@@ -1,6 +1,6 @@
 # Murphi models of the retry rules
 
-BUILD ?= /var/cache/llrt-build/murphi
+BUILD ?= $(abspath ../../build/murphi)
 THREADS ?= 4
 TIME_LIMIT ?= 300
 RUMUR ?= rumur
@@ -30,12 +30,15 @@ $(MODELS): %: | $(BUILD)
 
 # Run each fix switched off, where an error is the expected result
 variants: | $(BUILD)
-	@for fix in $(LINK_FIXES); do \
-	  ./variant.sh link $$fix $(BUILD) $(THREADS) $(TIME_LIMIT) || exit 1; \
-	done
-	@for fix in $(TRACKER_FIXES); do \
-	  ./variant.sh tracker $$fix $(BUILD) $(THREADS) $(TIME_LIMIT) || exit 1; \
-	done
+	@failed=""; \
+	for fix in $(LINK_FIXES); do \
+	  ./variant.sh link $$fix $(BUILD) $(THREADS) $(TIME_LIMIT) || failed="$$failed link:$$fix"; \
+	done; \
+	for fix in $(TRACKER_FIXES); do \
+	  ./variant.sh tracker $$fix $(BUILD) $(THREADS) $(TIME_LIMIT) || failed="$$failed tracker:$$fix"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model: variants without a counterexample:$$failed"; exit 1; fi; \
+	echo "model: every variant found its counterexample"
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 # Lane FIFO bench
 
-BUILD ?= /var/cache/llrt-build/unit-periphery/fifo
+BUILD ?= $(abspath ../../build/unit/fifo)
 ROOT := $(abspath ../..)
 SEED ?= 1
 DEPTHS := 3 4 5 6

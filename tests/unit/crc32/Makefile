@@ -3,7 +3,7 @@
 REPO := $(abspath ../../..)
 RTL := $(REPO)/rtl
 CASES := $(REPO)/tests/cases/crc32
-BUILD := /var/cache/llrt-build/unit-aligner
+BUILD ?= $(abspath ../../../build/unit/aligner)
 VERILATOR := verilator --binary -j 2
 ALIGNER_RTL := $(RTL)/llrt_frame_aligner.sv $(RTL)/llrt_deskew_queue.sv $(RTL)/llrt_crc32.sv
 
@@ -22,9 +22,11 @@ cases:
 	python3 gen_cases.py --out $(CASES)
 
 $(BUILD)/crc/Vtb_crc32: tb_crc32.sv $(RTL)/llrt_crc32.sv
+	@mkdir -p $(BUILD)/crc
 	$(VERILATOR) --top-module tb_crc32 -Mdir $(BUILD)/crc $^
 
 $(BUILD)/aligner/Vtb_frame_aligner: tb_frame_aligner.sv $(ALIGNER_RTL)
+	@mkdir -p $(BUILD)/aligner
 	$(VERILATOR) --top-module tb_frame_aligner -Mdir $(BUILD)/aligner $^
 
 crc: $(BUILD)/crc/Vtb_crc32
@@ -44,6 +46,7 @@ fail-demo: $(BUILD)/crc/Vtb_crc32 $(BUILD)/aligner/Vtb_frame_aligner
 	mkdir -p $(BUILD)/mutant
 	sed 's/hDEBB20E3;/hDEBB20E2;/' $(RTL)/llrt_crc32.sv > $(BUILD)/mutant/llrt_crc32.sv
 	grep -q "hDEBB20E2;" $(BUILD)/mutant/llrt_crc32.sv
+	@mkdir -p $(BUILD)/crc
 	$(VERILATOR) --top-module tb_crc32 -Mdir $(BUILD)/mutant/obj tb_crc32.sv $(BUILD)/mutant/llrt_crc32.sv
 	! $(BUILD)/mutant/obj/Vtb_crc32 +cases=$(CASES)
 	@echo "every check failed as it should"

@@ -1,7 +1,7 @@
 # Tracker unit test
 
 REPO  := $(abspath ../../..)
-BUILD ?= /var/cache/llrt-build/unit-tracker
+BUILD ?= $(abspath ../../../build/unit/tracker)
 JOBS  ?= 2
 
 SOURCES := \
