@@ -118,18 +118,16 @@ Pins
 list order and evenly spaced, on M5 on horizontal edges and M4 on vertical
 ones.
 
-=======================================  ==========================  ===========
-ports                                    edge                        spacing
-=======================================  ==========================  ===========
-lanes a0 then a1                         notch, horizontal (y 98.82)  0.24 um
-lanes b0 then b1, upwards                notch, vertical (x 140.13)   0.17 um
-``trc_a_data``, 128 bits over each pair  top, over A's pairs          0.36 um
-``trc_b_data``, 256 bits over a column   top, over B's columns        0.18 um
-other ``trc_a_*``, ``trc_b_*``           top, beside their macros     0.33 um
-test, AXI4-Lite, ``cfg_clk_out``,        right, below B's macros      0.28 um
-``core_clk``, ``core_rst_n``,
-``timebase``
-=======================================  ==========================  ===========
+=========================================  ============================  ===========
+ports                                      edge                          spacing
+=========================================  ============================  ===========
+lanes a0 then a1                           notch, horizontal (y 98.82)   0.24 um
+lanes b0 then b1, upwards                  notch, vertical (x 140.13)    0.17 um
+``trc_a_data``, 128 bits over each pair    top, over A's pairs           0.36 um
+``trc_b_data``, 256 bits over a column     top, over B's columns         0.18 um
+other ``trc_a_*``, ``trc_b_*``             top, beside their macros      0.33 um
+test, AXI4-Lite, clock, reset, timebase    right, below B's macros       0.28 um
+=========================================  ============================  ===========
 
 A lane's pins run ``data[0]`` to ``data[127]``, ``ctrl[0]`` to ``ctrl[15]``,
 ``lclk``, ``rst_n``, ``data[128]`` to ``data[255]``, so its clock pin sits in

@@ -17,11 +17,14 @@ Every fix that the models found (M1 to M7 below) is now a rule of the
 specification. Each one that changes the rules is still a constant at the top
 of the model. The default, 1, is the specification's rule and 0 the earlier
 text. ``make -C model/murphi variants`` runs each fix switched off, one at a
-time, and expects a counterexample from every one.
+time, expects a counterexample from every one, and fails if any variant
+passes.
 
-``tracker.m`` also holds ``EMPTY_WINDOW_FLOOR``. It is 0 by default, and 1
-selects the rule proposed under T1 below, which the specification does not
-contain.
+``RELEASE_BEFORE_FLOOR`` is also a constant of both models but not a variant.
+It selects the order in which a lost lane tests an ACK (see the link model
+below). The earlier order, 0, gives no counterexample, because it only
+releases later, so it cannot be held to the rule that every variant must
+fail.
 
 
 Results
@@ -29,17 +32,20 @@ Results
 
 The run on four threads gave:
 
-==========  ==========  ===========  ========  ==============================
+==========  ==========  ===========  ========  ==========
 model       states      rules fired  run time  result
-==========  ==========  ===========  ========  ==============================
-link        12,501,722  44,422,142   155 s     no error
-tracker     1,428,244   8,478,334    84 s      progress violated (T1 below)
-==========  ==========  ===========  ========  ==============================
+==========  ==========  ===========  ========  ==========
+link        11,926,289  42,417,757   157 s     no error
+tracker     1,559,294   9,266,575    93 s      no error
+==========  ==========  ===========  ========  ==========
 
-The tracker was also run with ``EMPTY_WINDOW_FLOOR = 1``. See T1 for that
-result. Most of each run is the progress proof, which rumur runs on one
-thread. Without the enable rules (``ENABLES = 0``) the link model has
-1,805,921 states and passes in 21 s.
+Most of each run is the progress proof, which rumur runs on one thread.
+Without the enable rules (``ENABLES = 0``) the link model has 1,689,649
+states and passes in 20 s. With ``RELEASE_BEFORE_FLOOR = 0`` the link model
+has 12,501,722 states (171 s) and the tracker model 1,428,244 states (92 s,
+with the progress property as it stands apart from the tap fault condition),
+and neither finds an error. Without the accepted end state after reset, the
+tracker model fails the progress property again (T1).
 
 =====================================  ==============================================
 variant                                counterexample
@@ -77,8 +83,10 @@ applied whole.
   ``valid`` bits as the retry rules state, and the release unit reads out
   ``[O, A)`` in order at any time, so the output can stall for any length.
 * An ACK or NACK is tested in the specification's order. A field before
-  ``A`` is stale first, also on a lost lane with ``rv`` clear. A field before
-  ``R`` while ``rv`` is set comes next, and only then ``[A, E)`` or
+  ``A`` is stale first, also on a lost lane with ``rv`` clear. On a lost
+  lane, an ACK in ``[A, E)`` then releases frames whatever ``R`` is, and only
+  an ACK at or after ``E`` but before ``R`` while ``rv`` is set is stale. A
+  NACK before ``R`` while ``rv`` is set is stale before the test of
   ``[A, E]``. A NACK after ``E`` at ``R`` moves the floor by zero.
 * The direction can be disabled once and enabled again at any point. While
   it is disabled, data frames are dropped without a count and ACKs and NACKs
@@ -157,8 +165,11 @@ unexpected message     an ACK or NACK for which the rules give no outcome is
 
 The output record starts again at each resynchronization or floor that a
 lane with ``rv`` clear takes, after reset or after an enable, behind the
-frames that the lane still holds. After an enable, the progress property also
-accepts a lost lane that holds nothing and waits for its next data frame.
+frames that the lane still holds. Until then the lane tracks nothing, so the
+progress property also accepts a lost lane with ``rv`` clear that holds
+nothing and waits for its next data frame. The link model accepts it after
+an enable. The tracker model accepts it after reset, and only when a frame
+was damaged on the tap, so a fault-free run must still synchronize (T1).
 
 
 Decisions
@@ -169,7 +180,9 @@ Decisions
   names another virtual lane is not modelled.
 * A frame damaged on the tap, a frame dropped while the direction is
   disabled, and an enable each excuse a later ``SKIPPED`` count.
-* An overflow sets ``rv`` with ``R = E``.
+* An overflow sets ``rv`` with ``R = E``. Because an ACK in ``[A, E)``
+  is tested before the floor, such an ACK still releases the frames that the
+  overflowed lane holds.
 * The release unit skips a slot whose ``valid`` bit is clear and moves ``O``
   past it.
 * While a lane has its place, ``R`` and ``rv`` have no meaning and are left
@@ -181,8 +194,8 @@ Counterexamples
 
 Each counterexample below is a testbench case. Sequence numbers are given
 relative to a start *n*. M1 to M7 were found against the earlier text, and
-their fixes are now the specification's rules. T1 is found against the
-current text.
+their fixes are now the specification's rules. T1 was found against the
+text before the last revision and is settled by it.
 
 **M1, ACK below the floor while lost** (``IGNORE_BETWEEN_E_AND_R``). After
 reset the lane is lost with ``rv`` clear. A B frame carries ACK *n*, which
@@ -258,22 +271,20 @@ is judged at its result but not committed. The far receiver takes 9 and 10
 and sends ACK 10, which is stale because it is before ``A``. Frame 11 is
 damaged on the tap and cancels 12 in the same way. ACK 11 (seen twice) and
 ACK 12 are stale as well. When the traffic ends the lane is still lost with
-``rv`` clear. No frame was emitted or counted, so the progress property
-fails. No frame is emitted wrongly and no count is wrong, and under
+``rv`` clear, and no frame was emitted or counted, so the progress property
+failed. No frame was emitted wrongly and no count was wrong, and under
 continued traffic the lane resynchronizes on the first good data frame that a
 reload does not cancel. In the real space of 4,096 this happens whenever the
-link is more than 2,047 frames from the reset value of ``E``. The earlier
-rule moved the floor on such an ACK. The same end state, a lane that holds
-nothing and waits for a data frame, also follows an enable (link model).
+link is more than 2,047 frames from the reset value of ``E``.
 
-A proposed rule that lets an ACK before ``A`` set the floor of a lost lane
-with ``rv`` clear and an empty window (``EMPTY_WINDOW_FLOOR = 1``) was run
-(1,445,034 states, 81 s) and does not close T1. The floor moves to 11 while
-``A`` and ``E`` stay at 0, so ACKs 12 and 13 are again before ``A``. A rule
-that closes it must keep the stale test of a lost lane with an empty window
-relative to ``R`` rather than ``A``, for example by moving ``O``, ``A`` and
-``E`` to ``R`` whenever the floor of such a lane moves. That rule has not
-been checked.
+The specification now states that a lane is not tracked until it has
+synchronized once after reset or enable, and that its frames are neither
+emitted nor counted until then. The tracker model's progress property accepts
+this end state (lost, ``rv`` clear, empty window) when a frame was damaged on
+the tap, and the model passes. Every safety property is unchanged. A
+testbench case for T1 must expect no output and no change of ``SKIPPED``
+for frames 9 to 12, and the lane to resynchronize on the next good data frame
+that no reload cancels.
 
 
 What the models leave out

@@ -532,3 +532,44 @@ register at the inner corner of the L (tracker B's input register), and the
 commit stage's state write. That is inside the budget of five core cycles, and
 a release read in the same cycle cannot delay it, since the rewind uses no
 shared port.
+
+
+Size and FIFO depth
+-------------------
+
+``DEPTH`` is the lane FIFOs' number of entries, 4 as built. The first
+full-size synthesis gave 83,235 cells at ``DEPTH`` = 4 and 83,350 at
+``DEPTH`` = 3 (flow record 001), and the placed design has 88,935 cells
+(record 003), against the plan's estimate of 50,000 and the ceiling of
+100,000. The count follows the 23,000 flip-flops (11,700 inverters come
+with them, because the plain flip-flops have only an inverted output) and the
+CRC trees, and one step of depth moves it by less than the mapping varies, so
+no accepted depth comes near 50,000. Depth 3 would be the nearest by area
+(190 um2 less), but with the lanes at the core period it has no margin at
+all in the crossing (:doc:`units/cdc_fifo`), and the capacity run depends on
+exactly that case. Depth 4 has a full core period of margin there, so it is
+the depth used.
+
+
+Floorplan
+---------
+
+The outline, macro pairs, pin order, taps and power grid are derived in
+:doc:`floorplan`. Lane a0 and a1 pins lie in lane and bit order along the
+notch's horizontal inner edge, and b0 and b1 along its vertical inner edge,
+which is the pin order handed to the PHY.
+
+
+Units
+-----
+
+Each unit's pipeline, registers and cycle counts are in its own page:
+
+* :doc:`units/lane_capture` and :doc:`units/cdc_fifo`
+* :doc:`units/frame_aligner` and :doc:`units/crc32`
+* :doc:`units/retry_tracker`, :doc:`units/frame_buffer` and :doc:`units/release`
+* :doc:`units/regfile` and :doc:`units/clock_reset`
+
+The Murphi models of the retry rules and the tracker pipeline, and what they
+found, are in :doc:`model_check`. The testbench and its runs are in
+:doc:`verification`.

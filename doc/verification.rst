@@ -18,7 +18,7 @@ file                           contents
                                receivers with ACK and NACK, frame builder, lane slot queues,
                                tap damage
 ``tb/llrt_tb.sv``              clocks, resets, lane drivers, trace monitor, AXI4-Lite master,
-                               the ten runs
+                               the eleven runs
 =============================  ==============================================================
 
 
@@ -174,9 +174,75 @@ plusargs       drives and checks                                              fi
                frames on virtual lane 3 of A right after all four windows
                of A, each 26 frames deep, are released together. The burst
                must not overflow.
+``model``      The six model-check cases below, each after a core reset.      M1 to M6
+``+seed=11``
 =============  =============================================================  ==================
 
-The ten runs take about 6.5 s together on one core of this machine.
+The eleven runs take about 7.5 s together on one core of this machine.
+
+
+Model-check cases
+-----------------
+
+The ``model`` run turns the counterexamples of :doc:`model_check` into
+directed cases. Each case starts with a core reset and an enable, so every
+virtual lane has ``E``, ``A`` and ``O`` at zero, is lost and has ``rv``
+clear. The frames are data frames of direction A, with sequence numbers
+after zero, and the retry fields come in control frames of direction B,
+sent after the frames they acknowledge. The window of 32 slots replaces the
+model's two, so a full window takes 32 frames and two frames share a slot
+when their sequence numbers differ by 32.
+
+At the end of each case the bench reads A's counters and compares them with
+the exact values in the table, compares the sequence numbers emitted on the
+lane with the list given, checks the lane's ``STATUS`` lost bit (clear in
+every case) and runs the reference model's check of all 24 counters.
+
+====  ========================================================  =====================================
+case  frames and retry fields (virtual lane, start)             checks
+====  ========================================================  =====================================
+M1    vl 0: 100 damaged on the tap, ACK 100, ACK 100 again,     ``FCS_ERRORS`` 1, ``REPLAYS`` 1,
+      ACK 99, NACK 101, 100 replayed, 101, ACK 101              ``ACCEPTED`` 1, ``SKIPPED`` 0,
+                                                                ``REWINDS`` 0, emitted 101
+M2    vl 1: 200 damaged after the tap, NACK 200, 200 damaged    ``ACCEPTED`` 2, ``GAPS`` 2,
+      on the tap, 201, 202, ACK 201, NACK 200 again, ACK 202,   ``FCS_ERRORS`` 1, ``SKIPPED`` 3,
+      203, ACK 203                                              ``REWINDS`` 1, emitted 203
+M3    vl 2: 300 and 301 back to back, ACK 301                   ``ACCEPTED`` 2, ``OVERFLOWS`` 0,
+                                                                emitted 300 and 301
+M4    vl 3: 400, 401 and 402 back to back, ACK 402              ``ACCEPTED`` 3, ``GAPS`` 0,
+                                                                ``SKIPPED`` 0, emitted 400 to 402
+M5    vl 0: 500 to 531 fill the window, 532 (four words),       ``ACCEPTED`` 33, ``OVERFLOWS`` 1,
+      NACK 500 and ACK 505 before 532's result, ACK 505         ``SKIPPED`` 33, ``REWINDS`` 1,
+      again, 533, ACK 533                                       emitted 533
+M6    vl 1: 600, 601, ACK 600 before 600's result, 633 (four    ``ACCEPTED`` 1, ``SKIPPED`` 32,
+      words, the slot of 601), ACK 601, ACK 633                 ``REPLAYS`` 1 or 2, ``GAPS`` 0 or 1,
+                                                                nothing emitted on ACK 601, emitted
+                                                                633
+====  ========================================================  =====================================
+
+M1 checks that a repeated ACK below the floor of a lost lane is stale, and
+that a NACK at the floor changes nothing. M2 checks that a repeated NACK
+below the floor is stale, so ``SKIPPED`` counts the three frames once. M3
+checks that the frame behind a resynchronizing frame is written, because
+room is counted from the resynchronizing sequence (300 is more than 32
+after ``O``). M4 checks that the commit of a resynchronization does not
+reload ``Eh`` behind a queued write. M5 adapts its counterexample to the
+real window: 532 is ``noroom`` at its header, the NACK empties the window
+and the ACK makes the lane lost, so the rules accept 532 as a
+resynchronization. It counts as an overflow and the floor stays at 506, so
+the repeated ACK 505 adds nothing. M6 checks that the reload at 600's result
+cancels the queued 601: 633 then resynchronizes, writes the slot of 601,
+and 601 must not commit over it.
+
+M3 to M6 need frames of one virtual lane inside one header-to-result
+window. The bench sees the header and result times of each frame at the
+aligner outputs of ``llrt`` (``dir_a_w_sof``, ``dir_a_res_valid`` and their
+B twins), counts a header as classified one cycle after its first word and
+a retry field as applied one cycle after its frame's result (the hop
+register), and proves the order that the case needs. When the order is
+missed, the case is repeated after another core reset with other idle
+slots, up to eight times, and fails after that. The run prints the cycles
+that prove each order.
 
 
 Choices the specification leaves open
@@ -184,13 +250,13 @@ Choices the specification leaves open
 
 The bench accepts either reading of each point below.
 
-* Whether the commit stage reloads ``Eh`` when a frame resynchronizes a lane
-  (it changes ``lost``). Read literally, frames of that lane already past
-  their header become gaps.
-* Whether a NACK after ``E`` on a lost lane that only moves the floor counts
-  in ``REWINDS``.
-* The value of ``E`` after reset, which decides whether a NACK regains the
-  place of a lost lane before its first data frame.
+* An ACK before ``A`` on a lost lane with ``rv`` clear. The retry rules
+  call it stale, while :doc:`model_check` lets any ACK with ``rv`` clear move
+  the floor.
+* The counter of a cancelled ``write`` frame that the rules accept: none,
+  ``REPLAYS`` or ``GAPS``.
+* Whether a reload by a peer ACK or NACK cancels the head of the queue when
+  that frame's result may fall in the same cycle.
 * Which lane counts the break when a lane reset cuts an open frame, and
   whether a lane break also counts as a realignment in ``DESKEW_LOSSES``.
 * The distance of a timestamp from the lane pins for frames captured within
@@ -205,8 +271,8 @@ The bench accepts either reading of each point below.
 The bench also rests on two assumptions of its own. At most four frames of
 one virtual lane are read from the buffer and not yet emitted, which bounds
 ``O`` while an output is stalled. Frames of one virtual lane are kept 12 ns
-apart in every run except ``workload`` and ``capacity``, so that each result
-precedes the next header of its lane by the spec's bounds. Without this
+apart in every run except ``workload``, ``capacity`` and ``model``, so that
+each result precedes the next header of its lane by the spec's bounds. Without this
 rule the readings after a resynchronization or an abort cannot be told
 apart from the ports.
 
@@ -214,6 +280,8 @@ apart from the ports.
 Not checked
 -----------
 
+* M7 (a slot return between a header and its result), which is not a case
+  of its own. The random runs cover it only by chance.
 * Frames longer than four words, a ``sof`` without ``eof`` and four-word
   control frames, whose handling the specification does not give.
 * Counter wrap at 2^32, and a clear and an event in the same cycle.

@@ -1,5 +1,5 @@
 CRC-32 check
-------------
+============
 
 ``llrt_crc32`` runs the Ethernet CRC-32 (reflected polynomial 0xEDB88320,
 initial value all ones) over one 512-bit word a cycle. Byte 0 of a word is in
@@ -19,7 +19,7 @@ port           dir  width  function
 =============  ===  =====  ===================================================
 
 Residue convention
-~~~~~~~~~~~~~~~~~~
+------------------
 
 The register is kept in the reflected order of the serial shift-right
 implementation, in which bit 0 holds the x^31 term. After a correct frame and
@@ -30,7 +30,7 @@ CRC-32 (for example ``zlib.crc32``) returns over a frame that includes its
 FCS. ``out_match`` compares the uninverted register with 0xDEBB20E3.
 
 Pipeline
-~~~~~~~~
+--------
 
 The per-word step is linear, so the next register value is
 ``A * r + M * d``, where ``d`` is the word, ``M`` is the 32 x 512 data matrix
@@ -58,7 +58,7 @@ data registers have no reset. ``out_valid`` and the stage 1 control bits
 reset synchronously.
 
 Verification
-~~~~~~~~~~~~
+------------
 
 The unit test in ``tests/unit/crc32`` compares every verdict with
 ``zlib.crc32``. It uses 64 random frames of 128 and 256 bytes, eight of them

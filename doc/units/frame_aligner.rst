@@ -1,5 +1,5 @@
 Frame aligner
--------------
+=============
 
 Each direction has one ``llrt_frame_aligner``. It takes the two lane FIFOs of
 its direction, pairs their words by tag, joins each pair into a 512-bit word
@@ -8,7 +8,7 @@ them with its ``llrt_crc32`` and hands each frame to the retry tracker as a
 word stream (``w_*``) and one result (``res_*``).
 
 Pipeline
-~~~~~~~~
+--------
 
 Cycle 0 below is the cycle in which the later of the two halves of a word is
 popped from its FIFO.
@@ -32,7 +32,7 @@ the frame's first word and holds until the next ``w_sof``. When neither lane
 waits, the aligner carries one word a cycle with no gap between frames.
 
 Deskew
-~~~~~~
+------
 
 ``fifoN_pop`` follows ``fifoN_valid`` in every cycle, except while the core or
 that lane's read side (``lane_rst``) is in reset. A popped word goes into its
@@ -59,7 +59,7 @@ earlier one: 1,280 ps plus two periods is less than four periods. At one word
 a cycle per lane, the leading queue then holds four words, which is its depth.
 
 Lane breaks and realignment
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+---------------------------
 
 Each lane remembers the tag of its previous word. The first word after a core
 reset or after the lane's own reset starts a new sequence.
@@ -90,7 +90,7 @@ aligned, and a lane break counts one lane break and, if the lanes were
 aligned, one deskew loss.
 
 Frames
-~~~~~~
+------
 
 A joined word with ``sof`` (from lane 0) starts a frame. Joined words outside
 a frame are discarded. The aligner never emits more than four words for a
@@ -115,7 +115,7 @@ delimited, that word is dropped and gets no result. A lane reset that cuts an
 open frame also counts a lane break of the lane in reset.
 
 Results
-~~~~~~~
+-------
 
 Every ``w_sof`` gets exactly one result, in frame order, from the registered
 ``res_valid``. ``res_header`` is bits 63:0 of the frame's first word.
@@ -129,7 +129,7 @@ before the cut, or whose ``eof`` was lost and which waits for the next
 ``sof``, gets its result more than four cycles after its last word.
 
 Verification
-~~~~~~~~~~~~
+------------
 
 The unit test in ``tests/unit/crc32`` sends 64 frames (184 words) through the
 aligner in four parts of 16 frames and checks every emitted frame against the
