@@ -10,8 +10,8 @@ models the tracker pipeline cycle by cycle. Run both with::
 The target generates each verifier with rumur, compiles it with
 ``cc -O2 -mcx16``, runs it on four threads (``THREADS``) and fails when a
 model finds an error or runs past 300 s (``TIME_LIMIT``). Build outputs and
-logs go to ``BUILD``, by default ``/var/cache/llrt-build/murphi``. The target
-is not part of CI.
+logs go to ``BUILD``, by default ``build/murphi``. The target is not part
+of CI.
 
 Every fix that the models found (M1 to M7 below) is now a rule of the
 specification. Each one that changes the rules is still a constant at the top
@@ -42,10 +42,9 @@ tracker     1,559,294   9,266,575    93 s      no error
 Most of each run is the progress proof, which rumur runs on one thread.
 Without the enable rules (``ENABLES = 0``) the link model has 1,689,649
 states and passes in 20 s. With ``RELEASE_BEFORE_FLOOR = 0`` the link model
-has 12,501,722 states (171 s) and the tracker model 1,428,244 states (92 s,
-with the progress property as it stands apart from the tap fault condition),
-and neither finds an error. Without the accepted end state after reset, the
-tracker model fails the progress property again (T1).
+has 12,501,722 states (171 s) and the tracker model 1,562,699 states
+(93 s), and neither finds an error. Without the accepted end state after
+reset, the tracker model fails the progress property again (T1, 92 s).
 
 =====================================  ==============================================
 variant                                counterexample
@@ -202,9 +201,9 @@ reset the lane is lost with ``rv`` clear. A B frame carries ACK *n*, which
 sets ``R = n + 1``. The next B frame repeats ACK *n*. It is at or after
 ``E``, not after ``R`` and not in ``[A, E)``, so no rule applies (a NACK of
 *n + 1* in the same place likewise). Every frame of the other direction
-repeats the latest ACK, so this happens at once. Fix: while a lane is lost,
-an ACK before ``R``, or a NACK whose ``ack_seq - 1`` is before ``R``, is
-stale.
+repeats the latest ACK, so this happens at once. Fix: while a lane is lost
+with ``rv`` set, an ACK at or after ``E`` but before ``R``, or a NACK whose
+``ack_seq - 1`` is before ``R``, is stale.
 
 **M2, repeated NACK counts SKIPPED twice** (``NACK_BELOW_FLOOR_STALE``).
 Frame *n* resynchronizes the lane and is damaged on the link. NACK *n*

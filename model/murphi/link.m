@@ -4,6 +4,7 @@ const
   -- Select the rules: 1 as the specification writes them, 0 as the earlier text
   IGNORE_BETWEEN_E_AND_R: 1;
   NACK_BELOW_FLOOR_STALE: 1;
+  RELEASE_BEFORE_FLOOR: 1;
 
   -- Disable and enable the direction once in mid-traffic
   ENABLES: 1;
@@ -220,6 +221,8 @@ begin
       A := E;
       lose(inc(s));
     end;
+  elsif before(s, E) & RELEASE_BEFORE_FLOOR = 1 then
+    A := inc(s);
   elsif rv & before(s, R) & IGNORE_BETWEEN_E_AND_R = 1 then
     -- A repeat of an ACK that already moved the floor
   elsif before(s, E) then

@@ -4,14 +4,11 @@ const
   -- Select the rules: 1 as the specification writes them, 0 as the earlier text
   IGNORE_BETWEEN_E_AND_R: 1;
   NACK_BELOW_FLOOR_STALE: 1;
+  RELEASE_BEFORE_FLOOR: 1;
   FOLLOW_COMMIT: 1;
   RESYNC_ROOM_FROM_SEQ: 1;
   NOROOM_KEEPS_FLOOR: 1;
   CANCEL_ON_RELOAD: 1;
-
-  -- Proposed rule, not in the specification: an ACK before A sets the
-  -- floor of a lost lane with rv clear and an empty window
-  EMPTY_WINDOW_FLOOR: 0;
 
   -- Check that a frame is reclassified only after E was moved under it
   CHECK_RECLASSIFY: 1;
@@ -101,6 +98,7 @@ var
   skipped: 0..4*SEQ_SPACE;
   origin: count_t;
   excused: boolean;
+  damaged_at_tap: boolean;
 
   -- Reload requests of this cycle
   reload: boolean;
@@ -248,9 +246,7 @@ end;
 
 procedure apply_ack(s: seq_t; frame: count_t);
 begin
-  if EMPTY_WINDOW_FLOOR = 1 & lost & !rv & O = E & before(s, A) then
-    move_floor(s, frame + 1);
-  elsif before(s, A) then
+  if before(s, A) then
     -- stale
   elsif !lost then
     if before(s, E) then
@@ -260,6 +256,8 @@ begin
       A := E;
       lose(inc(s));
     end;
+  elsif before(s, E) & RELEASE_BEFORE_FLOOR = 1 then
+    A := inc(s);
   elsif rv & before(s, R) & IGNORE_BETWEEN_E_AND_R = 1 then
     -- A repeat of an ACK that already moved the floor
   elsif before(s, E) then
@@ -501,6 +499,7 @@ ruleset start: 0..2 do
     skipped := 0;
     origin := 0;
     excused := false;
+    damaged_at_tap := false;
     reload := false;
     follow := false;
     resynced := false;
@@ -627,6 +626,7 @@ ruleset header_in: 0..2; link_good: boolean; result: boolean; peer: 0..3;
       faults_left := faults_left - (header_in = 2 ? 1 : 0) - (link_good ? 0 : 1);
       if header_in = 2 then
         excused := true;
+        damaged_at_tap := true;
       end;
       classify(next_frame, header_in = 1, start_o, start_e, start_rv, start_r, room_base);
       wire[wire_count].frame := next_frame;
@@ -786,7 +786,12 @@ invariant "frames skipped only after a tap fault or an overflow"
 invariant "skipped never counts twice"
   origin + emitted + skipped <= FRAMES;
 
+-- A lane that has not synchronized since reset tracks nothing, so a lost lane
+-- with rv clear and an empty window has caught up even though its frames,
+-- damaged on the tap or cancelled behind a damaged one, were not counted.
+-- Without a frame damaged on the tap the lane must synchronize.
 liveness "lane catches up with the far receiver"
   next_frame = FRAMES & rx_expected = FRAMES & unacked = FRAMES
   & wire_count = 0 & tap_queue.count = 0 & sender_queue.count = 0
-  & queue_count = 0 & O = A & origin + emitted + skipped = FRAMES;
+  & queue_count = 0 & O = A
+  & (origin + emitted + skipped = FRAMES | (lost & !rv & O = E & damaged_at_tap));

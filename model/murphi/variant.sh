@@ -19,8 +19,8 @@ cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 1
 "$(dirname "$0")/run_check.sh" "$build/$name" "$limit" fail
 status=$?
 
-# Report a variant in which the fix changes nothing
+# Fail on a variant in which the fix changes nothing
 if [ $status -ne 0 ]; then
   echo "model: no counterexample with $fix = 0"
 fi
-exit 0
+exit $status
