@@ -5,7 +5,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # Build area
-BUILD_CACHE ?= /var/cache/llrt-build
 FLOW_BUILD ?= build/flow
 STAMPS := $(FLOW_BUILD)/stamps
 RESULTS := $(FLOW_BUILD)/results/asap7/llrt/base
@@ -49,9 +48,9 @@ SETTINGS = depth=$(LLRT_DEPTH) cores=$(NUM_CORES) dont_use=$(DONT_USE_CELLS)
 .PHONY: all synth floorplan place place-checks ci-place check-floorplan early clean FORCE
 all: place-checks
 
+# A fresh checkout builds in a plain folder; link build/ elsewhere by hand
 build:
-	mkdir -p $(BUILD_CACHE)
-	ln -sfn $(BUILD_CACHE) build
+	mkdir -p build
 
 $(FLOW_BUILD): | build
 	mkdir -p $@

@@ -94,7 +94,8 @@
    "+test=axi +seed=7",
    "+test=deskew +seed=8",
    "+test=tap_loss +seed=9",
-   "+test=review +seed=10"
+   "+test=review +seed=10",
+   "+test=model +seed=11"
   ]
  },
  "spec": "doc/spec.rst",

@@ -57,7 +57,7 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - high
      - A good ACK at or after the expected sequence makes the lane lose its
        place; it resynchronizes on its next good frame and counts the skip.
-     - bench run ``test=taploss``
+     - bench run ``test=tap_loss``
    * - R7
      - A core reset alone leaves the lane write sides running into FIFOs whose
        readers were reset.

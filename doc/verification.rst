@@ -174,11 +174,12 @@ plusargs       drives and checks                                              fi
                frames on virtual lane 3 of A right after all four windows
                of A, each 26 frames deep, are released together. The burst
                must not overflow.
-``model``      The six model-check cases below, each after a core reset.      M1 to M6
-``+seed=11``
+``model``      Lanes clocked at the core period on one fixed phase, an ACK    M1 to M6
+``+seed=11``   timing calibration, then the six model-check cases below,
+               each after a core reset.
 =============  =============================================================  ==================
 
-The eleven runs take about 7.5 s together on one core of this machine.
+The eleven runs take about 8 s together on one core of this machine.
 
 
 Model-check cases
@@ -235,14 +236,32 @@ cancels the queued 601: 633 then resynchronizes, writes the slot of 601,
 and 601 must not commit over it.
 
 M3 to M6 need frames of one virtual lane inside one header-to-result
-window. The bench sees the header and result times of each frame at the
-aligner outputs of ``llrt`` (``dir_a_w_sof``, ``dir_a_res_valid`` and their
-B twins), counts a header as classified one cycle after its first word and
-a retry field as applied one cycle after its frame's result (the hop
-register), and proves the order that the case needs. When the order is
-missed, the case is repeated after another core reset with other idle
-slots, up to eight times, and fails after that. The run prints the cycles
-that prove each order.
+window, and M5 and M6 also need a retry field of B to act in a chosen cycle
+of that window. The bench finds these cycles at the ports alone. The
+``model`` run clocks all four lanes at the core period on one fixed phase, so
+the crossing latency is constant and a frame's words reach the aligner one
+per cycle in the order they leave the lane pins. Every emitted data frame
+must then show the same distance between its ``trc_a_timestamp`` and the
+``timebase`` value at its first lane word (the run prints it as
+``calibration: A frames are joined N core cycles after their first lane
+word``), and the run fails when one differs.
+
+Before M3 the run calibrates where an ACK lands. For each offset from -4 to 6
+lane slots it resets the core, sends one data frame on virtual lane 2 of A
+(two words, then four words) and an ACK of it in a control frame of B that
+starts that many slots later, and watches whether the frame is emitted. The
+frame is emitted only when the ACK acts after its result, so the first
+releasing offset, minus one, is the offset at which the ACK acts in the
+cycle of the result. The run fails when no edge is found or when a later
+offset stops releasing. M5 places ACK 505 at that offset for a four-word 532,
+with NACK 500 in the control frame just before it. M6 places ACK 600 at that
+offset for 600. M3, M4 and M6 send their frames back to back, and each case
+checks at the lane pins that its frames left two and four cycles apart.
+
+A case whose interleaving is not reached fails on its mutant only, not on
+the correct RTL, so the interleaving rests on the calibration and on the
+following evidence. Each case was run against a copy of the RTL with its fix
+removed, and each failed there with counters that differ from the table.
 
 
 Choices the specification leaves open

@@ -279,7 +279,6 @@ package llrt_ref_pkg;
     bit lost;
     bit lost_h;
     bit rv;
-    bit e_unknown;
     bit dead;
     string why;
     logic [11:0] e_seq;
@@ -294,6 +293,10 @@ package llrt_ref_pkg;
     int pend_tx [$];
     int pend_class [$];
     int pend_fate [$];
+    bit pend_live [$];
+    bit oh_valid;
+    int oh_tx;
+    logic [11:0] oh_seq;
     int base;
     logic [127:0] mask;
     int obs_idx;
@@ -313,7 +316,6 @@ package llrt_ref_pkg;
       lost = 1;
       lost_h = 1;
       rv = 0;
-      e_unknown = 1;
       e_seq = '0;
       a_seq = '0;
       r_seq = '0;
@@ -328,6 +330,10 @@ package llrt_ref_pkg;
       pend_tx.delete();
       pend_class.delete();
       pend_fate.delete();
+      pend_live.delete();
+      oh_valid = 0;
+      oh_tx = -1;
+      oh_seq = '0;
       for (int i = 0; i < NUM_VC; i++) begin
         cnt_lo[i] = 0;
         cnt_hi[i] = 0;
@@ -341,7 +347,6 @@ package llrt_ref_pkg;
       c.lost = lost;
       c.lost_h = lost_h;
       c.rv = rv;
-      c.e_unknown = e_unknown;
       c.dead = dead;
       c.e_seq = e_seq;
       c.a_seq = a_seq;
@@ -355,6 +360,10 @@ package llrt_ref_pkg;
       c.pend_tx = pend_tx;
       c.pend_class = pend_class;
       c.pend_fate = pend_fate;
+      c.pend_live = pend_live;
+      c.oh_valid = oh_valid;
+      c.oh_tx = oh_tx;
+      c.oh_seq = oh_seq;
       c.base = base;
       c.mask = mask;
       c.obs_idx = obs_idx;
@@ -365,7 +374,7 @@ package llrt_ref_pkg;
 
     function bit same(vl_hyp o);
       if (enabled != o.enabled || lost != o.lost || lost_h != o.lost_h || rv != o.rv) return 0;
-      if (e_unknown != o.e_unknown) return 0;
+      if (oh_valid != o.oh_valid || (oh_valid && (oh_tx != o.oh_tx || oh_seq != o.oh_seq))) return 0;
       if (e_seq != o.e_seq || a_seq != o.a_seq || eh_seq != o.eh_seq) return 0;
       if (rv && r_seq != o.r_seq) return 0;
       if (o_base != o.o_base) return 0;
@@ -375,7 +384,7 @@ package llrt_ref_pkg;
       foreach (expected[i]) if (expected[i] != o.expected[i]) return 0;
       foreach (pend_tx[i]) begin
         if (pend_tx[i] != o.pend_tx[i] || pend_class[i] != o.pend_class[i]) return 0;
-        if (pend_fate[i] != o.pend_fate[i]) return 0;
+        if (pend_fate[i] != o.pend_fate[i] || pend_live[i] != o.pend_live[i]) return 0;
       end
       for (int i = 0; i < 32; i++) begin
         if (valid[i] != o.valid[i]) return 0;
@@ -415,10 +424,45 @@ package llrt_ref_pkg;
       end
     endfunction
 
-    // Reload the speculative header-stage copy
-    function void reload();
+    // Reload the header-stage copy and cancel the queued writes
+    function void reload(bit spare_head = 0);
       eh_seq = e_seq;
       lost_h = lost;
+      oh_valid = 0;
+      foreach (pend_live[i]) if (!(spare_head && i == 0)) pend_live[i] = 0;
+    endfunction
+
+    // Bring the header stage up to a commit, cancelling nothing
+    function void follow();
+      if (lost_h || seq_after(e_seq, eh_seq)) begin
+        eh_seq = e_seq;
+        lost_h = lost;
+      end
+    endfunction
+
+    function void pop_pending();
+      if (oh_valid && oh_tx == pend_tx[0]) oh_valid = 0;
+      void'(pend_tx.pop_front());
+      void'(pend_class.pop_front());
+      void'(pend_fate.pop_front());
+      void'(pend_live.pop_front());
+    endfunction
+
+    // Lose the place with floor r; an overflow of a lost lane keeps its floor
+    function void lose(logic [11:0] r);
+      if (lost) return;
+      lost = 1;
+      r_seq = r;
+      rv = 1;
+      reload();
+    endfunction
+
+    // Move the floor of a lost lane to r
+    function void move_floor(logic [11:0] r);
+      if (rv) count(VC_SKIPPED, seq_dist(r, r_seq));
+      r_seq = r;
+      rv = 1;
+      release_to(e_seq);
     endfunction
 
     // Release every held frame before upto
@@ -542,14 +586,20 @@ package llrt_ref_pkg;
         h.pend_tx.push_back(tx.id);
         h.pend_class.push_back(CLASS_VANISH);
         h.pend_fate.push_back(fate);
+        h.pend_live.push_back(0);
         return 0;
       end
       if (!h.enabled) begin
         cls = CLASS_OFF;
       end else if (!h.lost_h) begin
         if (tx.seq == h.eh_seq) begin
-          d = room(h, tx.seq, t, force_dec);
-          if (d == DEC_OPEN) return DEC_OPEN;
+          // room counts from a resynchronizing frame still in the queue
+          if (h.oh_valid) begin
+            d = (seq_dist(tx.seq, h.oh_seq) < 32) ? DEC_TRUE : DEC_FALSE;
+          end else begin
+            d = room(h, tx.seq, t, force_dec);
+            if (d == DEC_OPEN) return DEC_OPEN;
+          end
           cls = (d == DEC_TRUE) ? CLASS_WRITE : CLASS_NOROOM;
         end else if (seq_after(tx.seq, h.eh_seq)) begin
           cls = CLASS_GAP;
@@ -563,6 +613,11 @@ package llrt_ref_pkg;
           d = empty(h, t, force_dec);
           if (d == DEC_OPEN) return DEC_OPEN;
           cls = (d == DEC_TRUE) ? CLASS_WRITE : CLASS_REPLAY;
+          if (cls == CLASS_WRITE) begin
+            h.oh_valid = 1;
+            h.oh_tx = tx.id;
+            h.oh_seq = tx.seq;
+          end
         end
       end
       if (cls == CLASS_WRITE) begin
@@ -572,30 +627,29 @@ package llrt_ref_pkg;
       h.pend_tx.push_back(tx.id);
       h.pend_class.push_back(cls);
       h.pend_fate.push_back(fate);
+      h.pend_live.push_back(cls == CLASS_WRITE);
       return 0;
     endfunction
 
-    // Commit stage; reload_on_resync picks one reading of the reload rule
-    function int apply_result(vl_hyp h, tx_c tx, int force_dec, real t, int reload_on_resync);
+    // Commit stage; cancelled picks one count for a cancelled write that the rules accept
+    function int apply_result(vl_hyp h, tx_c tx, int force_dec, real t, int cancelled);
       int cls;
       int fate;
+      bit live;
       int d;
       int outcome;
       // outcomes: 0 accept, 1 resync, 2 overflow, 3 replay, 4 gap
       if (h.pend_tx.size() == 0 || h.pend_tx[0] != tx.id) return 0;
       cls = h.pend_class[0];
       fate = h.pend_fate[0];
+      live = h.pend_live[0];
       if (cls == CLASS_VANISH) begin
-        void'(h.pend_tx.pop_front());
-        void'(h.pend_class.pop_front());
-        void'(h.pend_fate.pop_front());
+        h.pop_pending();
         return 0;
       end
       if (fate != FATE_GOOD || !h.enabled) begin
-        void'(h.pend_tx.pop_front());
-        void'(h.pend_class.pop_front());
-        void'(h.pend_fate.pop_front());
-        if (cls == CLASS_WRITE) h.reload();
+        h.pop_pending();
+        if (cls == CLASS_WRITE && live) h.reload();
         return 0;
       end
       if (!h.lost) begin
@@ -617,11 +671,9 @@ package llrt_ref_pkg;
           outcome = (d == DEC_TRUE) ? 1 : 3;
         end
       end
-      void'(h.pend_tx.pop_front());
-      void'(h.pend_class.pop_front());
-      void'(h.pend_fate.pop_front());
+      h.pop_pending();
       if (outcome <= 1) begin
-        if (cls == CLASS_WRITE) begin
+        if (cls == CLASS_WRITE && live) begin
           h.valid[tx.seq[4:0]] = 1;
           h.slot_tx[tx.seq[4:0]] = tx.id;
           h.slot_seq[tx.seq[4:0]] = tx.seq;
@@ -630,21 +682,20 @@ package llrt_ref_pkg;
             if (h.rv) h.count(VC_SKIPPED, seq_dist(tx.seq, h.r_seq));
             h.o_base = tx.seq;
             h.a_seq = tx.seq;
-            h.e_seq = tx.seq + 1;
             h.lost = 0;
-            h.e_unknown = 0;
-            if (reload_on_resync != 0) h.reload();
-          end else begin
-            h.e_seq = tx.seq + 1;
+            h.rv = 0;
           end
+          h.e_seq = tx.seq + 1;
+          h.follow();
+        end else if (cls == CLASS_WRITE) begin
+          // the specification names no counter for a cancelled write that the rules accept
+          if (cancelled == 1) h.count(VC_REPLAYS, 1);
+          if (cancelled == 2) h.count(VC_GAPS, 1);
         end else begin
           case (cls)
             CLASS_NOROOM: begin
               h.count(VC_OVERFLOWS, 1);
-              h.lost = 1;
-              h.r_seq = h.e_seq;
-              h.rv = 1;
-              h.reload();
+              h.lose(h.e_seq);
             end
             CLASS_REPLAY: h.count(VC_REPLAYS, 1);
             CLASS_GAP: h.count(VC_GAPS, 1);
@@ -655,50 +706,38 @@ package llrt_ref_pkg;
         case (outcome)
           2: begin
             h.count(VC_OVERFLOWS, 1);
-            h.lost = 1;
-            h.r_seq = h.e_seq;
-            h.rv = 1;
-            h.reload();
+            h.lose(h.e_seq);
           end
           3: h.count(VC_REPLAYS, 1);
           default: h.count(VC_GAPS, 1);
         endcase
-        if (cls == CLASS_WRITE) h.reload();
+        if (cls == CLASS_WRITE && live) h.reload();
       end
       return 0;
     endfunction
 
-    // ACK as the lost-lane rules apply it
-    function void lost_ack(vl_hyp h, logic [11:0] n);
-      if (h.rv && seq_at_or_after(n, h.a_seq) && seq_dist(n, h.a_seq) < seq_dist(h.e_seq, h.a_seq)) begin
-        h.release_to(n + 1);
-      end else if (!h.rv || seq_at_or_after(n, h.r_seq)) begin
-        if (h.rv) h.count(VC_SKIPPED, seq_dist(n + 1, h.r_seq));
-        h.r_seq = n + 1;
-        h.rv = 1;
-        h.release_to(h.e_seq);
-      end
-    endfunction
-
-    // ACK or NACK from the other direction
-    function int apply_peer(vl_hyp h, int kind, logic [11:0] n, int force_dec, real t, int e_known_choice);
+    // ACK or NACK from the other direction. reading 1 takes an ACK before A
+    // on a lost lane with rv clear as a floor; spare_head keeps the queue's
+    // head live, as when its result falls in the same cycle.
+    function int apply_peer(vl_hyp h, int kind, logic [11:0] n, int force_dec, real t, int reading, bit spare_head);
       logic [11:0] a0;
       logic [11:0] e0;
       logic [11:0] r0;
-      bit lost0;
       bit rv0;
-      bit changed;
+      bit in_held;
+      bit before_a;
       int d;
       a0 = h.a_seq;
       e0 = h.e_seq;
       r0 = h.r_seq;
-      lost0 = h.lost;
       rv0 = h.rv;
+      before_a = !seq_at_or_after(n, h.a_seq);
       if (kind == ACK_ACK) begin
+        in_held = !before_a && seq_dist(n, h.a_seq) < seq_dist(h.e_seq, h.a_seq);
         if (!h.lost) begin
-          if (!seq_at_or_after(n, h.a_seq)) begin
+          if (before_a) begin
             return 0;
-          end else if (seq_dist(n, h.a_seq) < seq_dist(h.e_seq, h.a_seq)) begin
+          end else if (in_held) begin
             h.release_to(n + 1);
           end else begin
             h.release_to(h.e_seq);
@@ -706,26 +745,29 @@ package llrt_ref_pkg;
             h.lost = 1;
             h.r_seq = n + 1;
             h.rv = 1;
-            h.reload();
+            h.reload(spare_head);
           end
-        end else begin
-          lost_ack(h, n);
+        end else if (in_held) begin
+          h.release_to(n + 1);
+        end else if (before_a) begin
+          if (!h.rv && reading == 1) h.move_floor(n + 1);
+        end else if (!h.rv || seq_at_or_after(n, h.r_seq)) begin
+          h.move_floor(n + 1);
         end
         return 0;
       end
 
       // NACK
+      if (before_a) return 0;
+      in_held = seq_dist(n, h.a_seq) <= seq_dist(h.e_seq, h.a_seq);
       if (!h.lost) begin
-        if (!seq_at_or_after(n, h.a_seq)) begin
-          return 0;
-        end else if (seq_dist(n, h.a_seq) <= seq_dist(h.e_seq, h.a_seq)) begin
+        if (in_held) begin
           h.release_to(n);
           h.discard(n, h.e_seq);
           h.a_seq = n;
           h.e_seq = n;
-          if (n != e0) h.reload();
-          changed = (h.a_seq != a0) || (n != e0);
-          if (changed) h.count(VC_REWINDS, 1);
+          if (n != e0) h.reload(spare_head);
+          if (h.a_seq != a0 || n != e0) h.count(VC_REWINDS, 1);
         end else begin
           d = nack_fits(h, n, t, force_dec);
           if (d == DEC_OPEN) return DEC_OPEN;
@@ -740,32 +782,36 @@ package llrt_ref_pkg;
             h.r_seq = n;
             h.rv = 1;
           end
-          h.reload();
+          h.reload(spare_head);
           h.count(VC_REWINDS, 1);
         end
         return 0;
       end
 
-      // NACK while lost; after reset E is unknown, so both readings are kept
-      if ((!h.e_unknown && seq_at_or_after(n, h.a_seq) && seq_dist(n, h.a_seq) <= seq_dist(h.e_seq, h.a_seq)) ||
-          (h.e_unknown && e_known_choice == 1)) begin
-        if (h.e_unknown) begin
-          h.a_seq = n;
-          h.e_seq = n;
-          h.o_base = n;
-        end
+      // NACK while lost; one before the floor is a repeat
+      if (h.rv && !seq_at_or_after(n, h.r_seq)) return 0;
+      if (in_held) begin
+        if (h.rv) h.count(VC_SKIPPED, seq_dist(n, h.r_seq));
         h.release_to(n);
         h.discard(n, h.e_seq);
         h.a_seq = n;
         h.e_seq = n;
         h.lost = 0;
-        h.e_unknown = 0;
-        h.reload();
+        h.rv = 0;
+        h.reload(spare_head);
         h.count(VC_REWINDS, 1);
-      end else if (h.e_unknown || seq_after(n, h.e_seq)) begin
-        lost_ack(h, n - 1);
-        // whether a moved floor counts as a change is open
-        if (h.r_seq != r0 || h.rv != rv0 || h.a_seq != a0) h.count_maybe(VC_REWINDS);
+      end else begin
+        h.move_floor(n);
+        if (h.r_seq != r0 || h.rv != rv0 || h.a_seq != a0) h.count(VC_REWINDS, 1);
+      end
+      return 0;
+    endfunction
+
+    // The head's result may fall in the cycle of a peer event
+    function bit head_may_share(vl_hyp h, event_t e);
+      if (h.pend_tx.size() == 0 || h.pend_class[0] != CLASS_WRITE || !h.pend_live[0]) return 0;
+      for (int k = h.base; k < events.size(); k++) begin
+        if (events[k].kind == EV_RESULT && events[k].tx == h.pend_tx[0]) return events[k].lo <= e.hi && events[k].hi >= e.lo;
       end
       return 0;
     endfunction
@@ -803,10 +849,10 @@ package llrt_ref_pkg;
         end
         EV_RESULT: begin
           tx = tx_table[e.tx];
-          for (int reading = 0; reading < 2; reading++) begin
-            // the reload rule on a resynchronizing commit has two readings
-            if (reading == 1 && !(h.lost && h.enabled && h.pend_tx.size() > 0 && h.pend_tx[0] == tx.id &&
-                                  h.pend_class[0] == CLASS_WRITE && h.pend_fate[0] == FATE_GOOD)) break;
+          for (int reading = 0; reading < 3; reading++) begin
+            // a cancelled write that the rules accept: no count, a replay or a gap
+            if (reading > 0 && !(h.pend_tx.size() > 0 && h.pend_tx[0] == tx.id && h.pend_class[0] == CLASS_WRITE &&
+                                 !h.pend_live[0] && h.pend_fate[0] == FATE_GOOD)) break;
             c = h.copy();
             r = apply_result(c, tx, -1, e.lo, reading);
             if (r == DEC_OPEN) begin
@@ -828,15 +874,16 @@ package llrt_ref_pkg;
             c.mark(k);
             outs.push_back(c);
           end
-          for (int choice = 0; choice < 2; choice++) begin
-            if (choice == 1 && !(h.lost && h.e_unknown && e.peer_kind == ACK_NACK)) break;
+          for (int choice = 0; choice < 4; choice++) begin
+            if ((choice & 1) && !(h.lost && !h.rv && e.peer_kind == ACK_ACK && !seq_at_or_after(e.peer_seq, h.a_seq))) continue;
+            if ((choice & 2) && !head_may_share(h, e)) continue;
             c = h.copy();
-            r = apply_peer(c, e.peer_kind, e.peer_seq, -1, e.lo, choice);
+            r = apply_peer(c, e.peer_kind, e.peer_seq, -1, e.lo, choice & 1, choice >> 1);
             if (r == DEC_OPEN) begin
               c = h.copy();
-              void'(apply_peer(c, e.peer_kind, e.peer_seq, 1, e.lo, choice));
+              void'(apply_peer(c, e.peer_kind, e.peer_seq, 1, e.lo, choice & 1, choice >> 1));
               c2 = h.copy();
-              void'(apply_peer(c2, e.peer_kind, e.peer_seq, 0, e.lo, choice));
+              void'(apply_peer(c2, e.peer_kind, e.peer_seq, 0, e.lo, choice & 1, choice >> 1));
               c2.mark(k);
               outs.push_back(c2);
               fork_count++;

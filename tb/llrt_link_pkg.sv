@@ -466,6 +466,7 @@ package llrt_link_pkg;
       logic [1:0] err [4];
       int n;
       int byte_index;
+      int bit_index;
       longint key;
       arrival_t a;
       n = f.nwords;
@@ -477,8 +478,10 @@ package llrt_link_pkg;
         if (err_word >= 0) begin
           err[err_word][err_lane] = 1'b1;
         end else begin
+          // pick the bit first: a call inside the target of ^= may be evaluated twice
           byte_index = (hit_byte >= 0) ? hit_byte : rng[d].below(n * 64);
-          w[byte_index / 64][8 * (byte_index % 64) + rng[d].below(8)] ^= 1'b1;
+          bit_index = 8 * (byte_index % 64) + rng[d].below(8);
+          w[byte_index / 64][bit_index] = ~w[byte_index / 64][bit_index];
         end
         corrupted[d]++;
         if (hit == HIT_TAP) tap_only[d]++;
@@ -633,7 +636,7 @@ package llrt_link_pkg;
           k = sent_key(d, it.vl, it.seq);
           if (sent.exists(k)) begin
             f = sent[k];
-            send(d, f, HIT_NONE, -1, -1, -1, -1, -1, 0, it.fates, 0, now);
+            send(d, f, it.hit, -1, -1, -1, -1, -1, 0, it.fates, 0, now);
             replays_sent[d]++;
           end else begin
             push_idle(d, 1);
@@ -790,7 +793,8 @@ package llrt_link_pkg;
              it.fates, 1, now);
         return;
       end
-      // new data frame in order
+      // new data frame in order, or from a chosen sequence number on
+      if (it.use_seq) next_seq[d][v] = it.seq;
       len = (it.length >= 0) ? it.length : random_length(d, nw);
       kind = ACK_NONE;
       avl = rng[d].below(4);

@@ -165,6 +165,10 @@ module llrt_tb;
       if (test_name == "capacity") begin
         lane_half[l] = core_half;
         lane_phase[l] = (l % 2 == 0) ? round_ps(bench_rng.uniform(0.0, 2.0 * core_half)) : lane_phase[l - 1];
+      end else if (test_name == "model") begin
+        // Clock every lane at the core period on one fixed phase, so the crossing latency is constant.
+        lane_half[l] = core_half;
+        lane_phase[l] = round_ps(0.5 * core_half);
       end else if (test_name == "deskew") begin
         lane_half[l] = LANE_NS / 2.0;
         lane_phase[l] = (l % 2 == 0) ? round_ps(bench_rng.uniform(0.0, LANE_NS)) : lane_phase[l - 1];
@@ -223,7 +227,18 @@ module llrt_tb;
     #0.3;
     lane_data[l] = s.data;
     lane_ctrl[l] = s.ctrl;
+
+    // note the timebase at the first word of each data frame
+    if (l % 2 == 0 && s.ctrl[1:0] == 2'b11 && s.data[1:0] == 2'd0)
+      lane_first_ts[l / 2][frame_key(int'(s.data[3:2]), s.data[15:4])] = timebase;
   endtask
+
+  longint lane_first_ts [2][int];
+  longint pin_offset [2];
+
+  function automatic int frame_key(int v, logic [11:0] s);
+    return v * 4096 + int'(s);
+  endfunction
 
   // ---------------------------------------------------------------- trace ready
 
@@ -260,6 +275,10 @@ module llrt_tb;
   end
 
   // ---------------------------------------------------------------- trace monitor
+
+  longint core_cycle;
+  int emitted_seq [2][4][$];
+
 
   bit open_frame [2];
   obs_t cur [2];
@@ -413,6 +432,8 @@ module llrt_tb;
         cur[d].bytes[i] = 0;
       end
       frames_out[d]++;
+      emitted_seq[d][cur[d].vl].push_back(int'(cur[d].words[0][15:4]));
+      if (test_name == "model") check_pin_offset(d, cur[d]);
       check_intent(d, cur[d]);
       model.observe(d, cur[d]);
     end
@@ -1409,6 +1430,408 @@ module llrt_tb;
     if (value != 0) fail($sformatf("burst after release of all four windows overflowed %0d times with ready high", value));
   endtask
 
+  // ---------------------------------------------------------------- model-check cases
+
+  always @(posedge core_clk) core_cycle++;
+
+  // Every emitted data frame of the model run keeps one distance from the lane pins
+  function automatic void check_pin_offset(int d, obs_t o);
+    int key;
+    longint offset;
+    if (o.words[0][1:0] != 2'd0) return;
+    key = frame_key(o.vl, o.words[0][15:4]);
+    if (!lane_first_ts[d].exists(key)) return;
+    offset = longint'(o.timestamp) - lane_first_ts[d][key];
+    if (pin_offset[d] < 0) begin
+      pin_offset[d] = offset;
+      $display("calibration: %s frames are joined %0d core cycles after their first lane word", d ? "B" : "A", offset);
+    end else if (offset != pin_offset[d]) begin
+      fail($sformatf("model run: %s vl %0d seq %0d joined %0d cycles after the lane pins, calibrated %0d", d ? "B" : "A",
+                     o.vl, o.words[0][15:4], offset, pin_offset[d]));
+    end
+  endfunction
+
+  // Cycles between the aligner joins of two emitted frames of (d, v)
+  function automatic longint join_distance(int d, int v, logic [11:0] first, logic [11:0] second);
+    int k0;
+    int k1;
+    k0 = frame_key(v, first);
+    k1 = frame_key(v, second);
+    if (!lane_first_ts[d].exists(k0) || !lane_first_ts[d].exists(k1)) return -1;
+    return lane_first_ts[d][k1] - lane_first_ts[d][k0];
+  endfunction
+
+  // Fail a case whose frames did not reach the lane pins at the planned distance
+  function automatic void need_distance(string name, int v, logic [11:0] first, logic [11:0] second, longint want);
+    longint got;
+    got = join_distance(0, v, first, second);
+    if (got != want) fail($sformatf("%s: %0d follows %0d by %0d lane cycles, case needs %0d", name, second, first, got, want));
+    else $display("%s: %0d follows %0d by %0d cycles at the lane pins", name, second, first, got);
+  endfunction
+
+  task automatic case_data(int d, int v, int hit, int nwords);
+    item_c it;
+    it = new(ITEM_DATA);
+    it.vl = v;
+    it.nwords = nwords;
+    it.hit = hit;
+    it.ack_kind = ACK_NONE;
+    link.push_item(d, it);
+  endtask
+
+  // Retry field for tracker d, carried by a control frame of the other direction
+  task automatic case_retry(int d, int kind, int v, logic [11:0] s);
+    item_c it;
+    it = new(ITEM_CONTROL);
+    it.ack_kind = kind;
+    it.ack_vl = v;
+    it.ack_seq = int'(s);
+    link.push_item(1 - d, it);
+  endtask
+
+  task automatic case_idle(int d, int n);
+    item_c it;
+    if (n <= 0) return;
+    it = new(ITEM_IDLE);
+    it.count = n;
+    link.push_item(d, it);
+  endtask
+
+  task automatic case_resend(int d, int v, logic [11:0] s, int hit);
+    item_c it;
+    it = new(ITEM_RESEND);
+    it.vl = v;
+    it.seq = s;
+    it.hit = hit;
+    link.push_item(d, it);
+  endtask
+
+  task automatic case_wait();
+    while (!link.idle_queued(0) || !link.idle_queued(1)) cycles(1);
+    cycles(40);
+  endtask
+
+  // Both far ends of (d, v) continue at sequence s
+  function automatic void case_sequence(int d, int v, logic [11:0] s);
+    link.next_seq[d][v] = s;
+    link.base_seq[d][v] = s;
+    link.expected[d][v] = s;
+  endfunction
+
+  // Core reset before a case, so that every lane starts with E, A and O at zero, lost, rv clear
+  task automatic case_start(string name);
+    $display("%0t: case %s", $realtime, name);
+    core_reset(30.0 * period_ns, 0);
+    for (int d = 0; d < 2; d++) link.hold_until[d] = rst_release_t + 5.0 * LANE_NS + 0.01;
+    first_access_after_reset();
+    cycles(60);
+    for (int d = 0; d < 2; d++) begin
+      for (int v = 0; v < 4; v++) emitted_seq[d][v].delete();
+    end
+  endtask
+
+  // Compare the counters of direction d, the lane's emitted frames and its lost bit with the case's outcome
+  task automatic case_check(string name, int d, int v, int expect_lo [NUM_COUNTERS], int expect_hi [NUM_COUNTERS],
+                            int expect_seq [$], bit expect_lost);
+    logic [31:0] value;
+    logic [1:0] resp;
+    string got;
+    string want;
+    cycles(100);
+    while (idle_cycles[0] < 60 || idle_cycles[1] < 60) cycles(8);
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      if (expect_lo[i] < 0) continue;
+      axi_read((d ? REG_B_BASE : REG_A_BASE) + 12'(4 * i), value, resp);
+      if (longint'(value) < expect_lo[i] || longint'(value) > expect_hi[i]) begin
+        fail($sformatf("%s: %s_%s = %0d, case expects %0d..%0d", name, d ? "B" : "A", counter_names[i], value,
+                       expect_lo[i], expect_hi[i]));
+      end
+      $display("  %s %s_%-14s %8d   case %0d..%0d", name, d ? "B" : "A", counter_names[i], value, expect_lo[i],
+               expect_hi[i]);
+    end
+    got = "";
+    want = "";
+    foreach (emitted_seq[d][v][i]) got = {got, $sformatf(" %0d", emitted_seq[d][v][i])};
+    foreach (expect_seq[i]) want = {want, $sformatf(" %0d", expect_seq[i])};
+    if (got != want) fail($sformatf("%s: %s vl %0d emitted seq [%s ], case expects [%s ]", name, d ? "B" : "A", v, got, want));
+    axi_read(REG_STATUS, value, resp);
+    if (value[8 + 4 * d + v] !== expect_lost) begin
+      fail($sformatf("%s: STATUS lost bit of %s vl %0d is %b, case expects %0d", name, d ? "B" : "A", v,
+                     value[8 + 4 * d + v], expect_lost));
+    end
+    check_counters(name);
+  endtask
+
+  // counter expectations: -1 leaves a counter to the reference model
+  function automatic void case_expect(ref int lo [NUM_COUNTERS], ref int hi [NUM_COUNTERS], input int counter,
+                                      input int low, input int high = -1);
+    lo[counter] = low;
+    hi[counter] = (high < 0) ? low : high;
+  endfunction
+
+  function automatic void case_clear(ref int lo [NUM_COUNTERS], ref int hi [NUM_COUNTERS]);
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      lo[i] = -1;
+      hi[i] = -1;
+    end
+  endfunction
+
+  int lo [NUM_COUNTERS];
+  int hi [NUM_COUNTERS];
+
+  // M1: a repeated ACK below the floor of a lost lane is stale
+  task automatic case_m1();
+    int seqs [$];
+    case_start("M1");
+    case_sequence(0, 0, 12'd100);
+    case_data(0, 0, HIT_TAP, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 0, 12'd100);
+    case_wait();
+    case_retry(0, ACK_ACK, 0, 12'd100);
+    case_wait();
+    case_retry(0, ACK_ACK, 0, 12'd99);
+    case_wait();
+    case_retry(0, ACK_NACK, 0, 12'd101);
+    case_wait();
+    case_resend(0, 0, 12'd100, HIT_NONE);
+    case_wait();
+    case_data(0, 0, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 0, 12'd101);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 1);
+    case_expect(lo, hi, CNT_EMITTED, 1);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 1);
+    case_expect(lo, hi, CNT_REPLAYS, 1);
+    case_expect(lo, hi, CNT_GAPS, 0);
+    case_expect(lo, hi, CNT_OVERFLOWS, 0);
+    case_expect(lo, hi, CNT_SKIPPED, 0);
+    case_expect(lo, hi, CNT_REWINDS, 0);
+    seqs = '{101};
+    case_check("M1", 0, 0, lo, hi, seqs, 0);
+  endtask
+
+  // M2: a repeated NACK below the floor is stale and SKIPPED counts each frame once
+  task automatic case_m2();
+    int seqs [$];
+    case_start("M2");
+    case_sequence(0, 1, 12'd200);
+    case_data(0, 1, HIT_AFTER, 2);
+    case_wait();
+    case_retry(0, ACK_NACK, 1, 12'd200);
+    case_wait();
+    case_resend(0, 1, 12'd200, HIT_TAP);
+    case_wait();
+    case_data(0, 1, HIT_NONE, 2);
+    case_wait();
+    case_data(0, 1, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 1, 12'd201);
+    case_wait();
+    case_retry(0, ACK_NACK, 1, 12'd200);
+    case_wait();
+    case_retry(0, ACK_ACK, 1, 12'd202);
+    case_wait();
+    case_data(0, 1, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 1, 12'd203);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 2);
+    case_expect(lo, hi, CNT_EMITTED, 1);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 1);
+    case_expect(lo, hi, CNT_REPLAYS, 0);
+    case_expect(lo, hi, CNT_GAPS, 2);
+    case_expect(lo, hi, CNT_OVERFLOWS, 0);
+    case_expect(lo, hi, CNT_SKIPPED, 3);
+    case_expect(lo, hi, CNT_REWINDS, 1);
+    seqs = '{203};
+    case_check("M2", 0, 1, lo, hi, seqs, 0);
+  endtask
+
+  // Calibrate where an ACK in B lands against the result of an A frame of nwords words
+  int ack_edge [5];
+
+  task automatic calibrate_ack(int nwords);
+    int first;
+    bit emitted;
+    bit last;
+    first = 99;
+    last = 0;
+    for (int offset = -4; offset <= 6; offset++) begin
+      case_start($sformatf("calibration, ACK %0d slots after a %0d-word frame", offset, nwords));
+      case_sequence(0, 2, 12'd700);
+      case_idle(0, -offset);
+      case_data(0, 2, HIT_NONE, nwords);
+      case_idle(1, offset);
+      case_retry(0, ACK_ACK, 2, 12'd700);
+      case_wait();
+      emitted = emitted_seq[0][2].size() != 0;
+      if (emitted) $display("calibration: ACK %0d slots after a %0d-word frame releases it", offset, nwords);
+      else $display("calibration: ACK %0d slots after a %0d-word frame acts before its result", offset, nwords);
+      if (emitted && first == 99) first = offset;
+      if (last && !emitted) fail($sformatf("calibration: ACK at %0d slots no longer releases a %0d-word frame", offset, nwords));
+      last = emitted;
+      case_retry(0, ACK_ACK, 2, 12'd700);
+      case_wait();
+    end
+    if (first == 99 || first == -4) fail($sformatf("calibration: no release edge for %0d-word frames in -4..6 slots", nwords));
+    ack_edge[nwords] = first - 1;
+    $display("calibration: an ACK %0d slots after a %0d-word frame acts in the cycle of its result", ack_edge[nwords], nwords);
+  endtask
+
+  // Queue idle slots ahead of the first frames of A and of B so that B starts offset slots later
+  task automatic case_offset(int offset);
+    case_idle(0, -offset);
+    case_idle(1, offset);
+  endtask
+
+  // M3: the frame right behind a resynchronization finds room
+  task automatic case_m3();
+    int seqs [$];
+    case_start("M3");
+    case_sequence(0, 2, 12'd300);
+    case_data(0, 2, HIT_NONE, 2);
+    case_data(0, 2, HIT_NONE, 2);
+    case_wait();
+    need_distance("M3", 2, 12'd300, 12'd301, 2);
+    case_retry(0, ACK_ACK, 2, 12'd301);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 2);
+    case_expect(lo, hi, CNT_EMITTED, 2);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 0);
+    case_expect(lo, hi, CNT_REPLAYS, 0);
+    case_expect(lo, hi, CNT_GAPS, 0);
+    case_expect(lo, hi, CNT_OVERFLOWS, 0);
+    case_expect(lo, hi, CNT_SKIPPED, 0);
+    case_expect(lo, hi, CNT_REWINDS, 0);
+    seqs = '{300, 301};
+    case_check("M3", 0, 2, lo, hi, seqs, 0);
+  endtask
+
+  // M4: a resynchronizing commit does not reload the header stage behind a queued write
+  task automatic case_m4();
+    int seqs [$];
+    case_start("M4");
+    case_sequence(0, 3, 12'd400);
+    case_data(0, 3, HIT_NONE, 2);
+    case_data(0, 3, HIT_NONE, 2);
+    case_data(0, 3, HIT_NONE, 2);
+    case_wait();
+    need_distance("M4", 3, 12'd400, 12'd401, 2);
+    need_distance("M4", 3, 12'd400, 12'd402, 4);
+    case_retry(0, ACK_ACK, 3, 12'd402);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 3);
+    case_expect(lo, hi, CNT_EMITTED, 3);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 0);
+    case_expect(lo, hi, CNT_REPLAYS, 0);
+    case_expect(lo, hi, CNT_GAPS, 0);
+    case_expect(lo, hi, CNT_OVERFLOWS, 0);
+    case_expect(lo, hi, CNT_SKIPPED, 0);
+    case_expect(lo, hi, CNT_REWINDS, 0);
+    seqs = '{400, 401, 402};
+    case_check("M4", 0, 3, lo, hi, seqs, 0);
+  endtask
+
+  // M5: an overflow of a lost lane leaves its floor
+  task automatic case_m5();
+    int seqs [$];
+    case_start("M5");
+    case_sequence(0, 0, 12'd500);
+    for (int i = 0; i < 32; i++) case_data(0, 0, HIT_NONE, 2);
+    case_wait();
+
+    // 532 finds the window full, NACK 500 acts two cycles before its result and ACK 505 in the cycle of it
+    case_offset(ack_edge[4] - 2);
+    case_data(0, 0, HIT_NONE, 4);
+    case_retry(0, ACK_NACK, 0, 12'd500);
+    case_retry(0, ACK_ACK, 0, 12'd505);
+    case_wait();
+    case_retry(0, ACK_ACK, 0, 12'd505);
+    case_wait();
+    case_data(0, 0, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 0, 12'd533);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 33);
+    case_expect(lo, hi, CNT_EMITTED, 1);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 0);
+    case_expect(lo, hi, CNT_REPLAYS, 0);
+    case_expect(lo, hi, CNT_GAPS, 0);
+    case_expect(lo, hi, CNT_OVERFLOWS, 1);
+    case_expect(lo, hi, CNT_SKIPPED, 33);
+    case_expect(lo, hi, CNT_REWINDS, 1);
+    seqs = '{533};
+    case_check("M5", 0, 0, lo, hi, seqs, 0);
+  endtask
+
+  // M6: a reload cancels the queued write whose slot a resynchronizing header takes
+  task automatic case_m6();
+    int seqs [$];
+    item_c it;
+    case_start("M6");
+    case_sequence(0, 1, 12'd600);
+
+    // ACK 600 acts in the cycle of 600's result, while 601 and 633 follow back to back
+    case_offset(ack_edge[2]);
+    case_data(0, 1, HIT_NONE, 2);
+    case_data(0, 1, HIT_NONE, 2);
+    case_retry(0, ACK_ACK, 1, 12'd600);
+    // 602 to 632 are lost on the tap only, so 633 lands in the slot of 601
+    it = new(ITEM_DATA);
+    it.vl = 1;
+    it.nwords = 4;
+    it.ack_kind = ACK_NONE;
+    it.use_seq = 1;
+    it.seq = 12'd633;
+    link.push_item(0, it);
+    for (int i = 0; i < 2000 && link.expected[0][1] != 12'd602; i++) cycles(1);
+    link.expected[0][1] = 12'd633;
+    case_wait();
+    need_distance("M6", 1, 12'd600, 12'd601, 2);
+    need_distance("M6", 1, 12'd600, 12'd633, 4);
+
+    // a stale ACK of 601 must release nothing
+    case_retry(0, ACK_ACK, 1, 12'd601);
+    case_wait();
+    cycles(60);
+    if (emitted_seq[0][1].size() != 0) fail($sformatf("M6: frame seq %0d emitted on a stale ACK of 601", emitted_seq[0][1][0]));
+    case_retry(0, ACK_ACK, 1, 12'd633);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 1);
+    case_expect(lo, hi, CNT_EMITTED, 1);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 0);
+    case_expect(lo, hi, CNT_REPLAYS, 1, 2);
+    case_expect(lo, hi, CNT_GAPS, 0, 1);
+    case_expect(lo, hi, CNT_OVERFLOWS, 0);
+    case_expect(lo, hi, CNT_SKIPPED, 32);
+    case_expect(lo, hi, CNT_REWINDS, 0);
+    seqs = '{633};
+    case_check("M6", 0, 1, lo, hi, seqs, 0);
+  endtask
+
+  task automatic run_model();
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+    for (int d = 0; d < 2; d++) link.spacing[d] = 0.0;
+    case_m1();
+    case_m2();
+    calibrate_ack(2);
+    calibrate_ack(4);
+    case_m3();
+    case_m4();
+    case_m5();
+    case_m6();
+  endtask
+
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -1462,6 +1885,8 @@ module llrt_tb;
     cfg_fall_t = -1.0;
     cfg_edges_since_restart = 0;
     step_count = 0;
+    core_cycle = 0;
+    for (int d = 0; d < 2; d++) pin_offset[d] = -1;
     rst_assert_t = 0.0;
     rst_release_t = 0.0;
     aw_taken_t = 0.0;
@@ -1501,6 +1926,7 @@ module llrt_tb;
       "deskew": run_deskew();
       "tap_loss": run_tap_loss();
       "review": run_review();
+      "model": run_model();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
