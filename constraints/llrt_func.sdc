@@ -64,7 +64,7 @@ set_input_delay -clock lclk_b0 -min 150 [get_ports {lane_b0_data* lane_b0_ctrl*}
 set_input_delay -clock lclk_b1 -max 600 [get_ports {lane_b1_data* lane_b1_ctrl*}]
 set_input_delay -clock lclk_b1 -min 150 [get_ports {lane_b1_data* lane_b1_ctrl*}]
 
-# trace output, timebase and scan, from the mean core_clk arrival
+# trace output and timebase, from the mean core_clk arrival
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 470 [get_ports {trc_a_ready trc_b_ready}]
 set_input_delay {*}$core_outside -min 0 [get_ports {trc_a_ready trc_b_ready}]
@@ -72,10 +72,28 @@ set_input_delay {*}$core_outside -max 500 [get_ports timebase*]
 set_input_delay {*}$core_outside -min 0 [get_ports timebase*]
 set_output_delay {*}$core_outside -max 420 [get_ports {trc_a_* trc_b_*} -filter "direction == output"]
 set_output_delay {*}$core_outside -min 0 [get_ports {trc_a_* trc_b_*} -filter "direction == output"]
-set_input_delay {*}$core_outside -max 470 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 420 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# core_clk scan chains, from the mean core_clk arrival
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$core_outside -max 470 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 420 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+# cfg_clk and lane scan chains, each from its own clock's mean arrival
+# flow/scan.tcl stitches chain 11 on cfg_clk and chains 12 to 15 on the lane
+# clocks. Their ports serve only shift, so time each against the clock of its
+# own flops in this mode. On core_clk they would join unrelated clocks.
+foreach {chain clock} {11 cfg_clk 12 lclk_a0 13 lclk_a1 14 lclk_b0 15 lclk_b1} {
+  set chain_outside [at_mean_arrival $clock]
+  set_input_delay {*}$chain_outside -max 470 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$chain_outside -max 420 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # scan enable
 if {[info exists ::env(SIGNOFF_MODE)]} {

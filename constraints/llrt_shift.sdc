@@ -25,8 +25,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # clock nothing.
 set_case_analysis 1 [get_ports test_mode]
 
-# Hold scan_en high, so that every flop shifts.
-set_case_analysis 1 [get_ports scan_en]
+# scan enable
+# Hold scan_en high at sign-off, so that every flop shifts. The flow leaves it
+# free, because held at 1 OpenSTA reports every functional D pin as an
+# unconstrained endpoint and passes no clock edge through a clock gate, which
+# leaves the registers behind the gates unclocked. Free, every SI and scan_out
+# is timed at 10 ns beside the D pins.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

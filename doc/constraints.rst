@@ -94,7 +94,7 @@ port           ``func``        ``shift``
 =============  ==============  ==============================================================
 ``test_mode``  0               1: the lane clock muxes and the ``cfg_clk`` mux select
                                ``core_clk``, and the reset synchronizers are bypassed
-``scan_en``    0 at sign-off,  1: every flop shifts
+``scan_en``    0 at sign-off,  1 at sign-off, free in the flow: every flop shifts
                free in the
                flow
 =============  ==============  ==============================================================
@@ -108,6 +108,16 @@ lane FIFOs' clock gates, which run on the lane clocks, are bounded to one
 the file then holds ``scan_en`` at 0 in place of all three. Note that
 ``scan_en`` itself is never timed at sign-off, because both modes hold it.
 
+``llrt_shift.sdc`` leaves ``scan_en`` free in the flow as well, with the
+tester's 4.0 ns input delay, and holds it at 1 only when ``SIGNOFF_MODE`` is
+set. Held at 1, OpenSTA reports every functional ``D`` pin as an
+unconstrained endpoint, and it passes no clock edge through a clock gate
+whose ``SE`` is held at 1, so the registers behind the gates are unclocked.
+The flow's check of that file would then list 19,249 endpoints and hide a
+real one among them. Free, every ``SI`` pin and every ``scan_out`` is timed
+at 10 ns together with the ``D`` pins, so an unconstrained scan path still
+shows up.
+
 In ``shift`` only ``core_clk`` reaches the registers, at 10 ns. The lane
 clock ports and the divider clock nothing in that mode, so they are not
 clocks there, and ``cfg_clk_out``, which then carries ``core_clk``, is a
@@ -117,8 +127,14 @@ The lane clock muxes and the ``cfg_clk`` mux are ``llrt_clock_mux``, which
 synthesis maps to ordinary gates. Case analysis on ``test_mode`` disables the
 unselected input at each of them. OpenSTA's ``check_setup -multiple_clock``
 ignores case analysis and lists the registers behind the muxes as having
-several clocks. That list does not describe the timed paths, and sign-off
-does not judge it.
+several clocks (5,317 lane and ``cfg_clk`` registers in ``func``). That list
+does not describe the timed paths: every path found to a lane capture flop,
+setup and hold, is launched and captured by its lane clock. No clock group
+is set to silence it. In ``func`` only one clock passes each mux, so there
+is no pair of clocks behind it to make exclusive, and a group between
+``core_clk`` and a lane clock would also remove the bounds on the lane FIFO
+and reset crossings. Sign-off does not judge this list, and the flow's
+check leaves it out.
 
 
 Ports
@@ -197,9 +213,27 @@ output, the reset and lane clock pins included, is timed at the same tester
 budget, so that nothing in that mode is unconstrained.
 
 In ``func``, ``scan_in`` counts 470 ps and ``scan_out`` 420 ps from the mean
-``core_clk`` arrival, as the trace ports do. Once the chains are stitched,
-each chain's first and last flops sit on a functional path to these ports,
-and the budgets keep those paths constrained.
+arrival of the clock that the chain's flops run on in that mode, as the
+trace ports do. ``flow/scan.tcl`` stitches the chains by clock domain in a
+fixed order:
+
+=========  =========================  ============
+chains     ports                      clock
+=========  =========================  ============
+0 to 10    ``[0]`` to ``[10]``        ``core_clk``
+11         ``[11]``                   ``cfg_clk``
+12         ``[12]``                   ``lclk_a0``
+13         ``[13]``                   ``lclk_a1``
+14         ``[14]``                   ``lclk_b0``
+15         ``[15]``                   ``lclk_b1``
+=========  =========================  ============
+
+The scan ports serve only ``shift``. Timed against ``core_clk``, a lane
+chain's ports would join two unrelated clocks (-860 ps after placement), so
+each port is timed against its own chain's clock instead. Once the chains are
+stitched, each chain's first and last flops sit on a functional path to
+these ports, and the budgets keep those paths constrained. If the chain
+order in ``flow/scan.tcl`` changes, change this table and the SDC with it.
 
 
 Derates
@@ -286,9 +320,16 @@ report a path across it, for example::
 
 The path reports ``max_delay`` in place of a clock edge.
 
-In ``shift``, plain OpenSTA leaves the registers behind every clock gate
-unclocked (5,899 endpoints on the synthesized netlist), because a gate whose
-``SE`` is held at 1 passes no rising edge there. Without the case analysis on
-``scan_en`` the same file is clean. Sign-off times these registers, so judge
-``shift`` by its early run (``make early``), which reads both files in every
-mode and corner and holds them to the limits.
+``flow/checks.tcl`` runs this check in every mode on each placed database,
+without ``SIGNOFF_MODE``, so ``scan_en`` is free in both files. It skips one
+case alone: an output port that carries a generated clock (``cfg_clk_out``),
+which check_setup lists as an unconstrained endpoint although it is the
+reference of the AXI4-Lite budgets, not data. Sign-off accepts it. Any other
+unconstrained endpoint fails the check.
+
+With ``scan_en`` held at 1, plain OpenSTA leaves the registers behind every
+clock gate unclocked (5,899 endpoints on the synthesized netlist), because a
+gate whose ``SE`` is held at 1 passes no rising edge there. Sign-off times
+these registers, so judge ``shift`` as held by its early run
+(``make early``), which reads both files in every mode and corner and holds
+them to the limits.

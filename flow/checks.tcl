@@ -29,12 +29,49 @@ foreach line [split $sdc_log "\n"] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# Find the output ports that carry a generated clock
+# A forwarded clock (cfg_clk_out) is the reference of the outputs that count
+# from it, not data, so it has no output delay of its own and check_setup lists
+# it as an unconstrained endpoint. Sign-off accepts it, so skip that case alone.
+set clock_ports {}
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_generated] } {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set port [get_ports -quiet [get_full_name $source]]
+    if { $port ne "" && [get_property $port direction] eq "output" } {
+      dict set clock_ports [get_full_name $source] [get_name $clock]
+    }
+  }
+}
+
 # Check that every endpoint and clock is constrained
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_log [string trim [utl::teeStringEnd]]
-if { $setup_log ne "" } {
-  fail "check_setup: [join [lrange [split $setup_log "\n"] 0 3] " | "]"
+set section ""
+set counts {}
+set names {}
+foreach line [split $setup_log "\n"] {
+  if { [regexp {^Warning: There (?:is|are) (\d+) (.+?)\.$} $line -> count section] } {
+    dict set counts $section $count
+    dict set names $section {}
+    continue
+  }
+  set name [string trim $line]
+  if { [string match "unconstrained endpoint*" $section] && [dict exists $clock_ports $name] } {
+    puts "checks: $name carries generated clock [dict get $clock_ports $name], not an endpoint"
+    dict incr counts $section -1
+  } elseif { $name ne "" } {
+    dict lappend names $section $name
+    dict incr counts $section [expr { $section eq "" }]
+  }
+}
+dict for {section count} $counts {
+  if { $count > 0 } {
+    fail "check_setup: $count $section | [join [lrange [dict get $names $section] 0 2] " | "]"
+  }
 }
 
 # Check that each macro is placed, fixed, on the grid, inside the L and
