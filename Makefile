@@ -108,6 +108,13 @@ $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/global_place.done
 place-checks: $(FLOW_BUILD)/place.done
 	$(call checks,$(FLOW_BUILD)/llrt_placed.odb,place,1)
 
+# Timing, cell and utilization figures of the placed design, in each mode
+report-place: $(FLOW_BUILD)/place.done
+	SIGNOFF_MODE=func LLRT_DB=$(CURDIR)/$(FLOW_BUILD)/llrt_placed.odb LLRT_SDC=$(CURDIR)/constraints/llrt_func.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place_func
+	SIGNOFF_MODE=shift LLRT_DB=$(CURDIR)/$(FLOW_BUILD)/llrt_placed.odb LLRT_SDC=$(CURDIR)/constraints/llrt_shift.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place_shift
+
 # Floorplan and scan plan held against the placed design
 CHECK_DB ?= $(firstword $(wildcard $(FLOW_BUILD)/llrt_placed.odb) $(FLOW_BUILD)/llrt_global_placed.odb)
 check-floorplan:
@@ -124,7 +131,8 @@ clean:
 	rm -rf $(STAMPS) $(FLOW_BUILD)/*.done $(FLOW_BUILD)/*.odb
 
 # Unit benches: lane FIFO at every depth, CRC and aligner, tracker group
-.PHONY: unit fifo-test crc-test tracker-test model ci
+
+.PHONY: report-place unit fifo-test crc-test tracker-test model ci
 unit: fifo-test crc-test tracker-test
 
 fifo-test:

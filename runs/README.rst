@@ -6,14 +6,16 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and the 10% derate on the
 typical-only SRAM views, so every figure that involves the SRAMs is an
 estimate.
 
-===  ==========================  ============  ======  ======  ====  ========  ===  ==========
-run  record                      stage         WNS ps  TNS ns  hold  overflow  DRC  cell area
-===  ==========================  ============  ======  ======  ====  ========  ===  ==========
-001  :doc:`001-first-synthesis`  synthesis     n/a     n/a     n/a   n/a       n/a  12,442 um2
-002  :doc:`002-flow-checks`      global place  n/a     n/a     n/a   n/a       n/a  n/a
-003  :doc:`003-placement`        placement     -859.9  -6.2    n/a   0.193     n/a  14,900 um2
-===  ==========================  ============  ======  ======  ====  ========  ===  ==========
+===  ===========================  ============  ======  ======  ====  ========  ===  ==========
+run  record                       stage         WNS ps  TNS ns  hold  overflow  DRC  cell area
+===  ===========================  ============  ======  ======  ====  ========  ===  ==========
+001  :doc:`001-first-synthesis`   synthesis     n/a     n/a     n/a   n/a       n/a  12,442 um2
+002  :doc:`002-flow-checks`       global place  n/a     n/a     n/a   n/a       n/a  n/a
+003  :doc:`003-placement`         placement     -859.9  -6.2    n/a   0.193     n/a  14,900 um2
+004  :doc:`004-placement-fixes`   placement     -39.4   -7.4    -13   0.194     n/a  15,009 um2
+===  ===========================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
-constraints time against ``core_clk``. Its worst register-to-register path
-is -19.5 ps.
+constraints then timed against ``core_clk``. Its worst register-to-register
+path is -19.5 ps. Run 004's hold figure is at the fast corner with ideal
+clocks, before any tree.
