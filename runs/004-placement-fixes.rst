@@ -26,7 +26,8 @@ lane chains' scan ports                          -859.9 ps     +384.7 ps
 hold, fast corner (ideal clocks)                 not run       -13.0 ps
 cells (without macros and taps)                  88,935        89,956
 cell area                                        14,900 um2    15,009 um2
-SLVT, LVT share                                  4.8 %, 35.0 % 4.3 %, 35.0 %
+SLVT share                                       4.8 %         4.3 %
+LVT share                                        35.0 %        35.0 %
 global placement overflow                        0.193         0.194
 utilization over the L, taps and macros          53.6 %        53.7 %
 ===============================================  ============  ============
