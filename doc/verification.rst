@@ -157,7 +157,9 @@ plusargs       drives and checks                                              fi
                ``bready`` and ``rready``, 200 replays two lane cycles apart
                on A and 200 control frames on B counted exactly, ``CLEAR``
                of each direction, and ``STATUS`` while lane a1 is held in
-               reset.
+               reset. Last, a core reset released 0.1 ns after a core edge:
+               ``s_axi_arready`` must rise at the first ``cfg_clk`` edge
+               after the sixth core edge.
 ``deskew``     Line rate with the two lanes of a direction on one clock       R4
 ``+seed=8``    phase and one lane cycle apart, a1 behind a0 and b0 behind
                b1, then the other way round after an idle gap; no breaks
@@ -173,10 +175,13 @@ plusargs       drives and checks                                              fi
                its latest ACK, in each direction; and a burst of four-word
                frames on virtual lane 3 of A right after all four windows
                of A, each 26 frames deep, are released together. The burst
-               must not overflow.
+               must not overflow. Then 32 rounds of the NACK ahead of the
+               window on every virtual lane of both directions, which skip
+               every slot once as empty.
 ``model``      Lanes clocked at the core period on one fixed phase, an ACK    M1 to M6
-``+seed=11``   timing calibration, then the six model-check cases below,
-               each after a core reset.
+``+seed=11``   timing calibration, then the model-check cases below, M3
+               again in direction B, the enable cases and the commit
+               cases, each after a core reset.
 =============  =============================================================  ==================
 
 The eleven runs take about 8 s together on one core of this machine.
@@ -258,6 +263,27 @@ with NACK 500 in the control frame just before it. M6 places ACK 600 at that
 offset for 600. M3, M4 and M6 send their frames back to back, and each case
 checks at the lane pins that its frames left two and four cycles apart.
 
+The enable cases start each direction disabled after a core reset, with the
+other one enabled. Three frames on each virtual lane of the disabled
+direction, and ACKs of them, must leave ``ACCEPTED`` at zero and emit
+nothing. After the enable, three more frames on each lane must be accepted
+and emitted, because each lane resynchronizes on its first frame, and every
+lost bit must be clear.
+
+The commit cases set a floor of 100 on virtual lane 2 of A with an ACK of
+99, then send a replay of 50, an idle gap of zero to four slots, and 100 and
+101 back to back. The replay is two or four words long, so in one of the ten
+cases its result commits between the header of 100 (a resynchronization) and
+the header of 101. In every case 50 counts as a replay, 100 and 101 are
+accepted and emitted, and ``SKIPPED`` stays at zero.
+
+The slot case of the ``review`` run holds the far receivers' ACKs during
+each round, so the NACK of *n* + 1 reaches the tracker ahead of any ACK of
+*n* and the lane keeps its place. Every round moves each lane by three
+sequence numbers, so 32 rounds mark each of the 32 slots empty once inside
+the released range. Both directions must count exactly 128 in ``SKIPPED``
+and keep every lane's place.
+
 A case whose interleaving is not reached fails on its mutant only, not on
 the correct RTL, so the interleaving rests on the calibration and on the
 following evidence. Each case was run against a copy of the RTL with its fix
@@ -303,7 +329,10 @@ Not checked
   of its own. The random runs cover it only by chance.
 * Frames longer than four words, a ``sof`` without ``eof`` and four-word
   control frames, whose handling the specification does not give.
-* Counter wrap at 2^32, and a clear and an event in the same cycle.
+* Counter wrap at 2^32, and a clear and an event in the same cycle. A clear
+  that lasts two core cycles gives the same counts as a clear one cycle
+  later, and the ports fix neither the core cycle of a clear against the
+  AXI4-Lite handshake nor the core cycle in which an event counts.
 * Counter values read while traffic is running. Counters are compared at
   quiet points only.
 * That the NACK path wins over a pending release read inside the block. The

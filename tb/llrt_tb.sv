@@ -1279,6 +1279,39 @@ module llrt_tb;
     cycles(100);
     wait_frames(link.sent_frames[0] + 100, 5000.0);
     check_quiet_point("end");
+    reset_release_timing();
+  endtask
+
+  // Release the core reset just after a core edge and find the edge at which arready rises
+  task automatic reset_release_timing();
+    int ar_edge;
+    int cfg_edge;
+    logic ar_prev;
+    logic cfg_prev;
+    @(posedge core_clk);
+    #0.1;
+    core_reset(8.0 * 2.0 * core_half, 0);
+    ar_prev = s_axi_arready;
+    cfg_prev = cfg_clk_out;
+    ar_edge = -1;
+    cfg_edge = -1;
+
+    // the cfg_clk domain leaves reset six core edges after the pin, so arready rises at the next cfg_clk edge
+    for (int n = 1; n <= 24 && ar_edge < 0; n++) begin
+      @(posedge core_clk);
+      #(0.5 * core_half);
+      if (cfg_clk_out === 1'b1 && cfg_prev === 1'b0 && n > 6 && cfg_edge < 0) cfg_edge = n;
+      if (s_axi_arready === 1'b1 && ar_prev !== 1'b1) ar_edge = n;
+      ar_prev = s_axi_arready;
+      cfg_prev = cfg_clk_out;
+    end
+    $display("reset release: arready rises at core edge %0d after the pin, first cfg_clk edge after edge 6 is %0d",
+             ar_edge, cfg_edge);
+    if (ar_edge < 0 || ar_edge != cfg_edge) begin
+      fail($sformatf("reset release: arready rose at core edge %0d after the pin, expected %0d", ar_edge, cfg_edge));
+    end
+    first_access_after_reset();
+    cycles(40);
   endtask
 
   task automatic run_deskew();
@@ -1428,6 +1461,50 @@ module llrt_tb;
     check_quiet_point("burst");
     axi_read(REG_A_BASE + 12'(4 * CNT_OVERFLOWS), value, resp);
     if (value != 0) fail($sformatf("burst after release of all four windows overflowed %0d times with ready high", value));
+    skip_every_slot();
+  endtask
+
+  // Skip every slot of every virtual lane once as empty: n lost on the tap, NACK of n+1 ahead of the window
+  task automatic skip_every_slot();
+    item_c it;
+    logic [31:0] value;
+    logic [1:0] resp;
+    $display("%0t: every slot skipped once as empty", $realtime);
+    clear_counters(2'b11);
+    cycles(40);
+    for (int d = 0; d < 2; d++) begin
+      link.traffic[d] = 0;
+      link.drain[d] = 1;
+    end
+
+    // step each lane by three sequence numbers a round, so 32 rounds reach every slot
+    for (int r = 0; r < 32; r++) begin
+      for (int d = 0; d < 2; d++) for (int v = 0; v < 4; v++) link.hold_ack[d][v] = 1;
+      for (int i = 0; i < 3; i++) begin
+        for (int d = 0; d < 2; d++) begin
+          for (int v = 0; v < 4; v++) begin
+            it = new(ITEM_DATA);
+            it.vl = v;
+            it.nwords = 2;
+            it.hit = (i == 0) ? HIT_TAP : (i == 1) ? HIT_AFTER : HIT_NONE;
+            link.push_item(d, it);
+          end
+        end
+      end
+      while (!link.idle_queued(0) || !link.idle_queued(1)) cycles(4);
+      cycles(120);
+      for (int d = 0; d < 2; d++) for (int v = 0; v < 4; v++) link.hold_ack[d][v] = 0;
+      cycles(60);
+    end
+    check_quiet_point("every slot skipped");
+
+    // each round skips exactly one sequence number per lane, and the lanes keep their places
+    for (int d = 0; d < 2; d++) begin
+      axi_read((d ? REG_B_BASE : REG_A_BASE) + 12'(4 * CNT_SKIPPED), value, resp);
+      if (value != 128) fail($sformatf("every slot skipped: %s_SKIPPED = %0d, expected 128", d ? "B" : "A", value));
+    end
+    axi_read(REG_STATUS, value, resp);
+    if (value[15:8] !== 8'h00) fail($sformatf("every slot skipped: STATUS lost bits %b", value[15:8]));
   endtask
 
   // ---------------------------------------------------------------- model-check cases
@@ -1712,6 +1789,32 @@ module llrt_tb;
     case_check("M3", 0, 2, lo, hi, seqs, 0);
   endtask
 
+  // M3 in direction B
+  task automatic case_m3b();
+    int seqs [$];
+    longint got;
+    case_start("M3 in B");
+    case_sequence(1, 2, 12'd300);
+    case_data(1, 2, HIT_NONE, 2);
+    case_data(1, 2, HIT_NONE, 2);
+    case_wait();
+    got = join_distance(1, 2, 12'd300, 12'd301);
+    if (got != 2) fail($sformatf("M3 in B: 301 follows 300 by %0d lane cycles, case needs 2", got));
+    case_retry(1, ACK_ACK, 2, 12'd301);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 2);
+    case_expect(lo, hi, CNT_EMITTED, 2);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 0);
+    case_expect(lo, hi, CNT_REPLAYS, 0);
+    case_expect(lo, hi, CNT_GAPS, 0);
+    case_expect(lo, hi, CNT_OVERFLOWS, 0);
+    case_expect(lo, hi, CNT_SKIPPED, 0);
+    case_expect(lo, hi, CNT_REWINDS, 0);
+    seqs = '{300, 301};
+    case_check("M3 in B", 1, 2, lo, hi, seqs, 0);
+  endtask
+
   // M4: a resynchronizing commit does not reload the header stage behind a queued write
   task automatic case_m4();
     int seqs [$];
@@ -1826,9 +1929,109 @@ module llrt_tb;
     calibrate_ack(2);
     calibrate_ack(4);
     case_m3();
+    case_m3b();
     case_m4();
     case_m5();
     case_m6();
+    case_enable(1);
+    case_enable(0);
+    for (int gap = 0; gap < 5; gap++) begin
+      case_follow(gap, 2);
+      case_follow(gap, 4);
+    end
+  endtask
+
+  // A replay commits between the header of a resynchronizing frame and the header of the frame behind it
+  task automatic case_follow(int gap, int nwords);
+    int seqs [$];
+    string name;
+    item_c it;
+    name = $sformatf("follow, gap %0d after a %0d-word replay", gap, nwords);
+    case_start(name);
+
+    // floor at 100 with rv set, then replay 50, gap, resynchronizing 100 and 101 back to back
+    case_sequence(0, 2, 12'd100);
+    case_retry(0, ACK_ACK, 2, 12'd99);
+    case_wait();
+    for (int i = 0; i < 2; i++) begin
+      it = new(ITEM_DATA);
+      it.vl = 2;
+      it.nwords = i ? 2 : nwords;
+      it.ack_kind = ACK_NONE;
+      it.use_seq = 1;
+      it.seq = i ? 12'd100 : 12'd50;
+      link.push_item(0, it);
+      if (i == 0) case_idle(0, gap);
+    end
+    case_data(0, 2, HIT_NONE, 2);
+    case_wait();
+    need_distance(name, 2, 12'd50, 12'd100, nwords + gap);
+    need_distance(name, 2, 12'd100, 12'd101, 2);
+    case_retry(0, ACK_ACK, 2, 12'd101);
+    case_wait();
+    case_clear(lo, hi);
+    case_expect(lo, hi, CNT_ACCEPTED, 2);
+    case_expect(lo, hi, CNT_EMITTED, 2);
+    case_expect(lo, hi, CNT_FCS_ERRORS, 0);
+    case_expect(lo, hi, CNT_REPLAYS, 1);
+    case_expect(lo, hi, CNT_GAPS, 0);
+    case_expect(lo, hi, CNT_OVERFLOWS, 0);
+    case_expect(lo, hi, CNT_SKIPPED, 0);
+    case_expect(lo, hi, CNT_REWINDS, 0);
+    seqs = '{100, 101};
+    case_check(name, 0, 2, lo, hi, seqs, 0);
+  endtask
+
+  // A disabled direction accepts no frame, still applies retry fields, and resynchronizes once enabled
+  task automatic case_enable(int d);
+    logic [31:0] value;
+    logic [1:0] resp;
+    string name;
+    name = d ? "enable B" : "enable A";
+    $display("%0t: case %s", $realtime, name);
+    core_reset(30.0 * period_ns, 0);
+    for (int k = 0; k < 2; k++) link.hold_until[k] = rst_release_t + 5.0 * LANE_NS + 0.01;
+    cycles(20);
+    set_ctrl(d ? 2'b01 : 2'b10);
+    cycles(60);
+    for (int v = 0; v < 4; v++) begin
+      emitted_seq[d][v].delete();
+      case_sequence(d, v, 12'(800 + 100 * v));
+    end
+
+    // frames and their ACKs while disabled
+    for (int i = 0; i < 3; i++) for (int v = 0; v < 4; v++) case_data(d, v, HIT_NONE, 2);
+    case_wait();
+    for (int v = 0; v < 4; v++) case_retry(d, ACK_ACK, v, 12'(802 + 100 * v));
+    case_wait();
+    cycles(100);
+    for (int v = 0; v < 4; v++) begin
+      if (emitted_seq[d][v].size() != 0) fail($sformatf("%s: vl %0d emitted seq %0d while disabled", name, v, emitted_seq[d][v][0]));
+    end
+    axi_read((d ? REG_B_BASE : REG_A_BASE) + 12'(4 * CNT_ACCEPTED), value, resp);
+    if (value != 0) fail($sformatf("%s: ACCEPTED = %0d while disabled", name, value));
+
+    // enable, then every lane resynchronizes on its next frame
+    set_ctrl(2'b11);
+    cycles(60);
+    for (int i = 0; i < 3; i++) for (int v = 0; v < 4; v++) case_data(d, v, HIT_NONE, 2);
+    case_wait();
+    for (int v = 0; v < 4; v++) case_retry(d, ACK_ACK, v, 12'(805 + 100 * v));
+    case_wait();
+    cycles(100);
+    for (int v = 0; v < 4; v++) begin
+      string got;
+      got = "";
+      foreach (emitted_seq[d][v][i]) got = {got, $sformatf(" %0d", emitted_seq[d][v][i])};
+      if (got != $sformatf(" %0d %0d %0d", 803 + 100 * v, 804 + 100 * v, 805 + 100 * v)) begin
+        fail($sformatf("%s: vl %0d emitted [%s ] after enable, expected %0d to %0d", name, v, got, 803 + 100 * v, 805 + 100 * v));
+      end
+    end
+    axi_read((d ? REG_B_BASE : REG_A_BASE) + 12'(4 * CNT_ACCEPTED), value, resp);
+    if (value != 12) fail($sformatf("%s: ACCEPTED = %0d after enable, expected 12", name, value));
+    axi_read(REG_STATUS, value, resp);
+    if (value[8 + 4 * d +: 4] !== 4'h0) fail($sformatf("%s: STATUS lost bits %b after enable", name, value[8 + 4 * d +: 4]));
+    check_counters(name);
   endtask
 
 
