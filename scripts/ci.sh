@@ -30,7 +30,8 @@ step() {
 step lock signoff lock
 step function signoff run signoff/llrt.toml --only lock,design,bench,mutants --out build/ci/function -j 8
 step unit make unit
-step place make ci-place
+step global-place make ci-place
+step place make place
 step floorplan make check-floorplan
 step early make early
 
