@@ -36,9 +36,13 @@ SRAM views is an estimate.
 | placed cells | about 50,000 (ceiling 100,000) | 89,956 (DEPTH = 4; no accepted depth comes near 50,000, see the specification) | `runs/004-placement-fixes.rst`, 9332b5b |
 
 What is closed: the specification, the protocol model check, the RTL at full
-size, the testbench, the constraints of both modes, and the flow through
-placement on the designed floorplan. What is open is listed in
-`signoff/pending` and `tb/pending`, and in the run records in `runs/`.
+size, the testbench (eleven runs, all passing, 28 of 30 general and the
+control mutants caught), the constraints of both modes, and the flow through
+placement on the designed floorplan. What is open: the clock trees, routing,
+GDS, the hand-off views and the full `signoff run`, whose misses will stand
+in `signoff/pending`; two surviving mutants and the other weaknesses listed
+in `doc/verification.rst`; the placed slack of -39.4 ps in the trackers'
+commit stages (`runs/004-placement-fixes.rst`).
 
 ## Using the repository
 
