@@ -222,18 +222,23 @@ handoff: $(FLOW_BUILD)/finish.done
 	  done; \
 	done
 
-# Full sign-off from the routed database and GDS, then the own checks.
-# RECORD=1 renews runs/signoff.csv.
+# Full sign-off from the routed database and GDS, with the own checks run
+# beside it. RECORD=1 renews runs/signoff.csv. The target fails when the
+# command's verdict is FAIL or an own check fails without a pending row.
 OWN_CHECKS = report-lanes report-clocks report-cells report-ir scan-test xstate-test
 signoff: handoff
-	signoff run signoff/llrt.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) --out build/signoff/llrt $(if $(RECORD),--record runs/signoff.csv) \
-	  || echo "signoff: the run failed"
-	@rm -f build/own_checks.txt; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: running $$check"; \
-	  $(MAKE) --no-print-directory $$check || echo $$check >> build/own_checks.txt; \
-	done; \
-	bash scripts/own_misses.sh build/own_checks.txt signoff/pending
+	@rm -f build/own_checks.txt build/own_checks.log; touch build/own_checks.txt; \
+	( for check in $(OWN_CHECKS); do \
+	    echo "signoff: running $$check"; \
+	    $(MAKE) --no-print-directory $$check || echo $$check >> build/own_checks.txt; \
+	  done; echo "signoff: own checks done" ) > build/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/llrt.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) --out build/signoff/llrt \
+	  $(if $(RECORD),--record runs/signoff.csv); verdict=$$?; \
+	wait $$own; \
+	grep '^signoff: \|^own checks\|^FAIL\|SCAN\|XSTATE' build/own_checks.log; \
+	bash scripts/own_misses.sh build/own_checks.log build/own_checks.txt signoff/pending; own_status=$$?; \
+	echo "signoff: command exit $$verdict, own checks exit $$own_status"; \
+	test $$verdict -eq 0 -a $$own_status -eq 0
 
 .PHONY: scan-test xstate-test
 scan-test: $(FLOW_BUILD)/finish.done

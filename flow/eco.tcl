@@ -67,7 +67,21 @@ if { $corner eq "fast" } {
 } else {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
+# Legalize only the new and resized cells
+# Every other cell is locked for the legalizer, so that its wiring stays.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+         && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Reroute every net on a new, resized or moved cell
 set touched {}

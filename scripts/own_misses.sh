@@ -1,8 +1,13 @@
 #!/bin/bash
 # List the own checks that failed, and fail on any that the pending file does not name
 set -u
-misses=$1
-pending=$2
+log=$1
+misses=$2
+pending=$3
+if [ ! -f "$misses" ] || ! grep -q "^signoff: own checks done" "$log"; then
+  echo "own checks: the run did not finish, see $log"
+  exit 1
+fi
 if [ ! -s "$misses" ]; then
   echo "own checks: all passed"
   exit 0
