@@ -59,6 +59,10 @@ foreach inst [$block getInsts] {
 # Fill comes out so that repair and legalization have room, and goes back
 # once the touched nets are routed again.
 remove_fillers
+# Load the global route's guides first. Without them the incremental global
+# route starts empty, routes every net again, and the detailed router then
+# lays a second copy of every wire over the first.
+read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 # Bound the hold repair to 10% more cells, because the repair at global
 # route ground without progress on a few scan inputs (runs/007).
@@ -104,7 +108,23 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 952 "Rerouting [dict size $touched] nets."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Count the router's violations left
+set violations 0
+set stream [open $drc_report r]
+while { [gets $stream line] >= 0 } {
+  if { [string match "violation type:*" [string trim $line]] } {
+    incr violations
+  }
+}
+close $stream
+if { $violations > 0 } {
+  utl::warn FLW 954 "The ECO's detailed route left $violations violations, see $drc_report."
+} else {
+  utl::info FLW 955 "The ECO's detailed route left no violations."
+}
 
 # Fill again and check
 filler_placement $::env(FILL_CELLS)

@@ -19,15 +19,33 @@ overflow (M2 26.4%, M3 33.0%, M4 14.8%, M5 12.6%, M6 6.6%, M7 1.2%).
 
 The detailed router now issues no ``DRT-0421`` or ``DRT-0422`` warning,
 where run 007 had 2,002 of each. Its first iteration ended with 16,886
-violations and, unlike run 007's, no pin left unvisited, and the router went
-on to its repair iterations:
+violations and, unlike run 007's, no pin left unvisited. The route was
+started again from the global route database in the next session, since
+the first attempt died with its session, and repeated exactly at eight
+threads:
 
 .. code-block:: text
 
+   [INFO DRT-0195] Start 0th optimization iteration.
        Completing 100% with 16886 violations.
-   [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 10% with 28483 violations.
+   [INFO DRT-0199]   Number of violations = 28483.
+   [INFO DRT-0199]   Number of violations = 3288.
+   [INFO DRT-0199]   Number of violations = 1848.
+   [INFO DRT-0199]   Number of violations = 81.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 784905 um.
 
-The run was still in those iterations when this record was written, so the
-final violation count, the clean-up, ECO, GDS and sign-off were not
-reached.
+The route took 76 minutes and 36.8 GB at its peak. The clean-up stage
+(``flow/route_cleanup.tcl``) then found nothing to do:
+
+.. code-block:: text
+
+   [INFO FLW-0941] Detailed route left 0 violations on 0 nets.
+   [INFO FLW-0943] Antenna repair took 0 rounds.
+
+Wire length by layer: M2 157,484 um, M3 330,218 um, M4 137,491 um, M5
+107,598 um, M6 43,781 um, M7 8,330 um, and nothing above M7. The SRAM
+channels and their mouths route without a violation, which covers design
+review finding R11 in the routed layout.
