@@ -59,7 +59,7 @@ $(FLOW_BUILD): | build
 define stamp
 $(STAMPS)/$(1).hash: $(3) FORCE | $(FLOW_BUILD)
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $$(filter-out FORCE $(3),$(2)); echo '$(SETTINGS)'; } > $$@.new
+	@{ sha256sum $$(filter-out FORCE $(3),$(2)); echo '$(SETTINGS)$(4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -171,27 +171,36 @@ $(FLOW_BUILD)/route.done: $(STAMPS)/route.hash
 	touch $@
 
 # ECO on the routed database for the last violations: hold at the fast
-# corner, then setup at the slow corner, each in a session of its own
+# corner, then setup at the slow corner, each in a session of its own.
+# LLRT_ECO=0, the default, passes the routed database on unchanged: the
+# ECO's detailed route still lays new wires over every old one (runs/008).
+LLRT_ECO ?= 0
 ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(SDC_INPUT) flow/config.mk flow/eco.tcl
-$(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_BUILD)/route.done))
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_BUILD)/route.done, eco=$(LLRT_ECO)))
 
 eco: $(FLOW_BUILD)/eco.done
 $(FLOW_BUILD)/eco.done: $(STAMPS)/eco.hash
 	$(ORFS) do-5_route.sdc
+ifeq ($(LLRT_ECO),0)
+	@echo "eco: LLRT_ECO=0, the routed database passes unchanged"
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+else
 	LLRT_ECO_CORNER=fast LLRT_ECO_IN=5_3_fillcell.odb LLRT_ECO_OUT=5_4_eco_hold.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	LLRT_ECO_CORNER=slow LLRT_ECO_IN=5_4_eco_hold.odb LLRT_ECO_OUT=5_route.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup
+endif
 	touch $@
 
 # Final database, netlist, parasitics and GDS
-FINISH_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk
+FINISH_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/final.tcl
 $(eval $(call stamp,finish,$(FINISH_INPUTS),$(FLOW_BUILD)/eco.done))
 
 finish: $(FLOW_BUILD)/finish.done
 $(FLOW_BUILD)/finish.done: $(STAMPS)/finish.hash
 	rm -f $(RESULTS)/6_*
-	$(ORFS) do-finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=6_report
 	$(ORFS) do-gds
 	touch $@
 

@@ -71,21 +71,11 @@ if { $corner eq "fast" } {
 } else {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 }
-# Legalize only the new and resized cells
-# Every other cell is locked for the legalizer, so that its wiring stays.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-         && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Legalize the new and resized cells
+# Cells are not locked around this step. With every unchanged cell locked
+# here, the detailed router routed every net again over its old wires
+# (runs/008), and a test edit of one cell without the lock did not.
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Reroute every net on a new, resized or moved cell
 set touched {}

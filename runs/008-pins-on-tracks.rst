@@ -49,3 +49,36 @@ Wire length by layer: M2 157,484 um, M3 330,218 um, M4 137,491 um, M5
 107,598 um, M6 43,781 um, M7 8,330 um, and nothing above M7. The SRAM
 channels and their mouths route without a violation, which covers design
 review finding R11 in the routed layout.
+
+ECO
+---
+
+``make eco`` on the routed database was tried three times, each stopped
+by hand once the router's violations passed a million. The hold
+session found the fast corner's worst hold slack after extraction at
+-35.6 ps on 2,009 endpoints, and its repair inserted about 2,080 buffers
+(0.4% of area; the repair's own summary line says 21):
+
+.. code-block:: text
+
+   [INFO FLW-0950] ECO at the fast corner: worst hold slack -35.6 ps before.
+       final |       0 |      21 |            0 |    +0.4% | -12.202 | -24.316 | dir_a_buffer.high_data_q[297]$_DFF_P_/SI
+   [INFO FLW-0952] Rerouting 6188 nets.
+       Completing 10% with 0 violations.
+       Completing 20% with 1033975 violations.
+
+The detailed router took the guides of every net, not only of the 6,188
+nets whose wires were destroyed, and laid new wires over the old ones, at
+up to 40 GB. Loading the global route's guides before the incremental
+global route (``read_guides``) did not change that, nor did leaving the
+unchanged cells unlocked around the legalization. A test in a scratch
+session that moved one buffer, destroyed its two nets and ran the same
+commands without extraction, fill removal or repair reached 20% of the
+first iteration with 111 violations, so one of those three steps is the
+likely cause; which one was not found.
+
+The ECO stage is therefore off by default (``LLRT_ECO=0`` passes the
+routed database on unchanged), and the hold misses of the routed database
+go to sign-off as they are. The stage's scripts stay in the flow for the
+next attempt, which can also destroy every wire and route again from the
+updated guides, at the cost of a full detailed route.
