@@ -216,20 +216,44 @@ handoff_view = env HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDO
 	HANDOFF_SDC=constraints/llrt_$(2).sdc HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" \
 	$(OPENROAD) scripts/handoff.tcl
 
+# Each view is a file of its own, rebuilt when the final database is
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/llrt.gds $(HANDOFF)/llrt.v $(HANDOFF)/llrt.spef $(HANDOFF)/llrt.lef \
+	$(HANDOFF)/llrt_lane_pins.csv $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/llrt_$(mode).sdc \
+	$(HANDOFF)/llrt_$(mode)_slow.lib $(HANDOFF)/llrt_$(mode)_fast.lib)
+
 .PHONY: handoff signoff
-handoff: $(FLOW_BUILD)/finish.done
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/llrt.gds: $(FLOW_BUILD)/finish.done
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/llrt.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/llrt.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/llrt.spef
+	cp $(RESULTS)/6_final.gds $@
+
+$(HANDOFF)/llrt.v: $(FLOW_BUILD)/finish.done
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF)/llrt.spef: $(FLOW_BUILD)/finish.done
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.spef $@
+
+$(HANDOFF)/llrt.lef: $(FLOW_BUILD)/finish.done scripts/handoff.tcl
 	$(call handoff_view,lef,func,slow)
+
+$(HANDOFF)/llrt_lane_pins.csv: $(FLOW_BUILD)/finish.done scripts/handoff.tcl
 	$(call handoff_view,pins,func,slow)
-	for mode in func shift; do \
-	  $(call handoff_view,sdc,$$mode,slow) || exit 1; \
-	  for corner in slow fast; do \
-	    $(call handoff_view,lib,$$mode,$$corner) || exit 1; \
-	  done; \
-	done
+
+define handoff_mode
+$(HANDOFF)/llrt_$(1).sdc: $(FLOW_BUILD)/finish.done scripts/handoff.tcl constraints/llrt_$(1).sdc
+	$$(call handoff_view,sdc,$(1),slow)
+
+$(HANDOFF)/llrt_$(1)_slow.lib: $(FLOW_BUILD)/finish.done scripts/handoff.tcl constraints/llrt_$(1).sdc
+	$$(call handoff_view,lib,$(1),slow)
+
+$(HANDOFF)/llrt_$(1)_fast.lib: $(FLOW_BUILD)/finish.done scripts/handoff.tcl constraints/llrt_$(1).sdc
+	$$(call handoff_view,lib,$(1),fast)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
 
 # Full sign-off from the routed database and GDS, with the own checks run
 # beside it. RECORD=1 renews runs/signoff.csv. The target fails when the

@@ -95,7 +95,8 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - A's macros form one row of four mirrored pairs and B's a block of two
        by two pairs at the right edge, with 12 um channels.
      - placement run and ``make check-floorplan``; the global route of
-       ``runs/006`` has no overflow on any layer, channel mouths included
+       ``runs/006`` has no overflow on any layer, channel mouths included,
+       and the detailed route of ``runs/008`` ends with no violation
    * - S1
      - Reset synchronizer outputs fall asynchronously into flops that reset
        through D next to running logic, so some flops reset and some do not.
