@@ -266,7 +266,7 @@ signoff: handoff
 	    $(MAKE) --no-print-directory $$check || echo $$check >> build/own_checks.txt; \
 	  done; echo "signoff: own checks done" ) > build/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/llrt.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) --out build/signoff/llrt \
-	  $(if $(RECORD),--record runs/signoff.csv); verdict=$$?; \
+	  $(if $(RECORD),--record); verdict=$$?; \
 	wait $$own; \
 	grep '^signoff: \|^own checks\|^FAIL\|SCAN\|XSTATE' build/own_checks.log; \
 	bash scripts/own_misses.sh build/own_checks.log build/own_checks.txt signoff/pending; own_status=$$?; \
