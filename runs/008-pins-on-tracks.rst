@@ -82,3 +82,23 @@ routed database on unchanged), and the hold misses of the routed database
 go to sign-off as they are. The stage's scripts stay in the flow for the
 next attempt, which can also destroy every wire and route again from the
 updated guides, at the cost of a full detailed route.
+
+Final database and GDS
+----------------------
+
+The stock final step stopped on the L outline:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+   Error: final_report.tcl, 16 ODB-1111
+
+It deletes every obstruction for the final DEF, and the database reserves
+the obstructions that cut the notch out of the die's bounding box.
+``flow/final.tcl`` now removes only the notch's own ten routing
+obstructions, writes the final database, DEF, netlist and SPEF, and
+``make finish`` streams the GDS. The picture shows M2 to M7 of that GDS:
+
+.. image:: 008-routed.png
+
+Sign-off of this database is recorded in :doc:`010-first-signoff`.

@@ -16,7 +16,8 @@ run  record                         stage         WNS ps  TNS ns  hold  overflow
 005  :doc:`005-clock-tree-trials`   clock tree    -38.1   n/a     -123  n/a       n/a  n/a
 006  :doc:`006-global-route-pilot`  global route  -24.0   -0.2    -113  0         n/a  n/a
 007  :doc:`007-first-full-pass`     detail route  +0.3    0.0     -61   0         n/a  15,976 um2
-008  :doc:`008-pins-on-tracks`      global route  -6.2    0.0     -37   0         n/a  n/a
+008  :doc:`008-pins-on-tracks`      GDS           -45.4   -14.7   -35   0         0    15,879 um2
+009  :doc:`009-clock-gate-split`    clock tree    n/a     n/a     n/a   n/a       n/a  n/a
 ===  =============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
@@ -29,7 +30,11 @@ flow's session with both corners loaded, so it includes the ``cfg_clk``
 latency error that :doc:`006-global-route-pilot` describes (run 007 leaves
 those checks out, as ``flow/hold_view.tcl`` does). Run 005's
 figures are from ``make cts`` on the placement of its hold repair section,
-run 006's from the global route's repair before it was stopped, and runs
-007's and 008's from the clock tree stage (run 007's detailed route stopped on
-``DRT-0206``). Overflow from run 006 on is the global
-router's, before that the global placer's.
+run 006's from the global route's repair before it was stopped, and run
+007's from the clock tree stage (its detailed route stopped on
+``DRT-0206``). Run 008's figures are from the full ``signoff run`` on its
+final database (:doc:`010-first-signoff`), one corner a session: setup at
+SS in ``func``, hold in ``func`` at FF (``shift`` misses hold by up to
+-592.8 ps at SS), and its DRC count is the detailed router's. Run 009 is a
+clock tree trial, judged by its insertion and skew alone. Overflow from run
+006 on is the global router's, before that the global placer's.
