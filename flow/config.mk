@@ -27,6 +27,11 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
+# Read unpacked arrays as registers, not memories. Memory inference gave the
+# register file's counter arrays 48-bit word names that collide with the
+# RTL's element names, so the rtl check could not pair them (runs/010).
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
 # Corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
