@@ -56,8 +56,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# resets
+# Hold the reset pins inactive. The tester keeps every reset pin high while
+# it shifts, and in test mode the pins reach the registers' asynchronous
+# resets directly, past the reset synchronizers, so a pin that moved during
+# shift would clear the chains.
+set_case_analysis 1 [get_ports {core_rst_n lane_*_rst_n}]
+
 # other ports, at the tester's scan timing
-set tester_inputs [get_ports {core_rst_n lane_*_rst_n lclk_* lane_*_data* lane_*_ctrl* trc_a_ready trc_b_ready timebase* s_axi_*} -filter "direction == input"]
+set tester_inputs [get_ports {lclk_* lane_*_data* lane_*_ctrl* trc_a_ready trc_b_ready timebase* s_axi_*} -filter "direction == input"]
 set tester_outputs [get_ports {trc_a_* trc_b_* s_axi_*} -filter "direction == output"]
 set_input_delay {*}$core_outside -max 4000 $tester_inputs
 set_input_delay {*}$core_outside -min 0 $tester_inputs

@@ -50,6 +50,7 @@ foreach iterm [[[[$block findInst u_clock_reset.u_cfg_clk_root] findITerm Y] get
     lappend muxes [$iterm getInst]
   }
 }
+set ::llrt_clock_muxes [lmap mux $muxes { $mux getName }]
 foreach mux $muxes {
   set name [[$mux getMaster] getName]
   regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $name {x2_ASAP7_75t_SL} strong

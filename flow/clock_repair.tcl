@@ -245,7 +245,8 @@ proc tree_root { net } {
 # line registers that write it sit behind clock gates, while its write data
 # has over 700 ps of setup slack and its read data gains the lead. The fast
 # corner sets the choice, because there the SRAM pin's wire weighs most
-# against the buffers of the flops' own tree.
+# against the buffers of the flops' own tree. The estimate counts the
+# buffers that split a feed longer than 50 um below.
 set um [$block getDbUnitsPerMicron]
 set sram_lead 100.0
 foreach clock_net [lsort -unique [dict values $sram_buffers]] {
@@ -267,7 +268,8 @@ foreach clock_net [lsort -unique [dict values $sram_buffers]] {
     if { $distance > 160.0 } {
       continue
     }
-    set cost [expr { abs($arrival + 20.0 + 0.3 * $distance - $target) }]
+    set parts [expr { max(1, int(ceil($distance / 50.0))) }]
+    set cost [expr { abs($arrival + 20.0 * $parts + 0.3 * $distance / $parts - $target) }]
     if { $best eq "" || $cost < $best_cost } {
       set best $net
       set best_cost $cost
@@ -278,6 +280,48 @@ foreach clock_net [lsort -unique [dict values $sram_buffers]] {
   }
   utl::info FLW 930 [format "%s feeds from %s, target %.1f ps." [$buffer getName] [[$input getNet] getName] $target]
 }
+
+# Buffer the long clock branches that this step has drawn
+# The SRAM buffers take their feed from up to 160 um away, and the divider
+# from an upper tree net. Over such a wire the pin's slew reached 161.6 ps
+# at TT against the 60 ps limit for clock pins (runs/010). Split each branch
+# longer than 50 um with evenly spaced buffers from its driver to its pin.
+set ::llrt_feed_limit 50.0
+set ::llrt_feed_count 0
+proc shorten_feed { iterm } {
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set net [$iterm getNet]
+  lassign [driver_xy $net] from_x from_y
+  lassign [$iterm getAvgXY] ok to_x to_y
+  set distance [expr { (abs($to_x - $from_x) + abs($to_y - $from_y)) / double($um) }]
+  set parts [expr { int(ceil($distance / $::llrt_feed_limit)) }]
+  for { set k 1 } { $k < $parts } { incr k } {
+    set x [expr { int($from_x + ($to_x - $from_x) * $k / double($parts)) }]
+    set y [expr { int($from_y + ($to_y - $from_y) * $k / double($parts)) }]
+    set buffer [odb::dbInst_create $block $master "clock_feed_$::llrt_feed_count"]
+    set feed_net [odb::dbNet_create $block "clock_feed_net_$::llrt_feed_count"]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $feed_net
+    incr ::llrt_feed_count
+  }
+  if { $parts > 1 } {
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 933 [format "%s/%s: %.1f um branch in %d parts." \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance $parts]
+  }
+}
+foreach clock_net [lsort -unique [dict values $sram_buffers]] {
+  shorten_feed [[net_driver $clock_net] findITerm A]
+}
+shorten_feed $divider_clock
+utl::info FLW 934 "Added $::llrt_feed_count buffers on long clock branches."
 estimate_parasitics -placement
 
 # Balance the forwarded cfg_clk_out by hand
@@ -319,6 +363,202 @@ while { 1 } {
   estimate_parasitics -placement
 }
 utl::info FLW 929 "Added $added delay buffers ahead of cfg_clk_out."
+
+# Balance the test-mode clock branch by hand
+# In test mode the lane clock muxes and the cfg_clk mux pass core_clk from a
+# gate that test_mode enables. The builder balanced that gate's input with a
+# chain of delay buffers that brought the shift-mode lane and cfg_clk
+# registers 985 ps after the edge, against about 400 ps at the core_clk
+# registers, which failed every shift hold and removal check at their ports
+# (runs/010). Take every builder's delay chain that ends on a gate other than
+# a clock gate out, then delay each mux's test input by hand until its
+# registers' mean arrival in test mode lies within 20 ps before the mean of
+# the core_clk registers, so that the shift ports, timed from that mean, keep
+# their hold.
+proc is_delay_buffer { inst } {
+  return [string match delaybuf_* [$inst getName]]
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![is_delay_buffer $inst] } {
+    continue
+  }
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if { $driver ne "" && [is_delay_buffer $driver] } {
+    continue
+  }
+  # inst heads a chain: follow it to its end
+  set chain [list $inst]
+  while { 1 } {
+    set out [[[lindex $chain end] findITerm Y] getNet]
+    set next ""
+    foreach iterm [$out getITerms] {
+      if { [$iterm isInputSignal] && [is_delay_buffer [$iterm getInst]] } {
+        set next [$iterm getInst]
+      }
+    }
+    if { $next eq "" } {
+      break
+    }
+    lappend chain $next
+  }
+  set out [[[lindex $chain end] findITerm Y] getNet]
+  set gate_end 0
+  foreach iterm [$out getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && ![is_clock_buffer $load] && ![is_flop $load]
+      && ![string match ICG* [[$load getMaster] getName]] && ![[$load getMaster] isBlock] } {
+      set gate_end 1
+    }
+  }
+  if { !$gate_end } {
+    continue
+  }
+  set head [[$inst findITerm A] getNet]
+  foreach iterm [$out getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $head
+    }
+  }
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr removed [llength $chain]
+  utl::info FLW 935 "Took out a chain of [llength $chain] delay buffers ahead of [$head getName]."
+}
+utl::info FLW 936 "Took out $removed delay buffers ahead of test-mode gates."
+
+# Return the input of a clock mux that core_clk reaches in test mode: the
+# one whose arrival comes from core_clk with test_mode held high
+proc test_input { mux } {
+  foreach iterm [$mux getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[$mux getName]/[[$iterm getMTerm] getName]"]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    foreach clock [get_property $pin clocks] {
+      if { [get_name $clock] eq "core_clk" } {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set core_root [[$block findBTerm core_clk] getNet]
+set test_target [expr { [flop_mean $core_root max] - 20.0 }]
+
+# Find the gate that passes core_clk to the muxes in test mode
+set test_inputs {}
+set test_gates {}
+foreach mux_name $::llrt_clock_muxes {
+  set mux [$block findInst $mux_name]
+  set input [test_input $mux]
+  if { $input eq "" } {
+    utl::error FLW 937 "No core_clk input found on clock mux $mux_name in test mode."
+  }
+  dict set test_inputs $mux_name $input
+  set driver [net_driver [$input getNet]]
+  while { $driver ne "" && [is_clock_buffer $driver] } {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if { $driver eq "" } {
+    utl::error FLW 940 "No test-mode gate found ahead of clock mux $mux_name."
+  }
+  dict set test_gates [$driver getName] $driver
+}
+if { [dict size $test_gates] != 1 } {
+  utl::error FLW 941 "Expected one test-mode clock gate, found {[dict keys $test_gates]}."
+}
+set test_gate [lindex [dict values $test_gates] 0]
+set gate_clock [test_input $test_gate]
+if { $gate_clock eq "" } {
+  utl::error FLW 942 "No core_clk input found on the test-mode gate [$test_gate getName]."
+}
+
+# Feed the gate from an upper core_clk tree net
+# The builder hung the gate on a leaf of the register tree, about 290 ps
+# after the edge, and the lane trees then put the test-mode registers 200 ps
+# after the core_clk registers. Take the net whose arrival, with the buffers
+# of its branch, brings the latest mux's registers closest to the target
+# without passing it; the delays below then bring the others up.
+set gate_pin [get_pins "[$test_gate getName]/[[$gate_clock getMTerm] getName]"]
+set gate_arrival [get_property $gate_pin arrival_max_rise]
+set latest 0.0
+foreach mux_name $::llrt_clock_muxes {
+  set latest [expr { max($latest, [flop_mean [[[$block findInst $mux_name] findITerm Y] getNet] max]) }]
+}
+set needed [expr { $gate_arrival - ($latest - $test_target) }]
+lassign [$gate_clock getAvgXY] ok x y
+set best ""
+set best_early 0.0
+foreach entry [tree_nets $core_root] {
+  lassign $entry level net
+  set arrival [driver_arrival $net max]
+  if { $arrival eq "" || [regexp {^(sram_clkbuf|clock_feed|cfg_clk_out_delay)} [[net_driver $net] getName]] } {
+    continue
+  }
+  lassign [driver_xy $net] net_x net_y
+  set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($um) }]
+  set parts [expr { max(1, int(ceil($distance / 50.0))) }]
+  set early [expr { $needed - ($arrival + 20.0 * ($parts - 1)) }]
+  if { $best eq "" || ($best_early < 0 && $early > $best_early) || ($early >= 0 && $early < $best_early) } {
+    set best $net
+    set best_early $early
+  }
+}
+utl::info FLW 943 [format "Test-mode gate %s: input at %.1f ps, latest mux registers %.1f ps, target %.1f ps." \
+  [$test_gate getName] $gate_arrival $latest $test_target]
+if { $best ne "" && $best ne [$gate_clock getNet] } {
+  $gate_clock disconnect
+  $gate_clock connect $best
+  shorten_feed $gate_clock
+  utl::info FLW 944 [format "Test-mode gate %s feeds from %s, %.1f ps early by estimate." \
+    [$test_gate getName] [$best getName] $best_early]
+}
+estimate_parasitics -placement
+
+# Delay each mux's test input up to the target
+set mux_index 0
+foreach mux_name $::llrt_clock_muxes {
+  incr mux_index
+  set mux [$block findInst $mux_name]
+  set input [dict get $test_inputs $mux_name]
+  set out [[$mux findITerm Y] getNet]
+  set added 0
+  while { 1 } {
+    set mean [flop_mean $out max]
+    utl::info FLW 938 [format "%s: test-mode registers' mean %.1f ps, target %.1f ps." $mux_name $mean $test_target]
+    if { $mean >= $test_target - 10.0 || $added >= 24 } {
+      break
+    }
+    set feed [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master "test_clock_delay_${mux_index}_$added"]
+    set delay_net [odb::dbNet_create $block "test_clock_delay_net_${mux_index}_$added"]
+    $delay_net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $input connect $delay_net
+    lassign [$input getAvgXY] ok x y
+    $delay setLocation [expr { int($x) }] [expr { int($y) }]
+    $delay setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+  }
+  utl::info FLW 939 "Added $added delay buffers ahead of $mux_name in test mode."
+}
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
 global_connect
 detailed_placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

@@ -12,5 +12,10 @@ export LLRT_SDC_FILE = $(SDC_FILE)
 # margin.
 export HOLD_SLACK_MARGIN = 5
 
+# Setup margin of the repair after the tree. The routed parasitics took 38 ps
+# more than the estimate that this repair works on (runs/010), and the global
+# route's own repair is skipped.
+export SETUP_SLACK_MARGIN = 30
+
 # Global route: the flow's own hold view of the divided clock, as after the tree
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hold_view.tcl

@@ -131,5 +131,94 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer the scan ports and test_mode
+# The port buffers went in ahead of global placement, when the scan ports
+# had no loads, and buffer_ports passes over test_mode, which the functional
+# constraints hold by case analysis. Give each such port a buffer of the
+# port buffers' own master beside its pin: an input's buffer drives every
+# load of the port, an output's buffer takes the port off the last flop's
+# net, whose other loads are functional.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc pin_xy { bterm } {
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc buffer_port { bterm master } {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $master "port_buffer_[regsub -all {[^A-Za-z0-9]} $name _]"]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  lassign [pin_xy $bterm] x y
+  set die [$block getDieArea]
+  set x [expr { max([$die xMin] + [llrt::dbu 3.0], min([$die xMax] - [llrt::dbu 3.0], $x)) }]
+  set y [expr { max([$die yMin] + [llrt::dbu 3.0], min([$die yMax] - [llrt::dbu 3.0], $y)) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(scan_in|scan_out)\[[0-9]+\]$|^test_mode$} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    utl::error FLW 913 "[$bterm getName] has no net."
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    # Move the loads behind an existing port buffer, if there is one
+    set existing ""
+    foreach iterm [$net getITerms] {
+      if { [string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
+        set existing [$iterm getInst]
+      }
+    }
+    if { $existing ne "" } {
+      set inner [[$existing findITerm Y] getNet]
+      if { $inner eq "NULL" } {
+        set inner [odb::dbNet_create $block "[$bterm getName]_buffered"]
+        [$existing findITerm Y] connect $inner
+      }
+      set moved 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm getInst] ne $existing } {
+          $iterm disconnect
+          $iterm connect $inner
+          incr moved
+        }
+      }
+      if { $moved > 0 } {
+        incr buffered
+      }
+      continue
+    }
+  }
+  buffer_port $bterm $port_buffer
+  incr buffered
+}
+utl::info FLW 914 "Buffered $buffered scan and test ports."
+
+# Repair the test_mode nets
+# repair_design passes over nets that case analysis holds constant, which
+# left test_mode and its inverted copy at over 1 ns of slew across the die
+# (runs/010). Free the pin for this repair, then hold it again.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # Connect the supplies of the cells added since the grid
 global_connect
