@@ -170,25 +170,35 @@ $(FLOW_BUILD)/route.done: $(STAMPS)/route.hash
 	cp $(RESULTS)/5_3_fillcell.odb $(FLOW_BUILD)/llrt_routed.odb
 	touch $@
 
-# ECO on the routed database for the last violations: hold at the fast
-# corner, then setup at the slow corner, each in a session of its own.
-# LLRT_ECO=0, the default, passes the routed database on unchanged: the
-# ECO's detailed route still lays new wires over every old one (runs/008).
-LLRT_ECO ?= 0
-ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(SDC_INPUT) flow/config.mk flow/eco.tcl
+# ECO on the routed database for the last violations: the routed
+# parasitics extracted in a session of their own, then setup repaired in
+# func at the slow corner, hold in func and in shift at the fast corner,
+# each in a session of its own, and the repaired database routed afresh and
+# filled. LLRT_ECO=0 passes the filled routed database on unchanged.
+LLRT_ECO ?= 1
+ECO_INPUTS = $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(SDC_INPUT) constraints/llrt_shift.sdc \
+	flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_BUILD)/route.done, eco=$(LLRT_ECO)))
+ECO_RUN = LLRT_ECO_SPEF=5_4_eco.spef LLRT_SHIFT_SDC=$(CURDIR)/constraints/llrt_shift.sdc
 
 eco: $(FLOW_BUILD)/eco.done
 $(FLOW_BUILD)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
 	$(ORFS) do-5_route.sdc
 ifeq ($(LLRT_ECO),0)
 	@echo "eco: LLRT_ECO=0, the routed database passes unchanged"
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 else
-	LLRT_ECO_CORNER=fast LLRT_ECO_IN=5_3_fillcell.odb LLRT_ECO_OUT=5_4_eco_hold.odb \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
-	LLRT_ECO_CORNER=slow LLRT_ECO_IN=5_4_eco_hold.odb LLRT_ECO_OUT=5_route.odb \
+	$(ECO_RUN) LLRT_ECO_IN=5_2_route.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ECO_RUN) LLRT_ECO_MODE=func LLRT_ECO_CORNER=slow LLRT_ECO_IN=5_2_route.odb LLRT_ECO_OUT=5_4_eco_setup.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup
+	$(ECO_RUN) LLRT_ECO_MODE=func LLRT_ECO_CORNER=fast LLRT_ECO_IN=5_4_eco_setup.odb LLRT_ECO_OUT=5_4_eco_hold.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
+	$(ECO_RUN) LLRT_ECO_MODE=shift LLRT_ECO_CORNER=fast LLRT_ECO_IN=5_4_eco_hold.odb LLRT_ECO_OUT=5_4_eco_shift.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(ECO_RUN) LLRT_ECO_IN=5_4_eco_shift.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 endif
 	touch $@
 

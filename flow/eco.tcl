@@ -1,9 +1,9 @@
-# LLRT ECO
+# LLRT ECO repair
 
 # Load one corner alone, as sign-off times it
 # With both corners in one session the divided cfg_clk takes the slow
-# corner's latency at the fast corner too, so hold is repaired in a session
-# of the fast corner and setup in one of the slow corner.
+# corner's latency at the fast corner too, which read func hold 192 ps short
+# on the routed database, so each check is repaired at its own corner.
 set corner $::env(LLRT_ECO_CORNER)
 if { $corner eq "fast" } {
   set libs $::env(FAST_LIB_FILES)
@@ -16,110 +16,54 @@ foreach lib $libs {
 read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(LLRT_SDC_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
+set mode $::env(LLRT_ECO_MODE)
 
-set block [ord::get_db_block]
-set hold_margin 5
-set setup_margin 0
-
-# Extract the routed parasitics
-proc extract_routed { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+# Read the mode's constraints
+# Shift is repaired as sign-off times it, with scan_en held high, so that
+# only the shift paths and the ports get hold buffers.
+if { $mode eq "shift" } {
+  set ::env(SIGNOFF_MODE) shift
+  read_sdc $::env(LLRT_SHIFT_SDC)
+} else {
+  read_sdc $::env(LLRT_SDC_FILE)
 }
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
 
-# Print the worst slack of this corner's check
+set setup_margin 10
+set hold_margin 5
 proc worst { } {
   if { $::corner eq "fast" } {
     return [sta::worst_slack -min]
   }
   return [sta::worst_slack -max]
 }
+set check [expr { $corner eq "fast" ? "hold" : "setup" }]
+utl::info FLW 950 [format "ECO in %s mode at the %s corner: worst %s slack %.1f ps before." \
+  $mode $corner $check [worst]]
 
-extract_routed 5_4_eco_${corner}_before
-set before_slack [worst]
-utl::info FLW 950 [format "ECO at the %s corner: worst %s slack %.1f ps before." $corner \
-  [expr { $corner eq "fast" ? "hold" : "setup" }] $before_slack]
-if { ($corner eq "fast" && $before_slack >= $hold_margin) || ($corner ne "fast" && $before_slack >= $setup_margin) } {
-  utl::info FLW 951 "No violations: the database passes unchanged."
-  write_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
-  exit
-}
-
-# Note each cell's master and place, to find what the repair touched
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair on the extracted parasitics
-# Fill comes out so that repair and legalization have room, and goes back
-# once the touched nets are routed again.
-remove_fillers
-# Load the global route's guides first. Without them the incremental global
-# route starts empty, routes every net again, and the detailed router then
-# lays a second copy of every wire over the first.
-read_guides $::env(RESULTS_DIR)/route.guide
+# Repair on the routed parasitics
+# The global router is started first, because every cell edit calls on it
+# and crashes without it. It holds no routes in this session, and setup
+# buffering builds its trees from them (RSZ-0074), so setup repair keeps to
+# threshold swaps and sizing. Hold repair is bounded to 10% more cells,
+# because the repair at global route ground without progress on a few scan
+# inputs (runs/007).
 global_route -start_incremental
-# Bound the hold repair to 10% more cells, because the repair at global
-# route ground without progress on a few scan inputs (runs/007).
 if { $corner eq "fast" } {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+  # Keep the buffers placed when the repair reaches its bound (RSZ-0060)
+  if { [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose } message] } {
+    utl::warn FLW 952 "Hold repair stopped: $message"
+  }
 } else {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap sizeup" -skip_last_gasp -verbose
 }
+
 # Legalize the new and resized cells
-# Cells are not locked around this step. With every unchanged cell locked
-# here, the detailed router routed every net again over its old wires
-# (runs/008), and a test edit of one cell without the lock did not.
 detailed_placement
-
-# Reroute every net on a new, resized or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 952 "Rerouting [dict size $touched] nets."
-global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/5_4_eco_${corner}_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-# Count the router's violations left
-set violations 0
-set stream [open $drc_report r]
-while { [gets $stream line] >= 0 } {
-  if { [string match "violation type:*" [string trim $line]] } {
-    incr violations
-  }
-}
-close $stream
-if { $violations > 0 } {
-  utl::warn FLW 954 "The ECO's detailed route left $violations violations, see $drc_report."
-} else {
-  utl::info FLW 955 "The ECO's detailed route left no violations."
-}
-
-# Fill again and check
-filler_placement $::env(FILL_CELLS)
-global_connect
 check_placement
-extract_routed 5_4_eco_${corner}_after
-utl::info FLW 953 [format "ECO at the %s corner: worst slack %.1f ps after." $corner [worst]]
+global_route -end_incremental
+global_connect
+utl::info FLW 951 [format "ECO in %s mode at the %s corner: worst %s slack %.1f ps after, on the old parasitics." \
+  $mode $corner $check [worst]]
 write_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
