@@ -97,6 +97,8 @@ port           ``func``        ``shift``
 ``scan_en``    0 at sign-off,  1 at sign-off, free in the flow: every flop shifts
                free in the
                flow
+resets         timed           1: the tester holds every reset pin inactive while
+                               it shifts
 =============  ==============  ==============================================================
 
 The flow reads ``llrt_func.sdc`` with ``scan_en`` free, so that the shift

@@ -211,14 +211,22 @@ clock gates to ICGx3      the wrapper's ICGx1 drives the root wire of a subtree
 SLVT                      of up to 1,024 flops
 SRAM clock pins detached  the builder would give the 18 SRAMs a macro tree of
 before the tree           their own, clocked apart from their flops
-one BUFx12f beside each   fed from the tree net, within 80 um, that brings the
-SRAM clock pin            pin 60 ps ahead of the flops' mean arrival, because
-                          the SRAM view holds each input for 50 ps
+one BUFx12f beside each   fed from the tree net, within 160 um, that brings
+SRAM clock pin            the pin 100 ps ahead of the flops' mean arrival at
+                          FF, because the SRAM view holds each input for 50 ps
 ``cfg_clk`` divider on    its place at the end of the ``core_clk`` tree would
 an upper tree net         add the whole ``core_clk`` insertion to ``cfg_clk``'s
+feeds over 50 um split    a longer unbuffered branch gave the divider's clock
+by evenly spaced BUFx12f  pin 161.6 ps of slew at TT, against 60 ps
 ``cfg_clk_out`` driven    the AXI4-Lite budgets count from the pin, so its edge
 by a BUFx12f              should leave with the ``cfg_clk`` registers' mean;
                           delay buffers are added only while the pin is early
+test-mode gate fed from   the builder hung it on a register-tree leaf behind
+an upper net, its delay   19 delay buffers, which clocked the shift-mode lane
+chain taken out           and ``cfg_clk`` registers at about 985 ps; the net is
+                          chosen to bring them 20 ps before the ``core_clk``
+                          mean, and each mux's test input is delayed while its
+                          registers are early
 ========================  =====================================================
 
 The builder gives the clock gates a tree of their own and delays each
@@ -233,17 +241,25 @@ Routing and ECO
 ---------------
 
 ``make grt`` routes globally with the platform's layer adjustment of 0.25
-on M2 to M7 and clocks on M4 to M7, and repairs timing on the global
-route's parasitics. ``make route`` routes in detail, then runs
+on M2 to M7 and clocks on M4 to M7. Its repair on the global route's
+parasitics is skipped, because it ground on hold without progress
+(:doc:`../runs/007-first-full-pass`), so the repair after the tree keeps
+30 ps of setup margin. ``make route`` routes in detail, then runs
 ``flow/route_cleanup.tcl``, which reroutes the nets of every router
 violation for up to three rounds and checks antennas (ASAP7's technology
 LEF has no antenna rules, so the check is expected to find nothing), and
-places fill. ``make eco`` runs ``flow/eco.tcl`` on the routed database
-twice: hold at the fast corner, then setup at the slow corner, each in a
-session with that corner alone, on parasitics extracted from the routes.
-Each run repairs, legalizes, reroutes every net on a new, resized or moved
-cell and fills again, or passes the database on unchanged when it finds no
-violation.
+places fill.
+
+``make eco`` repairs the routed database before fill, each step in a
+session of its own: ``flow/eco_extract.tcl`` extracts the routed
+parasitics, ``flow/eco.tcl`` repairs setup in ``func`` at the slow corner
+(threshold swaps and sizing, 10 ps of margin), hold in ``func`` and then in
+``shift`` at the fast corner (5 ps of margin, at most 10% more cells), and
+``flow/eco_route.tcl`` routes the repaired database afresh and fills it.
+An incremental route of the repairs is not used, because the global router
+then gives every net new guides and the detailed router lays a second copy
+of every wire (:doc:`../runs/011-test-clocks-and-eco`). ``LLRT_ECO=0``
+passes the filled routed database on unchanged.
 
 Both corners are loaded in the flow's sessions before the ECO, and there
 the latency of ``cfg_clk`` up to its divider takes the slow corner's delays

@@ -6,19 +6,20 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and the 10% derate on the
 typical-only SRAM views, so every figure that involves the SRAMs is an
 estimate.
 
-===  =============================  ============  ======  ======  ====  ========  ===  ==========
-run  record                         stage         WNS ps  TNS ns  hold  overflow  DRC  cell area
-===  =============================  ============  ======  ======  ====  ========  ===  ==========
-001  :doc:`001-first-synthesis`     synthesis     n/a     n/a     n/a   n/a       n/a  12,442 um2
-002  :doc:`002-flow-checks`         global place  n/a     n/a     n/a   n/a       n/a  n/a
-003  :doc:`003-placement`           placement     -859.9  -6.2    n/a   0.193     n/a  14,900 um2
-004  :doc:`004-placement-fixes`     placement     -39.4   -7.4    -13   0.194     n/a  15,009 um2
-005  :doc:`005-clock-tree-trials`   clock tree    -38.1   n/a     -123  n/a       n/a  n/a
-006  :doc:`006-global-route-pilot`  global route  -24.0   -0.2    -113  0         n/a  n/a
-007  :doc:`007-first-full-pass`     detail route  +0.3    0.0     -61   0         n/a  15,976 um2
-008  :doc:`008-pins-on-tracks`      GDS           -45.4   -14.7   -35   0         0    15,879 um2
-009  :doc:`009-clock-gate-split`    clock tree    n/a     n/a     n/a   n/a       n/a  n/a
-===  =============================  ============  ======  ======  ====  ========  ===  ==========
+===  ==============================  ============  ======  ======  ====  ========  ===  ==========
+run  record                          stage         WNS ps  TNS ns  hold  overflow  DRC  cell area
+===  ==============================  ============  ======  ======  ====  ========  ===  ==========
+001  :doc:`001-first-synthesis`      synthesis     n/a     n/a     n/a   n/a       n/a  12,442 um2
+002  :doc:`002-flow-checks`          global place  n/a     n/a     n/a   n/a       n/a  n/a
+003  :doc:`003-placement`            placement     -859.9  -6.2    n/a   0.193     n/a  14,900 um2
+004  :doc:`004-placement-fixes`      placement     -39.4   -7.4    -13   0.194     n/a  15,009 um2
+005  :doc:`005-clock-tree-trials`    clock tree    -38.1   n/a     -123  n/a       n/a  n/a
+006  :doc:`006-global-route-pilot`   global route  -24.0   -0.2    -113  0         n/a  n/a
+007  :doc:`007-first-full-pass`      detail route  +0.3    0.0     -61   0         n/a  15,976 um2
+008  :doc:`008-pins-on-tracks`       GDS           -45.4   -14.7   -35   0         0    15,879 um2
+009  :doc:`009-clock-gate-split`     clock tree    n/a     n/a     n/a   n/a       n/a  n/a
+011  :doc:`011-test-clocks-and-eco`  GDS           -37.4   -0.1    -0.6  0         1    16,335 um2
+===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
 constraints then timed against ``core_clk``. Its worst register-to-register
@@ -31,10 +32,12 @@ latency error that :doc:`006-global-route-pilot` describes (run 007 leaves
 those checks out, as ``flow/hold_view.tcl`` does). Run 005's
 figures are from ``make cts`` on the placement of its hold repair section,
 run 006's from the global route's repair before it was stopped, and run
-007's from the clock tree stage (its detailed route stopped on
+007's from the clock tree stage (i ts detailed route stopped on
 ``DRT-0206``). Run 008's figures are from the full ``signoff run`` on its
 final database (:doc:`010-first-signoff`), one corner a session: setup at
 SS in ``func``, hold in ``func`` at FF (``shift`` misses hold by up to
 -592.8 ps at SS), and its DRC count is the detailed router's. Run 009 is a
-clock tree trial, judged by its insertion and skew alone. Overflow from run
-006 on is the global router's, before that the global placer's.
+clock tree trial, judged by its insertion and skew alone. Run 011's
+figures are from its full ``signoff run`` as well, after the ECO stage,
+and its DRC count is sign-off's routing checker (the router reported none). Overflow from run
+006 on is the global router's, bef ore that the global placer's.

@@ -77,12 +77,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through two asynchronous-reset flops in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "lane_*_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds the reset pins inactive while the chains shift on core_clk"
-
-[[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "set once for a test session and held by case analysis in each mode"

@@ -9,16 +9,15 @@ failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
 `fakeregfile_128x64` window descriptor arrays, in an L-shaped outline around
 the PHY.
 
-![routed layout, M2 to M7](runs/008-routed.png)
+![routed layout, M2 to M7](runs/011-routed.png)
 
-The design is not signed off. The RTL is frozen at commit 67c83f7. Run 008
-(`runs/008-pins-on-tracks.rst`, flow of commit e08f789 with the final step
-of d466b55) is the first to reach GDS: its detailed route ends with no
-violation on M2 to M7, and `make signoff` ran the full `signoff run` on its
-final database and GDS (`runs/010-first-signoff.rst`). The misses stand in
-`signoff/pending` with their figures and causes. The ECO stage could not
-yet reroute its repairs without routing every net again, so it is off
-(`LLRT_ECO=0`) and the routed database goes to sign-off unrepaired.
+The design is not signed off. The RTL is frozen at commit 67c83f7. Run 011
+(`runs/011-test-clocks-and-eco.rst`) was built from an empty build folder
+through synthesis, placement, clock trees, routing, the ECO stage and GDS,
+and `make signoff` ran the full `signoff run` on its final database and
+GDS. The ECO stage repairs the routed database at each corner and routes
+it afresh. The misses stand in `signoff/pending` with their figures and
+causes.
 
 ## Targets and results
 
@@ -30,17 +29,17 @@ Every figure that rests on the SRAM views is an estimate.
 | target | required | measured | run, commit |
 |---|---|---|---|
 | throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | bench run `test=capacity`, 43acbb4 |
-| setup at 941 ps, both modes | clean | -45.4 ps in `func` (790 endpoints), no ECO; `shift` clean | `signoff run`, `runs/010-first-signoff.rst` |
-| hold, both modes, SS and FF | clean | `func` -43.5 ps SS, -34.5 ps FF; `shift` -592.8 ps SS on scan inputs (missed; `signoff/pending`) | as above |
-| `core_clk` skew, insertion | 80 ps, 350 ps | 72.2 ps, 455.8 ps (insertion missed; `signoff/pending`); FF 53.7 ps, 327.5 ps | `make report-clocks`, run 008 final |
-| `cfg_clk` insertion | 420 ps | 508.1 ps (missed); FF 327.7 ps | as above |
-| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 159.3 to 167.2 ps, 5.8 to 8.8 ps; FF 102.1 to 106.4 ps, 5.4 to 7.6 ps | `make report-lanes`, run 008 final |
-| lane data pin-to-flop minus insertion spread | 150 ps | 13.7 to 43.2 ps; FF 7.2 to 18.7 ps | as above |
-| SLVT share of cells | at most 35% | 5.27% | `make report-cells`, run 008 final |
-| static IR drop per rail | at most 2.5% | 4.25% VDD, 4.45% VSS at default activity (missed; `signoff/pending`) | `make report-ir`, run 008 final |
-| utilization over the L | 52% | 54.9% | `make report-cells`, run 008 final |
-| routing layers | M1 to M7 | M2 to M7, no violation, nothing above M7 | `runs/008-pins-on-tracks.rst` |
-| placed cells | about 50,000 (ceiling 100,000) | 99,298 standard cells, 15,879 um2 | `make report-cells`, run 008 final |
+| setup at 941 ps, both modes | clean | -37.4 ps in `func` (7 endpoints, `trc_a_ready` into a clock gate enable; `signoff/pending`); `shift` clean | `signoff run`, run 011 |
+| hold, both modes, SS and FF | clean | `func` -0.6 ps FF and `shift` -0.05 ps FF, one endpoint each (`timebase[1]`; `signoff/pending`) | as above |
+| `core_clk` skew, insertion | 80 ps, 350 ps | 77.7 ps, 431.0 ps (insertion missed; `signoff/pending`); FF 63.0 ps, 301.4 ps | `make report-clocks`, run 011 final |
+| `cfg_clk` insertion | 420 ps | 512.3 ps (missed); FF 320.6 ps | as above |
+| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 157.7 to 171.1 ps, 8.1 to 10.1 ps; FF 101.7 to 108.7 ps, 6.3 to 8.2 ps | `make report-lanes`, run 011 final |
+| lane data pin-to-flop minus insertion spread | 150 ps | 40.5 to 61.2 ps; FF 17.6 to 29.9 ps | as above |
+| SLVT share of cells | at most 35% | 5.37% | `make report-cells`, run 011 final |
+| static IR drop per rail | at most 2.5% | 4.40% VDD, 4.90% VSS at SS and default activity (missed; `signoff/pending`); `signoff` `ir` at its typical corner with the workload passes | `make report-ir`, run 011 final |
+| utilization over the L | 52% | 55.6% | `make report-cells`, run 011 final |
+| routing layers | M1 to M7 | M2 to M7, nothing above M7; one corner spacing marker on M3 (`signoff/pending`) | `signoff run`, run 011 |
+| placed cells | about 50,000 (ceiling 100,000) | 105,187 standard cells (taps and hold buffers included), 16,335 um2 | `make report-cells`, run 011 final |
 | coverage | 90% lines and branches | 99.6% and 99.7% | `signoff --only coverage`, 43acbb4 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, 43acbb4 |
 
@@ -48,14 +47,12 @@ What is closed: the specification, the protocol model check, the frozen RTL,
 the testbench (eleven runs, all passing), coverage and mutants, the
 four-state reset simulation (`tests/xstate`), the scan shift simulation of
 the final netlist (`tests/scan`, all 16 chains), the constraints of both
-modes, and the flow to GDS with the hand-off views. In the first full
-`signoff run` (`runs/010-first-signoff.rst`) 24 checks pass, DRC and LVS
-among them, and `rtl`, `slack`, `clocks` and `electrical` miss. What is
-open, each with its figure and cause in `signoff/pending`: the ECO stage
-and with it setup and hold after routing, the shift mode's hold and
-removal, the `test_mode` and clock pin slews, the scan port buffers, the
-`core_clk` and `cfg_clk` insertion, the IR drop at SS, and the `rtl`
-check's register names; also the weaknesses listed in `doc/verification.rst`.
+modes, the flow to GDS with the ECO stage, and the hand-off views. What is
+open, each with its figure and cause in `signoff/pending`: one setup path
+and one sub-picosecond hold miss, the `test_mode` net's slew, 35 clock
+pins over the TT clock slew limit, one routing marker, the `core_clk` and
+`cfg_clk` insertion, and the IR drop at SS; also the weaknesses listed in
+`doc/verification.rst`.
 
 ## Using the repository
 
@@ -72,7 +69,7 @@ KLayout, and `rumur` for the Murphi models (Debian package `rumur`).
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan plan |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | clock trees, global and detailed routing with DRC and antenna clean-up, the ECO on the routed database (`LLRT_ECO=1`; off by default), and the final database, netlist, parasitics and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | clock trees, global and detailed routing with DRC and antenna clean-up, the ECO on the routed database (`LLRT_ECO=0` leaves it out), and the final database, netlist, parasitics and GDS |
 | `make handoff` | GDS, LEF, a timing model per mode and corner, netlist, SPEF, SDC and the lane pin order, in `build/handoff` |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run` in full with the project's own checks beside it; misses must stand in `signoff/pending`, and `RECORD=1` renews `runs/signoff.csv` |
 | `make reports` | the per-lane, clock, cell and IR reports (`doc/reports.rst`) |
