@@ -136,8 +136,12 @@ check itself passes since synthesis keeps the array names. The removal
 and ``port_buffers`` rows matched nothing for the same reason. The
 ``crossings`` entry for the reset pins in ``shift`` matched nothing once
 the shift constraints hold the pins by case analysis. Those rows and that
-entry were taken out, the new misses were listed, and ``signoff run`` was
-run again on the same database (below).
+entry were taken out and the new misses were listed. A second ``signoff
+run`` on the same database had, when this record was written, given PASS
+for ``crossings`` and ``rtl`` and OPEN for ``slack``, ``electrical`` and
+``routing``, with 19 checks passing; its ``drc``, ``mutants``, ``clocks``
+and constraint checks had not finished, so its verdict is not known, and
+``runs/signoff.csv`` holds the first run.
 
 =====================  =====================  ================================
 check                  run 008 (runs/010)     run 011
