@@ -172,14 +172,19 @@ $(FLOW_BUILD)/route.done: $(STAMPS)/route.hash
 
 # ECO on the routed database for the last violations: the routed
 # parasitics extracted in a session of their own, then setup repaired in
-# func at the slow corner, hold in func and in shift at the fast corner,
-# each in a session of its own, and the repaired database routed afresh and
-# filled. LLRT_ECO=0 passes the filled routed database on unchanged.
+# func at the slow corner, clock leaf slew at the typical corner, hold in
+# func and in shift at the fast corner, the test_mode nets and setup again
+# at the slow corner, each in a session of its own, and the repaired
+# database routed afresh and filled. LLRT_ECO=0 passes the filled routed
+# database on unchanged.
 LLRT_ECO ?= 1
 ECO_INPUTS = $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(SDC_INPUT) constraints/llrt_shift.sdc \
 	flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_BUILD)/route.done, eco=$(LLRT_ECO)))
-ECO_RUN = LLRT_ECO_SPEF=5_4_eco.spef LLRT_SHIFT_SDC=$(CURDIR)/constraints/llrt_shift.sdc
+ECO_RUN = LLRT_ECO_SPEF=5_4_eco.spef LLRT_SHIFT_SDC=$(CURDIR)/constraints/llrt_shift.sdc \
+	LLRT_ECO_CRITICAL=5_4_eco_critical.txt
+eco_step = $(ECO_RUN) LLRT_ECO_STEP=$(1) LLRT_ECO_MODE=$(2) LLRT_ECO_CORNER=$(3) LLRT_ECO_IN=$(4) \
+	LLRT_ECO_OUT=$(5) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(basename $(5))
 
 eco: $(FLOW_BUILD)/eco.done
 $(FLOW_BUILD)/eco.done: $(STAMPS)/eco.hash
@@ -191,13 +196,12 @@ ifeq ($(LLRT_ECO),0)
 else
 	$(ECO_RUN) LLRT_ECO_IN=5_2_route.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ECO_RUN) LLRT_ECO_MODE=func LLRT_ECO_CORNER=slow LLRT_ECO_IN=5_2_route.odb LLRT_ECO_OUT=5_4_eco_setup.odb \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup
-	$(ECO_RUN) LLRT_ECO_MODE=func LLRT_ECO_CORNER=fast LLRT_ECO_IN=5_4_eco_setup.odb LLRT_ECO_OUT=5_4_eco_hold.odb \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
-	$(ECO_RUN) LLRT_ECO_MODE=shift LLRT_ECO_CORNER=fast LLRT_ECO_IN=5_4_eco_hold.odb LLRT_ECO_OUT=5_4_eco_shift.odb \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(ECO_RUN) LLRT_ECO_IN=5_4_eco_shift.odb \
+	$(call eco_step,setup,func,slow,5_2_route.odb,5_4_eco_setup.odb)
+	$(call eco_step,clock,func,typical,5_4_eco_setup.odb,5_4_eco_clock.odb)
+	$(call eco_step,hold,func,fast,5_4_eco_clock.odb,5_4_eco_hold.odb)
+	$(call eco_step,hold,shift,fast,5_4_eco_hold.odb,5_4_eco_shift.odb)
+	$(call eco_step,recheck,func,slow,5_4_eco_shift.odb,5_4_eco_recheck.odb)
+	$(ECO_RUN) LLRT_ECO_IN=5_4_eco_recheck.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 endif
 	touch $@

@@ -7,6 +7,8 @@
 set corner $::env(LLRT_ECO_CORNER)
 if { $corner eq "fast" } {
   set libs $::env(FAST_LIB_FILES)
+} elseif { $corner eq "typical" } {
+  set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
 } else {
   set libs $::env(SLOW_LIB_FILES)
 }
@@ -30,17 +32,170 @@ if { $mode eq "shift" } {
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
 
+# Margins
+# The fresh route after the repair took 5.6 ps of hold from a port input
+# that the repair had left at +5.0 ps (runs/011), so hold is repaired to
+# 10 ps. A pin within the guard of the setup margin at the slow corner is
+# setup-critical: a hold buffer ahead of it (about 35 ps at SS) would break
+# setup there.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
+set hold_guard 40
+set clock_slew_target 55.0
 proc worst { } {
+  if { $::step eq "clock" } {
+    return [expr { $::clock_slew_target - [lindex [worst_clock_slew] 0] }]
+  }
   if { $::corner eq "fast" } {
     return [sta::worst_slack -min]
   }
   return [sta::worst_slack -max]
 }
+
+# Clock leaf slew
+# Sign-off holds clock pins to 60 ps at the typical corner. After run 011's
+# ECO route, four leaf nets of BUFx8 drivers, spread over up to 40 um,
+# reached 61.6 to 76.8 ps there. The typical session sizes up each clock
+# buffer whose loads see more than the target, keeping 5 ps for the fresh
+# route.
+proc clock_drivers { } {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if { [regexp {^BUFx[0-9]+f?_ASAP7_75t_[A-Z]+$} [$master getName]] } {
+      lappend found [list [[$driver getInst] getName] [$net getName]]
+    }
+  }
+  return $found
+}
+proc load_slew { net_name } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+    # Sign-off's limit is on the clock pins of registers, gates and
+    # memories, not on the inputs of the tree's own buffers
+    if { [get_property $pin lib_pin_name] ni {CLK clk} } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc worst_clock_slew { } {
+  set worst 0.0
+  set where ""
+  foreach pair [clock_drivers] {
+    set slew [load_slew [lindex $pair 1]]
+    if { $slew > $worst } {
+      set worst $slew
+      set where [lindex $pair 1]
+    }
+  }
+  return [list $worst $where]
+}
+proc repair_clock_slew { target } {
+  set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  set resized 0
+  set left 0
+  foreach pair [clock_drivers] {
+    lassign $pair inst_name net_name
+    set before [load_slew $net_name]
+    if { $before <= $target } {
+      continue
+    }
+    set inst [get_cells $inst_name]
+    regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [get_property $inst ref_name] -> size suffix
+    set at [lsearch $ladder $size]
+    set slew $before
+    if { $at >= 0 } {
+      foreach bigger [lrange $ladder [expr { $at + 1 }] end] {
+        replace_cell $inst ${bigger}_$suffix
+        set slew [load_slew $net_name]
+        if { $slew <= $target } {
+          break
+        }
+      }
+    }
+    incr resized
+    utl::info FLW 975 [format "Clock driver %s on %s: %.1f ps to %.1f ps, now %s." \
+      $inst_name $net_name $before $slew [get_property $inst ref_name]]
+    if { $slew > $target } {
+      incr left
+    }
+  }
+  utl::info FLW 976 "Sized up $resized clock drivers, $left still over [format %.0f $target] ps."
+}
+set step $::env(LLRT_ECO_STEP)
 set check [expr { $corner eq "fast" ? "hold" : "setup" }]
-utl::info FLW 950 [format "ECO in %s mode at the %s corner: worst %s slack %.1f ps before." \
-  $mode $corner $check [worst]]
+if { $step eq "clock" } {
+  set check "clock slew"
+}
+utl::info FLW 950 [format "ECO step %s in %s mode at the %s corner: worst %s slack %.1f ps before." \
+  $step $mode $corner $check [worst]]
+set critical_file $::env(RESULTS_DIR)/$::env(LLRT_ECO_CRITICAL)
+
+# Setup-critical pins, as the slow corner sees them
+# Each session loads one corner, so hold repair at the fast corner judges
+# setup there too, where it has room to spare. In run 011 it put two hold
+# buffers ahead of the trc_a_ready port buffer, which feeds both a flop
+# that needed 2 ps of hold and two clock gates' enables, and those missed
+# setup by 37.4 ps at SS. The setup session therefore lists every input pin
+# within the guard at SS, and the hold sessions keep their buffers off the
+# nets of the listed pins that also miss hold, so that the repair delays
+# the hold-critical branch further down its path instead.
+proc write_critical_pins { file limit } {
+  set found 0
+  set out [open $file w]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] && $slack < $limit } {
+      puts $out [get_full_name $pin]
+      incr found
+    }
+  }
+  close $out
+  utl::info FLW 970 [format "Listed %d input pins under %.0f ps of setup slack at the slow corner." $found $limit]
+}
+proc guard_critical_nets { file margin } {
+  if { ![file readable $file] } {
+    utl::error FLW 971 "No list of setup-critical pins: $file."
+  }
+  set in [open $file]
+  set names [split [string trim [read $in]] "\n"]
+  close $in
+  set nets {}
+  set listed 0
+  foreach name $names {
+    if { $name eq "" } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      utl::error FLW 972 "Setup-critical pin $name is not in the design."
+    }
+    incr listed
+    set slack [get_property $pin slack_min]
+    if { [string is double -strict $slack] && $slack < $margin } {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    set_dont_touch $net
+  }
+  utl::info FLW 973 [format "Of %d setup-critical pins, the nets of those under %.0f ps of hold slack are kept from hold buffers: %d nets." \
+    $listed $margin [dict size $nets]]
+  return [dict values $nets]
+}
 
 # Repair on the routed parasitics
 # The global router is started first, because every cell edit calls on it
@@ -50,13 +205,36 @@ utl::info FLW 950 [format "ECO in %s mode at the %s corner: worst %s slack %.1f 
 # because the repair at global route ground without progress on a few scan
 # inputs (runs/007).
 global_route -start_incremental
-if { $corner eq "fast" } {
+if { $step eq "hold" } {
+  set guarded [guard_critical_nets $critical_file $hold_margin]
   # Keep the buffers placed when the repair reaches its bound (RSZ-0060)
   if { [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose } message] } {
     utl::warn FLW 952 "Hold repair stopped: $message"
   }
-} else {
+  foreach net $guarded {
+    unset_dont_touch $net
+  }
+} elseif { $step eq "setup" } {
   repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap sizeup" -skip_last_gasp -verbose
+  write_critical_pins $critical_file [expr { $setup_margin + $hold_guard }]
+} elseif { $step eq "clock" } {
+  repair_clock_slew $clock_slew_target
+} elseif { $step eq "recheck" } {
+  if { $mode ne "func" } {
+    utl::error FLW 977 "The ECO's recheck runs in func mode."
+  }
+  # The test_mode nets
+  # Every repair so far saw test_mode constant, under the functional
+  # constraints' case analysis, and passed over its nets: the port buffer
+  # drove seven gates across the die at 808 ps of slew at SS (runs/011).
+  # The pin is freed for this repair alone.
+  unset_case_analysis [get_ports test_mode]
+  repair_design -verbose
+  set_case_analysis 0 [get_ports test_mode]
+  # Setup again, after the hold buffers
+  repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap sizeup" -skip_last_gasp -verbose
+} else {
+  utl::error FLW 974 "Unknown ECO step $step."
 }
 
 # Legalize the new and resized cells
@@ -64,6 +242,6 @@ detailed_placement
 check_placement
 global_route -end_incremental
 global_connect
-utl::info FLW 951 [format "ECO in %s mode at the %s corner: worst %s slack %.1f ps after, on the old parasitics." \
-  $mode $corner $check [worst]]
+utl::info FLW 951 [format "ECO step %s in %s mode at the %s corner: worst %s slack %.1f ps after, on the old parasitics." \
+  $step $mode $corner $check [worst]]
 write_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
