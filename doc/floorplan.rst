@@ -251,12 +251,24 @@ LEF has no antenna rules, so the check is expected to find nothing), and
 places fill.
 
 ``make eco`` repairs the routed database before fill, each step in a
-session of its own: ``flow/eco_extract.tcl`` extracts the routed
-parasitics, ``flow/eco.tcl`` repairs setup in ``func`` at the slow corner
-(threshold swaps and sizing, 10 ps of margin), hold in ``func`` and then in
-``shift`` at the fast corner (5 ps of margin, at most 10% more cells), and
-``flow/eco_route.tcl`` routes the repaired database afresh and fills it.
-An incremental route of the repairs is not used, because the global router
+session of its own with one corner loaded: ``flow/eco_extract.tcl``
+extracts the routed parasitics, and ``flow/eco.tcl`` then
+
+#. repairs setup in ``func`` at the slow corner (threshold swaps and
+   sizing, 10 ps of margin) and lists every input pin under 50 ps of setup
+   slack there;
+#. sizes up clock buffers whose register, gate or memory clock pins see
+   more than 55 ps at the typical corner, against the limit of 60 ps;
+#. repairs hold in ``func`` and then in ``shift`` at the fast corner (10 ps
+   of margin, at most 10% more cells), keeping the buffers off the nets of
+   listed pins that also miss hold, since a session at the fast corner
+   judges setup at that corner only;
+#. frees ``test_mode`` from its case analysis, runs ``repair_design`` on
+   its nets, and repairs setup at the slow corner again after the hold
+   buffers.
+
+``flow/eco_route.tcl`` then routes the repaired database afresh and fills
+it. An incremental route of the repairs is not used, because the global router
 then gives every net new guides and the detailed router lays a second copy
 of every wire (:doc:`../runs/011-test-clocks-and-eco`). ``LLRT_ECO=0``
 passes the filled routed database on unchanged.

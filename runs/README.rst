@@ -32,7 +32,7 @@ latency error that :doc:`006-global-route-pilot` describes (run 007 leaves
 those checks out, as ``flow/hold_view.tcl`` does). Run 005's
 figures are from ``make cts`` on the placement of its hold repair section,
 run 006's from the global route's repair before it was stopped, and run
-007's from the clock tree stage (i ts detailed route stopped on
+007's from the clock tree stage (its detailed route stopped on
 ``DRT-0206``). Run 008's figures are from the full ``signoff run`` on its
 final database (:doc:`010-first-signoff`), one corner a session: setup at
 SS in ``func``, hold in ``func`` at FF (``shift`` misses hold by up to
@@ -40,4 +40,4 @@ SS in ``func``, hold in ``func`` at FF (``shift`` misses hold by up to
 clock tree trial, judged by its insertion and skew alone. Run 011's
 figures are from its full ``signoff run`` as well, after the ECO stage,
 and its DRC count is sign-off's routing checker (the router reported none). Overflow from run
-006 on is the global router's, bef ore that the global placer's.
+006 on is the global router's, before that the global placer's.
