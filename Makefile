@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(SDC_INPUT) flow/config.mk flow/layou
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/layout.mk flow/scan.tcl flow/supplies.tcl
 SETTINGS = depth=$(LLRT_DEPTH) cores=$(NUM_CORES) dont_use=$(DONT_USE_CELLS)
 
-.PHONY: all synth floorplan place place-checks ci-place check-floorplan early clean FORCE cts grt route eco finish
+.PHONY: all synth floorplan place place-checks ci-place check-floorplan early clean FORCE cts grt route eco vt finish
 all: place-checks
 
 # A fresh checkout builds in a plain folder; link build/ elsewhere by hand
@@ -204,11 +204,30 @@ else
 	$(ECO_RUN) LLRT_ECO_IN=5_4_eco_recheck.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 endif
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_routed.odb
+	touch $@
+
+# Threshold swaps on the routed database, on its own extracted parasitics.
+# The ECO's fresh route takes a few picoseconds of setup from paths that its
+# repair left just above the margin. A swap keeps each footprint, so no net
+# is routed again.
+VT_INPUTS = $(RESULTS)/5_4_eco_routed.odb $(SDC_INPUT) flow/config.mk flow/eco_extract.tcl flow/eco_vt.tcl
+$(eval $(call stamp,vt,$(VT_INPUTS),$(FLOW_BUILD)/eco.done))
+
+vt: $(FLOW_BUILD)/vt.done
+$(FLOW_BUILD)/vt.done: $(STAMPS)/vt.hash
+	rm -f $(RESULTS)/5_5_* $(RESULTS)/5_route.odb
+	LLRT_ECO_IN=5_4_eco_routed.odb LLRT_ECO_SPEF=5_5_vt.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_vt_extract
+	LLRT_VT_STEP=plan LLRT_ECO_IN=5_4_eco_routed.odb LLRT_ECO_SPEF=5_5_vt.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_plan
+	LLRT_VT_STEP=apply LLRT_ECO_IN=5_4_eco_routed.odb LLRT_ECO_OUT=5_route.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
 	touch $@
 
 # Final database, netlist, parasitics and GDS
 FINISH_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/final.tcl
-$(eval $(call stamp,finish,$(FINISH_INPUTS),$(FLOW_BUILD)/eco.done))
+$(eval $(call stamp,finish,$(FINISH_INPUTS),$(FLOW_BUILD)/vt.done))
 
 finish: $(FLOW_BUILD)/finish.done
 $(FLOW_BUILD)/finish.done: $(STAMPS)/finish.hash

@@ -1,0 +1,101 @@
+# LLRT threshold-swap ECO
+
+# Swap thresholds on the routed database
+# The fresh route of the ECO stage takes a few picoseconds of setup from
+# paths that its repair left just above the margin (runs/012). A swap keeps
+# each cell's footprint and pins, so the routing stands as it is and only
+# the GDS changes. The repair's own edits drop the wires of every net on a
+# swapped cell (42 nets for 15 swaps in run 012), so one session finds the
+# swaps and a second one, with no timer and no router, makes them.
+set step $::env(LLRT_VT_STEP)
+set plan $::env(RESULTS_DIR)/5_5_vt_swaps.txt
+proc wire_count { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getWire] ne "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
+proc core_name { master } {
+  regsub {_ASAP7_75t_[A-Z]+$} $master ""
+}
+
+if { $step eq "plan" } {
+  # Find the swaps at the slow corner
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_IN)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(LLRT_SDC_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  utl::info FLW 980 [format "Threshold-swap ECO: worst setup slack %.1f ps at the slow corner before." \
+    [sta::worst_slack -max]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -sequence "vt_swap" -skip_last_gasp -verbose
+  set out [open $plan w]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $before $name] } {
+      utl::error FLW 982 "The threshold-swap repair added $name."
+    }
+    set old [dict get $before $name]
+    if { $old eq $master } {
+      continue
+    }
+    if { [core_name $old] ne [core_name $master] } {
+      utl::error FLW 981 "$name changed from $old to $master, which is more than a threshold swap."
+    }
+    puts $out "$name $master"
+    incr swapped
+  }
+  close $out
+  utl::info FLW 984 [format "Threshold-swap ECO: %d swaps found, worst setup slack %.1f ps at the slow corner after." \
+    $swapped [sta::worst_slack -max]]
+} elseif { $step eq "apply" } {
+  # Make the swaps on the routed database
+  read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_IN)
+  set block [ord::get_db_block]
+  set wires [wire_count $block]
+  set stream [open $plan]
+  set swapped 0
+  while { [gets $stream line] >= 0 } {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      utl::error FLW 986 "Cannot swap $name to $master_name."
+    }
+    set old [$inst getMaster]
+    if { [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] } {
+      utl::error FLW 987 "$name: $master_name has another footprint than [$old getName]."
+    }
+    if { ![$inst swapMaster $master] } {
+      utl::error FLW 988 "Swapping $name to $master_name failed."
+    }
+    incr swapped
+  }
+  close $stream
+  set wires_after [wire_count $block]
+  if { $wires_after != $wires } {
+    utl::error FLW 983 "The threshold swaps changed the wiring: $wires nets had wires before, $wires_after after."
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 985 "The threshold swaps left unrouted nets."
+  }
+  utl::info FLW 989 "Swapped $swapped cells; the wires of all $wires routed nets stand."
+  write_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
+} else {
+  utl::error FLW 979 "Unknown threshold-swap step $step."
+}
