@@ -268,7 +268,13 @@ extracts the routed parasitics, and ``flow/eco.tcl`` then
    buffers.
 
 ``flow/eco_route.tcl`` then routes the repaired database afresh and fills
-it. An incremental route of the repairs is not used, because the global router
+it. ``make vt`` then extracts the routed result once more and swaps
+thresholds on the paths that the fresh route left under 10 ps of setup
+slack at the slow corner. ``flow/eco_vt.tcl`` finds the swaps with
+``repair_timing`` in one session and makes them with ``swapMaster`` in a
+second, since the repair's own edits drop the wires of the nets on each
+swapped cell. A swap keeps the footprint and the pins, so no net is routed
+again, and the script fails if any wire is lost. An incremental route of the repairs is not used, because the global router
 then gives every net new guides and the detailed router lays a second copy
 of every wire (:doc:`../runs/011-test-clocks-and-eco`). ``LLRT_ECO=0``
 passes the filled routed database on unchanged.

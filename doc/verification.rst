@@ -638,25 +638,25 @@ cuts the shift on the placed netlist from 33 to 18 min. The clock gates
 keep the kit's latch model. The SRAM macros use
 ``model/fakeram_256x128.sv`` and ``model/fakeregfile_128x64.sv``.
 
-Results on the final netlist of runs record 008 (``build/flow``'s
-``6_final.v``, 23,280 scan flops), from ``make signoff``:
+Results on the final netlist of run 012 (``build/flow``'s ``6_final.v``,
+23,280 scan flops), from ``make signoff``:
 
 =====  ==========  ======  =======  ========================
 chain  clock       length  inverts  buffers on the scan path
 =====  ==========  ======  =======  ========================
-0-9    core_clk    1,631   yes      2 to 446
-10     core_clk    1,624   no       184
-11     cfg_clk     42      no       0
-12     lclk_a0     1,330   no       832
-13     lclk_a1     1,322   no       643
-14     lclk_b0     1,330   no       471
-15     lclk_b1     1,322   no       410
+0-9    core_clk    1,631   yes      51 to 940
+10     core_clk    1,624   no       497
+11     cfg_clk     42      no       11
+12     lclk_a0     1,330   no       1,283
+13     lclk_a1     1,322   no       1,076
+14     lclk_b0     1,330   no       930
+15     lclk_b1     1,322   no       874
 =====  ==========  ======  =======  ========================
 
-Most buffers on the scan paths are the hold buffers of the clock tree's
-repair. An earlier placed database, from before the capture flops of the
-reserved lane control bits were kept, had chains 12 to 15 eight flops
-shorter and passed as well.
+Most buffers on the scan paths are hold buffers, from the repair after the
+clock tree and from the ECO's shift-mode hold repair. An earlier placed
+database, from before the capture flops of the reserved lane control bits
+were kept, had chains 12 to 15 eight flops shorter and passed as well.
 No inverter was found on any scan path. The shift takes 8,200 cycles (82 us
 of simulated time), and all 16 chains pass. On the placed netlist, tracing
 took 3 s, compiling 10 s with 1.3 GB of memory, and the shift 18 min on one

@@ -19,6 +19,7 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 008  :doc:`008-pins-on-tracks`       GDS           -45.4   -14.7   -35   0         0    15,879 um2
 009  :doc:`009-clock-gate-split`     clock tree    n/a     n/a     n/a   n/a       n/a  n/a
 011  :doc:`011-test-clocks-and-eco`  GDS           -37.4   -0.1    -0.6  0         1    16,335 um2
+012  :doc:`012-eco-guards`          GDS           +4.5    0.0     +2.2  0         2    16,683 um2
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
@@ -39,5 +40,8 @@ SS in ``func``, hold in ``func`` at FF (``shift`` misses hold by up to
 -592.8 ps at SS), and its DRC count is the detailed router's. Run 009 is a
 clock tree trial, judged by its insertion and skew alone. Run 011's
 figures are from its full ``signoff run`` as well, after the ECO stage,
-and its DRC count is sign-off's routing checker (the router reported none). Overflow from run
+and its DRC count is sign-off's routing checker (the router reported none).
+Run 012 reuses run 011's routed database and repeats the ECO stage; its
+figures are from its full ``signoff run`` and its DRC count is sign-off's
+routing checker. Overflow from run
 006 on is the global router's, before that the global placer's.

@@ -9,37 +9,40 @@ failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
 `fakeregfile_128x64` window descriptor arrays, in an L-shaped outline around
 the PHY.
 
-![routed layout, M2 to M7](runs/011-routed.png)
+![routed layout, M2 to M7](runs/012-routed.png)
 
 The design is not signed off. The RTL is frozen at commit 67c83f7. Run 011
 (`runs/011-test-clocks-and-eco.rst`) was built from an empty build folder
-through synthesis, placement, clock trees, routing, the ECO stage and GDS,
-and `make signoff` ran the full `signoff run` on its final database and
-GDS. The ECO stage repairs the routed database at each corner and routes
-it afresh. The misses stand in `signoff/pending` with their figures and
-causes.
+through synthesis, placement, clock trees and routing. Run 012
+(`runs/012-eco-guards.rst`) repeated the ECO stage on that routed database,
+added threshold swaps on the routed result, and `make signoff` ran the full
+`signoff run` on its final database and GDS: `SIGNOFF OPEN`, 27 checks
+passed, with setup and hold met in both modes at every corner. The one open
+check is `routing`, with two spacing markers between a lane input's wire
+and the notch. The misses stand in `signoff/pending` with their figures
+and causes.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
 views, and the specification's uncertainty; hold also at FF. Layout
-figures are from run 008's final database with its extracted parasitics.
+figures are from run 012's final database with its extracted parasitics.
 Every figure that rests on the SRAM views is an estimate.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | bench run `test=capacity`, 43acbb4 |
-| setup at 941 ps, both modes | clean | -37.4 ps in `func` (7 endpoints, `trc_a_ready` into a clock gate enable; `signoff/pending`); `shift` clean | `signoff run`, run 011 |
-| hold, both modes, SS and FF | clean | `func` -0.6 ps FF and `shift` -0.05 ps FF, one endpoint each (`timebase[1]`; `signoff/pending`) | as above |
-| `core_clk` skew, insertion | 80 ps, 350 ps | 77.7 ps, 431.0 ps (insertion missed; `signoff/pending`); FF 63.0 ps, 301.4 ps | `make report-clocks`, run 011 final |
-| `cfg_clk` insertion | 420 ps | 512.3 ps (missed); FF 320.6 ps | as above |
-| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 157.7 to 171.1 ps, 8.1 to 10.1 ps; FF 101.7 to 108.7 ps, 6.3 to 8.2 ps | `make report-lanes`, run 011 final |
-| lane data pin-to-flop minus insertion spread | 150 ps | 40.5 to 61.2 ps; FF 17.6 to 29.9 ps | as above |
-| SLVT share of cells | at most 35% | 5.37% | `make report-cells`, run 011 final |
-| static IR drop per rail | at most 2.5% | 4.40% VDD, 4.90% VSS at SS and default activity (missed; `signoff/pending`); `signoff` `ir` at its typical corner with the workload passes | `make report-ir`, run 011 final |
-| utilization over the L | 52% | 55.6% | `make report-cells`, run 011 final |
-| routing layers | M1 to M7 | M2 to M7, nothing above M7; one corner spacing marker on M3 (`signoff/pending`) | `signoff run`, run 011 |
-| placed cells | about 50,000 (ceiling 100,000) | 105,187 standard cells (taps and hold buffers included), 16,335 um2 | `make report-cells`, run 011 final |
+| setup at 941 ps, both modes | clean | +4.5 ps in `func` (`trc_b_ready` into a clock gate enable), +5.08 ns in `shift` | `signoff run`, run 012 |
+| hold, both modes, SS and FF | clean | +2.2 ps `func` FF, +3.2 ps `shift` FF (`timebase[18]`) | as above |
+| `core_clk` skew, insertion | 80 ps, 350 ps | 77.1 ps, 429.9 ps (insertion missed; `signoff/pending`); FF 56.0 ps, 295.9 ps | `make report-clocks`, run 012 final |
+| `cfg_clk` insertion | 420 ps | 511.9 ps (missed); FF 320.8 ps | as above |
+| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 157.3 to 173.9 ps, 8.5 to 9.3 ps; FF 101.2 to 110.2 ps, 6.7 to 8.2 ps | `make report-lanes`, run 012 final |
+| lane data pin-to-flop minus insertion spread | 150 ps | 37.4 to 67.1 ps; FF 15.7 to 34.4 ps | as above |
+| SLVT share of cells | at most 35% | 5.16% | `make report-cells`, run 012 final |
+| static IR drop per rail | at most 2.5% | 4.41% VDD, 4.90% VSS at SS and default activity (missed; `signoff/pending`); `signoff` `ir` at its typical corner with the workload passes | `make report-ir`, run 012 final |
+| utilization over the L | 52% | 56.1% | `make report-cells`, run 012 final |
+| routing layers | M1 to M7 | M2 to M7, nothing above M7; two spacing markers on M4 at the notch (`signoff/pending`) | `signoff run`, run 012 |
+| placed cells | about 50,000 (ceiling 100,000) | 109,934 standard cells (taps and hold buffers included), 16,683 um2 | `make report-cells`, run 012 final |
 | coverage | 90% lines and branches | 99.6% and 99.7% | `signoff --only coverage`, 43acbb4 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants`, 43acbb4 |
 
@@ -48,11 +51,9 @@ the testbench (eleven runs, all passing), coverage and mutants, the
 four-state reset simulation (`tests/xstate`), the scan shift simulation of
 the final netlist (`tests/scan`, all 16 chains), the constraints of both
 modes, the flow to GDS with the ECO stage, and the hand-off views. What is
-open, each with its figure and cause in `signoff/pending`: one setup path
-and one sub-picosecond hold miss, the `test_mode` net's slew, 35 clock
-pins over the TT clock slew limit, one routing marker, the `core_clk` and
-`cfg_clk` insertion, and the IR drop at SS; also the weaknesses listed in
-`doc/verification.rst`.
+open, each with its figure and cause in `signoff/pending`: two routing
+markers at the notch, the `core_clk` and `cfg_clk` insertion, and the IR
+drop at SS; also the weaknesses listed in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -69,7 +70,7 @@ KLayout, and `rumur` for the Murphi models (Debian package `rumur`).
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan plan |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | clock trees, global and detailed routing with DRC and antenna clean-up, the ECO on the routed database (`LLRT_ECO=0` leaves it out), and the final database, netlist, parasitics and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make finish` | clock trees, global and detailed routing with DRC and antenna clean-up, the ECO on the routed database (`LLRT_ECO=0` leaves it out), threshold swaps on the routed result, and the final database, netlist, parasitics and GDS |
 | `make handoff` | GDS, LEF, a timing model per mode and corner, netlist, SPEF, SDC and the lane pin order, in `build/handoff` |
 | `make signoff` | the whole flow from a clean checkout, then `signoff run` in full with the project's own checks beside it; misses must stand in `signoff/pending`, and `RECORD=1` renews `runs/signoff.csv` |
 | `make reports` | the per-lane, clock, cell and IR reports (`doc/reports.rst`) |
