@@ -87,6 +87,7 @@ module llrt #(
   logic [3:0] lane_clk;
   logic       core_rst;
   logic       cfg_rst;
+  logic       cfg_arst_n;
   logic [3:0] lane_wr_rst;
   logic [3:0] lane_rd_rst;
 
@@ -100,6 +101,7 @@ module llrt #(
     .lane_clk    (lane_clk),
     .core_rst    (core_rst),
     .cfg_rst     (cfg_rst),
+    .cfg_arst_n  (cfg_arst_n),
     .lane_wr_rst (lane_wr_rst),
     .lane_rd_rst (lane_rd_rst)
   );
@@ -189,6 +191,7 @@ module llrt #(
   llrt_regfile u_regfile (
     .cfg_clk         (cfg_clk),
     .cfg_rst         (cfg_rst),
+    .cfg_arst_n      (cfg_arst_n),
     .core_clk        (core_clk),
     .core_rst        (core_rst),
     .s_axi_awaddr    (s_axi_awaddr),

@@ -10,6 +10,7 @@ module llrt_clock_reset (
   output logic [3:0] lane_clk,
   output logic       core_rst,
   output logic       cfg_rst,
+  output logic       cfg_arst_n,
   output logic [3:0] lane_wr_rst,
   output logic [3:0] lane_rd_rst
 );
@@ -70,6 +71,17 @@ module llrt_clock_reset (
   end
 
   assign cfg_rst = test_mode ? ~core_rst_n : cfg_hold2;
+
+  // Asynchronous reset of the AXI4-Lite readies and responses: asserted at
+  // once with core_rst_n, while cfg_clk is stopped, and released on the second
+  // cfg_clk edge after the pin rises, in the cfg_clk domain. The synchronous
+  // cfg_rst holds the same flops for longer, so the slave stays quiet until
+  // its reset ends.
+  llrt_reset_sync u_cfg_reset_sync (
+    .clk       (cfg_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (cfg_arst_n)
+  );
 
   // lane clocks and resets
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane

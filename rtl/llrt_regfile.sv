@@ -3,6 +3,7 @@
 module llrt_regfile (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
+  input  logic        cfg_arst_n,
   input  logic        core_clk,
   input  logic        core_rst,
 
@@ -114,8 +115,12 @@ module llrt_regfile (
 
   // Raise both readies in the cycle after both valids are seen, so that no
   // path runs from an AXI input to an AXI output within one cfg_clk cycle
-  always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+  // The readies and responses also clear at once in a core reset, while
+  // cfg_clk is stopped, so that none shows a value from before the reset.
+  always_ff @(posedge cfg_clk or negedge cfg_arst_n) begin
+    if (!cfg_arst_n) begin
+      write_ready <= 1'b0;
+    end else if (cfg_rst) begin
       write_ready <= 1'b0;
     end else begin
       write_ready <= s_axi_awvalid & s_axi_wvalid & ~write_ready & ~s_axi_bvalid;
@@ -124,19 +129,28 @@ module llrt_regfile (
 
   // Drive the readies from cfg_clk flops alone: cfg_rst comes from core_clk
   // flops, and the 940 ps output budget leaves no room for a path from them.
+  // Their asynchronous reset comes from the cfg_clk domain's own synchronizer.
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
 
   // write response
-  always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+  always_ff @(posedge cfg_clk or negedge cfg_arst_n) begin
+    if (!cfg_arst_n) begin
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
+    end else if (cfg_rst) begin
+      s_axi_bvalid <= 1'b0;
     end else if (write_take) begin
       s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= write_mapped ? OKAY : SLVERR;
     end else if (s_axi_bready) begin
       s_axi_bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      s_axi_bresp <= OKAY;
+    end else if (write_take) begin
+      s_axi_bresp <= write_mapped ? OKAY : SLVERR;
     end
   end
 
@@ -274,8 +288,10 @@ module llrt_regfile (
   assign read_take = s_axi_arvalid & s_axi_arready;
 
   // ready again once no read data will be waiting
-  always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+  always_ff @(posedge cfg_clk or negedge cfg_arst_n) begin
+    if (!cfg_arst_n) begin
+      read_ready <= 1'b0;
+    end else if (cfg_rst) begin
       read_ready <= 1'b0;
     end else begin
       read_ready <= ~read_take & (~s_axi_rvalid | s_axi_rready);
@@ -304,15 +320,23 @@ module llrt_regfile (
   end
 
   // read response
-  always_ff @(posedge cfg_clk) begin
-    if (cfg_rst) begin
+  always_ff @(posedge cfg_clk or negedge cfg_arst_n) begin
+    if (!cfg_arst_n) begin
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= OKAY;
+    end else if (cfg_rst) begin
+      s_axi_rvalid <= 1'b0;
     end else if (read_take) begin
       s_axi_rvalid <= 1'b1;
-      s_axi_rresp <= read_mapped ? OKAY : SLVERR;
     end else if (s_axi_rready) begin
       s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      s_axi_rresp <= OKAY;
+    end else if (read_take) begin
+      s_axi_rresp <= read_mapped ? OKAY : SLVERR;
     end
   end
 
