@@ -133,7 +133,7 @@ clean:
 # Clock tree: own trees, SRAM clock pins and the divider moved, constraints
 # re-read with the tree built, then timing repair
 CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC_INPUT) flow/config.mk flow/route.mk flow/setup.tcl \
-	flow/clock.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/hold_view.tcl
+	flow/clock.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/scan_order.tcl flow/hold_view.tcl
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_BUILD)/place.done))
 
 cts: $(FLOW_BUILD)/cts.done
@@ -206,9 +206,12 @@ else
 endif
 	touch $@
 
-ECO_ROUTE_SCRIPT ?= flow/eco_route.tcl
-ECO_INPUTS = $(RESULTS)/5_4_eco_recheck.odb flow/config.mk $(ECO_ROUTE_SCRIPT) flow/drc_cleanup.tcl
-$(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco_repair.done, eco=$(LLRT_ECO)))
+# The route: the nets that the repair opened are routed in detail, and every
+# net again only if that fails. ECO_ROUTE=full goes to the full route at once.
+ECO_ROUTE ?= incremental
+ECO_INPUTS = $(RESULTS)/5_4_eco_recheck.odb flow/config.mk flow/eco_route.tcl flow/eco_route_incremental.tcl \
+	flow/drc_cleanup.tcl
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco_repair.done, eco=$(LLRT_ECO) route=$(ECO_ROUTE)))
 
 eco: $(FLOW_BUILD)/eco.done
 $(FLOW_BUILD)/eco.done: $(STAMPS)/eco.hash
@@ -217,8 +220,11 @@ ifeq ($(LLRT_ECO),0)
 	@echo "eco: LLRT_ECO=0, the routed database passes unchanged"
 	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
 else
-	$(ECO_RUN) LLRT_ECO_IN=5_4_eco_recheck.odb \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_route
+	$(if $(filter full,$(ECO_ROUTE)),false,$(ECO_RUN) LLRT_ECO_IN=5_4_eco_recheck.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_incremental.tcl RUN_LOG_NAME_STEM=5_4_eco_route_incremental) || { \
+	  echo "eco: routing every net again"; rm -f $(RESULTS)/5_route.odb; \
+	  $(ECO_RUN) LLRT_ECO_IN=5_4_eco_recheck.odb \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; }
 endif
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_routed.odb
 	touch $@

@@ -64,10 +64,14 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set_case_analysis 1 [get_ports {core_rst_n lane_*_rst_n}]
 
 # other ports, at the tester's scan timing
+# The tester changes a functional input between 1.0 and 4.0 ns after the
+# core_clk edge. Counted from the edge itself, the lane data inputs took about
+# four hold buffers each at the lane capture flops (runs/013), which then sat
+# in the functional lane paths too.
 set tester_inputs [get_ports {lclk_* lane_*_data* lane_*_ctrl* trc_a_ready trc_b_ready timebase* s_axi_*} -filter "direction == input"]
 set tester_outputs [get_ports {trc_a_* trc_b_* s_axi_*} -filter "direction == output"]
 set_input_delay {*}$core_outside -max 4000 $tester_inputs
-set_input_delay {*}$core_outside -min 0 $tester_inputs
+set_input_delay {*}$core_outside -min 1000 $tester_inputs
 set_output_delay {*}$core_outside -max 4000 $tester_outputs
 set_output_delay {*}$core_outside -min 0 $tester_outputs
 

@@ -216,8 +216,13 @@ Scan
 In ``shift``, ``scan_in`` and ``scan_en`` count 4.0 ns in and ``scan_out``
 4.0 ns out, from the mean ``core_clk`` arrival, which leaves
 10,000 - 4,000 - 30 = 5,970 ps inside the block. Every other input and
-output, the reset and lane clock pins included, is timed at the same tester
-budget, so that nothing in that mode is unconstrained.
+output, the lane clock pins included, is timed at the same tester budget,
+so that nothing in that mode is unconstrained. The tester changes a
+functional input no earlier than 1.0 ns after the ``core_clk`` edge, so
+those inputs count from 1.0 ns for hold, while ``scan_in`` counts from the
+edge itself. Counted from the edge, the lane data inputs took about four
+hold buffers each at the lane capture flops in run 013 (4,357 in all), and
+those buffers also sat in the functional lane paths.
 
 In ``func``, ``scan_in`` counts 470 ps and ``scan_out`` 420 ps from the mean
 arrival of the clock that the chain's flops run on in that mode, as the

@@ -212,6 +212,14 @@ horizontal bands in alternating directions, and stitches ``scan_in[c]``
 through ``SI`` and ``QN`` to ``scan_out[c]``. A chain never ends on a
 synchronizer's first stage.
 
+Once the clock trees are built, ``flow/scan_order.tcl`` orders each chain
+again, leaf net by leaf net, with the same flops, ports and length. It
+visits the leaves in a nearest-neighbour tour that counts 1 um for each ps
+by which the next leaf's clock arrives later, and each leaf's flops in a
+nearest-neighbour walk. In the band order, each ``core_clk`` chain hopped
+between leaf nets about 1,000 times, and in run 013 the hops onto a later
+leaf took 3,825 of the ECO's hold buffers in ``func``.
+
 ==========  ===========  ===============
 chains      domain       flops a chain
 ==========  ===========  ===============
@@ -348,16 +356,19 @@ loaded: ``flow/eco_extract.tcl`` extracts the routed parasitics, and
    its nets, and repairs setup at the slow corner again after the hold
    buffers.
 
-Each session routes the nets that it changed globally. ``make eco`` then
-routes the repaired database in detail with ``ECO_ROUTE_SCRIPT``, cleans
-up the router's violations as the main route does, and fills. The default,
-``flow/eco_route.tcl``, destroys every signal wire and routes every net
-again. ``flow/eco_route_incremental.tcl`` routes only the nets that the
-repair left without a wire and keeps every other wire. In run 013 it
-stopped in its first pass, because a flop that the repair's legalization
-had moved sat under a kept wire and its scan enable pin had no access
-point (:doc:`../runs/013-new-outline`), so the full route stays the
-default. A change of the route script reruns only the route stage.
+Each session routes the nets that it changed globally. Its legalization
+moves only the new and resized cells, and every other cell is locked, so
+that each routed pin stays where its wire reaches it. ``make eco`` then
+routes in detail only the nets that the repair left without a wire
+(``flow/eco_route_incremental.tcl``), keeps every other wire, cleans up the
+router's violations as the main route does, and fills. If that route stops
+or leaves a violation, the stage routes every net again with
+``flow/eco_route.tcl``, which destroys every signal wire first.
+``ECO_ROUTE=full`` goes to the full route at once. In run 013, with
+legalization free to move any cell, the incremental route stopped in its
+first pass, because a moved flop sat under a kept wire and its scan enable
+pin had no access point (:doc:`../runs/013-new-outline`). A change of
+either route script reruns only the route stage.
 
 ``make vt`` then extracts the routed result once more and swaps
 thresholds on the paths that the route left under 10 ps of setup slack at

@@ -290,7 +290,7 @@ ports                          mode    counts from                      input ma
                                        no hold check
 ``scan_in``, ``scan_en``       shift   mean ``core_clk`` arrival        4,000, 0
 ``scan_out``                   shift   mean ``core_clk`` arrival                      4,000, 0
-other data ports               shift   mean ``core_clk`` arrival        4,000, 0      4,000, 0
+other data ports               shift   mean ``core_clk`` arrival        4,000, 1,000  4,000, 0
 =============================  ======  ===============================  ============  ============
 
 In ``shift`` the reset pins and ``test_mode`` are held at 1, and sign-off
@@ -386,7 +386,9 @@ To test the block:
    within the 4.0 ns budgets above. The project's simulation applies ``scan_in`` and
    samples ``scan_out`` on the falling edge of ``core_clk``, with the lane
    clock pins held low.
-#. Set ``scan_en`` to 0 for capture cycles.
+#. Set ``scan_en`` to 0 for capture cycles. Change the functional inputs
+   no earlier than 1.0 ns and no later than 4.0 ns after a ``core_clk``
+   edge at the pin, as the ``shift`` budgets assume.
 
 Capture cycles have not been simulated, and only the shift mode is timed.
 

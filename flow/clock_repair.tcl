@@ -681,6 +681,9 @@ detailed_placement
 foreach name $::llrt_fixed_clock_cells {
   [$block findInst $name] setPlacementStatus PLACED
 }
+
+# Order the scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_order.tcl
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Repair setup and hold on the built tree

@@ -16,6 +16,12 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_IN)
+
+# Note each cell's master, to tell new and resized cells from the rest
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 set mode $::env(LLRT_ECO_MODE)
@@ -238,7 +244,23 @@ if { $step eq "hold" } {
 }
 
 # Legalize the new and resized cells
+# Every other cell is locked, so that its pins stay where the routed wires
+# reach them. A flop that legalization had moved lay under a kept wire and
+# stopped the incremental route (DRT-1231, runs/013).
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+    && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 958 "Locked [llength $locked] unchanged cells for legalization."
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 global_route -end_incremental
 global_connect

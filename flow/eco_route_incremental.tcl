@@ -65,7 +65,7 @@ foreach {variable flag} {OR_SEED -or_seed OR_K -or_k} {
 }
 set violations [llrt_cleanup_violations $report $::env(REPORTS_DIR)/5_4_eco_cleanup_drc.rpt $cleanup_args]
 if { $violations > 0 } {
-  utl::warn FLW 993 "The ECO's route left $violations violations after clean-up."
+  utl::error FLW 993 "The ECO's route left $violations violations after clean-up."
 } else {
   utl::info FLW 994 "The ECO's route left no violations."
 }

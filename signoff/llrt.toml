@@ -99,8 +99,10 @@ name = "scan_out"
 modes = ["func"]
 output_ns = [0.0, 0.420]
 
+# the tester changes functional inputs 1.0 to 4.0 ns after the edge, and
+# scan_in from the edge on (the locked scan_* entry)
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
