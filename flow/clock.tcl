@@ -76,8 +76,12 @@ source $::env(FLOW_DIR)/clock_trunk.tcl
 # Build the trees from SLVT buffers
 # SLVT buffers take about a fifth off each stage at the slow corner, which
 # the 350 ps insertion of core_clk needs over its 24,000 flops. Clusters of up
-# to 30 flops within 50 um keep the leaves short.
+# to 30 flops within 50 um keep the leaves short. The builder's own insertion
+# delay balancing is off: it put delay buffers on the trunk, whose nets are
+# dont_touch, and stopped (RSZ-3006), and the trunk and the balancing in
+# flow/clock_repair.tcl set the branch delays.
 set ::env(CTS_ARGS) [list \
+  -no_insertion_delay \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \

@@ -496,39 +496,62 @@ module llrt_tb;
       if (cfg_rise_t > 0.0 && $realtime - cfg_rise_t < 1.9 * 2.0 * core_half) fail("cfg_clk_out period shorter than two core periods");
     end
     cfg_rise_t = $realtime;
+    check_axi_handshake(cfg_edges_since_restart + 1);
     cfg_edges_since_restart++;
-    if (started && core_rst_n && !scan_clocks && cfg_edges_since_restart <= 2) begin
+    if (started && core_rst_n && cfg_edges_since_restart <= 2) begin
       fork
         check_axi_restart(cfg_edges_since_restart);
       join_none
     end
   end
 
-  // While cfg_clk_out is stopped the AXI4-Lite outputs keep the values of its last edge
-  logic hold_awready;
-  logic hold_wready;
-  logic hold_arready;
-  logic hold_bvalid;
-  logic hold_rvalid;
-  bit hold_known;
-
-  always @(posedge core_clk) begin
-    if (started && hold_known && !core_rst_n && !scan_clocks) begin
-      #0.1;
-      if (!core_rst_n && !scan_clocks && (s_axi_awready !== hold_awready || s_axi_wready !== hold_wready ||
-          s_axi_arready !== hold_arready || s_axi_bvalid !== hold_bvalid || s_axi_rvalid !== hold_rvalid)) begin
-        fail($sformatf("axi outputs changed during core reset: ready %b%b%b valid %b%b, held %b%b%b %b%b", s_axi_awready,
-                       s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, hold_awready, hold_wready, hold_arready,
-                       hold_bvalid, hold_rvalid));
-      end
-    end
+  // Sample the handshakes half a core cycle ahead of each edge; the master
+  // drives its inputs early in the cycle, and the slave's outputs move only
+  // at the edges and when core_rst_n falls
+  logic [3:0] axi_handshake;
+  always @(negedge core_clk) begin
+    axi_handshake[0] = s_axi_awvalid & s_axi_awready & s_axi_wvalid & s_axi_wready;
+    axi_handshake[1] = s_axi_bvalid & s_axi_bready;
+    axi_handshake[2] = s_axi_arvalid & s_axi_arready;
+    axi_handshake[3] = s_axi_rvalid & s_axi_rready;
   end
 
-  // The first two cfg_clk edges after the restart reset the slave
+  // No transfer completes while the slave is in reset: while core_rst_n is low
+  // and at the first three edges after it rises
+  function automatic void check_axi_handshake(int n);
+    bit in_reset;
+    if (!started) return;
+    in_reset = (core_rst_n === 1'b0 && $realtime > rst_assert_t + 0.001) || (core_rst_n === 1'b1 && n <= 3);
+    if (in_reset && axi_handshake != 4'b0000) begin
+      fail($sformatf("axi handshake (write %b, write response %b, read %b, read data %b) at cfg_clk_out edge %0s of a core reset",
+                     axi_handshake[0], axi_handshake[1], axi_handshake[2], axi_handshake[3],
+                     core_rst_n ? $sformatf("%0d after the restart", n) : "with core_rst_n low"));
+    end
+  endfunction
+
+  // From 0.2 ns after core_rst_n falls to the second cfg_clk_out edge after it
+  // rises, the readies and response valids are low
+  function automatic bit axi_outputs_low();
+    return s_axi_awready === 1'b0 && s_axi_wready === 1'b0 && s_axi_arready === 1'b0 && s_axi_bvalid === 1'b0 &&
+           s_axi_rvalid === 1'b0;
+  endfunction
+
+  task automatic check_axi_in_reset();
+    #0.2;
+    while (core_rst_n !== 1'b1 || cfg_edges_since_restart < 2) begin
+      if (!axi_outputs_low()) begin
+        fail($sformatf("axi outputs in a core reset (%s): ready %b%b%b valid %b%b, all must be low",
+                       core_rst_n ? $sformatf("restart edge %0d", cfg_edges_since_restart) : "core_rst_n low",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+      @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid or core_rst_n or posedge cfg_clk_out);
+    end
+  endtask
+
+  // The first two cfg_clk_out edges after the restart reset the slave
   task automatic check_axi_restart(int n);
     #0.1;
-    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
-        s_axi_rvalid !== 1'b0) begin
+    if (!axi_outputs_low()) begin
       fail($sformatf("axi outputs after restart edge %0d: ready %b%b%b valid %b%b, all must be low", n, s_axi_awready,
                      s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
     end
@@ -758,14 +781,11 @@ module llrt_tb;
     $display("%0t: core reset for %0.2f ns%s", $realtime, len, lanes_too ? " with every lane reset" : "");
     rst_assert_t = ta;
     rst_edges = 0;
-    hold_known = 1;
-    hold_awready = s_axi_awready;
-    hold_wready = s_axi_wready;
-    hold_arready = s_axi_arready;
-    hold_bvalid = s_axi_bvalid;
-    hold_rvalid = s_axi_rvalid;
     core_rst_n = 1'b0;
     if (lanes_too) for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b0;
+    fork
+      check_axi_in_reset();
+    join_none
     link.disrupt(3, ta - 30.0 * period_ns, ta + 4.0 * LANE_NS, FATE_VANISH | FATE_BAD | FATE_GOOD);
     link.disrupt(3, ta + 4.0 * LANE_NS, ta + len + 5.0 * LANE_NS, FATE_VANISH | FATE_BAD);
     fork
@@ -778,10 +798,10 @@ module llrt_tb;
       end
       #(len);
     join
+    cfg_edges_since_restart = 0;
     core_rst_n = 1'b1;
     if (lanes_too) for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b1;
     rst_release_t = $realtime;
-    cfg_edges_since_restart = 0;
     begin
       real lane_ns [4];
       for (int l = 0; l < 4; l++) lane_ns[l] = scan_clocks ? 2.0 * core_half : 2.0 * lane_half[l];
@@ -828,10 +848,10 @@ module llrt_tb;
     for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b0;
     rst_assert_t = 0.0;
     #(20.0);
+    cfg_edges_since_restart = 0;
     for (int l = 0; l < 4; l++) lane_rst_n[l] = 1'b1;
     core_rst_n = 1'b1;
     rst_release_t = $realtime;
-    cfg_edges_since_restart = 0;
     output_quiet_until_enable = 1;
     begin
       real lane_ns [4];
@@ -1184,6 +1204,144 @@ module llrt_tb;
     join
   endtask
 
+  // Wait for a write or a read to be taken, sampled late in each cfg_clk cycle
+  task automatic await_axi(bit read);
+    bit taken;
+    taken = 0;
+    for (int i = 0; i < 20 && !taken; i++) begin
+      #(cfg_sample);
+      taken = read ? (s_axi_arready === 1'b1) : (s_axi_awready === 1'b1 && s_axi_wready === 1'b1);
+      @(posedge cfg_clk_out);
+      #0.1;
+    end
+    if (!taken) fail($sformatf("axi %s before a core reset never taken", read ? "read" : "write"));
+  endtask
+
+  // A core reset with transfers open at the fall of core_rst_n. With read_open a
+  // read response is waiting and the write readies are high; otherwise a write
+  // response is waiting and arready is high. A CTRL write and a CTRL read stay
+  // offered through the reset, and both response readies rise inside it. The
+  // slave must take nothing until its reset ends and then take both at the
+  // fourth restarted edge, the first at which its readies can be high.
+  task automatic core_reset_axi_open(real len, bit read_open);
+    int write_edge;
+    int read_edge;
+    int bresp_edge;
+    int rresp_edge;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    logic [3:0] seen;
+    real write_t;
+    string name;
+    name = read_open ? "core reset with a read response waiting" : "core reset with a write response waiting";
+
+    // leave a response waiting for its ready
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (read_open) begin
+      s_axi_araddr = REG_ID;
+      s_axi_arvalid = 1'b1;
+      await_axi(1);
+      s_axi_arvalid = 1'b0;
+    end else begin
+      s_axi_awaddr = REG_ID;
+      s_axi_wdata = 32'h0;
+      s_axi_wstrb = 4'b1111;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      await_axi(0);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+    end
+    cycles(4);
+
+    // offer a CTRL write and read; with read_open the write readies rise one cycle later
+    @(posedge cfg_clk_out);
+    #0.1;
+    s_axi_awaddr = REG_CTRL;
+    s_axi_wdata = 32'h3;
+    s_axi_wstrb = 4'b0001;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = REG_CTRL;
+    s_axi_arvalid = 1'b1;
+    if (read_open) begin
+      @(posedge cfg_clk_out);
+      #0.1;
+    end
+    if (read_open && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_rvalid !== 1'b1)) begin
+      fail($sformatf("%s: awready, wready and rvalid not high before the reset", name));
+    end
+    if (!read_open && (s_axi_arready !== 1'b1 || s_axi_bvalid !== 1'b1)) begin
+      fail($sformatf("%s: arready and bvalid not high before the reset", name));
+    end
+    $display("%0t: %s: ready %b%b%b valid %b%b at the fall of core_rst_n", $realtime, name, s_axi_awready, s_axi_wready,
+             s_axi_arready, s_axi_bvalid, s_axi_rvalid);
+
+    // fall before the next edge, which would take the transfer
+    #0.1;
+    fork
+      core_reset(len, 0);
+      begin
+        #1.0;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+    join
+    for (int d = 0; d < 2; d++) link.hold_until[d] = rst_release_t + 5.0 * LANE_NS + 0.01;
+
+    // note each handshake at its restarted edge
+    write_edge = 0;
+    read_edge = 0;
+    bresp_edge = 0;
+    rresp_edge = 0;
+    write_t = 0.0;
+    bresp = 2'b11;
+    rresp = 2'b11;
+    rdata = '0;
+    while (cfg_edges_since_restart < 12 && (bresp_edge == 0 || rresp_edge == 0)) begin
+      @(posedge cfg_clk_out);
+      #0.1;
+      seen = axi_handshake;
+      if (seen[0] && write_edge == 0) begin
+        write_edge = cfg_edges_since_restart;
+        write_t = $realtime - 0.1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (seen[2] && read_edge == 0) begin
+        read_edge = cfg_edges_since_restart;
+        s_axi_arvalid = 1'b0;
+      end
+      if (seen[1] && write_edge != 0 && bresp_edge == 0) bresp_edge = cfg_edges_since_restart;
+      if (seen[3] && read_edge != 0 && rresp_edge == 0) rresp_edge = cfg_edges_since_restart;
+      if (s_axi_bvalid === 1'b1) bresp = s_axi_bresp;
+      if (s_axi_rvalid === 1'b1) begin
+        rresp = s_axi_rresp;
+        rdata = s_axi_rdata;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    $display("%0t: %s: write taken at restart edge %0d, read at %0d, responses at %0d and %0d", $realtime, name, write_edge,
+             read_edge, bresp_edge, rresp_edge);
+    if (write_edge != 4 || read_edge != 4) fail($sformatf("%s: held write and read taken at restart edges %0d and %0d, expected 4", name, write_edge, read_edge));
+    if (bresp_edge != 5 || rresp_edge != 5) fail($sformatf("%s: responses at restart edges %0d and %0d, expected 5", name, bresp_edge, rresp_edge));
+    if (bresp !== 2'b00 || rresp !== 2'b00) fail($sformatf("%s: CTRL write response %0d, read response %0d", name, bresp, rresp));
+    if (write_edge == read_edge && rdata[1:0] !== 2'b00) fail($sformatf("%s: CTRL read in the write's cycle gave %h, expected the reset value", name, rdata));
+    if (write_edge != 0) begin
+      aw_taken_t = write_t;
+      note_ctrl(2'b11);
+    end
+    cycles(40);
+  endtask
+
   task automatic run_resets();
     ready_mode[0] = READY_MOSTLY;
     ready_mode[1] = READY_MOSTLY;
@@ -1192,26 +1350,13 @@ module llrt_tb;
     traffic_on(0.5);
     wait_frames(150, 5000.0);
 
-    // core reset alone, long, with a read response left waiting for rready
-    @(posedge cfg_clk_out);
-    #0.1;
-    s_axi_araddr = REG_ID;
-    s_axi_arvalid = 1'b1;
-    s_axi_rready = 1'b0;
-    for (int i = 0; i < 20; i++) begin
-      #(cfg_sample);
-      if (s_axi_arready === 1'b1) begin
-        @(posedge cfg_clk_out);
-        #0.1;
-        break;
-      end
-      @(posedge cfg_clk_out);
-      #0.1;
-    end
-    s_axi_arvalid = 1'b0;
-    cycles(6);
+    // core reset alone, long, then at the minimum length, with transfers open across each
     core_reset_first_cycle(30.0 * period_ns, 0);
     settle(100);
+    core_reset_axi_open(30.0 * period_ns, 1);
+    settle(60);
+    core_reset_axi_open(MIN_RESET_NS, 0);
+    settle(60);
 
     // core reset at the minimum length, in each core cycle of a lane word's crossing
     for (int k = 0; k < 6; k++) begin
@@ -2941,6 +3086,18 @@ module llrt_tb;
     check_counters(name);
   endtask
 
+  // In test mode the readies' own synchronizer still runs on core_clk, so
+  // arready rises at the third core edge after the pin, two after the rest of
+  // the cfg_clk logic leaves reset
+  task automatic check_arready_after_test_reset(string name, string which);
+    for (int n = 1; n <= 3; n++) begin
+      @(posedge core_clk);
+      #0.1;
+      if (n < 3 && s_axi_arready !== 1'b0) fail($sformatf("%s: arready high at core edge %0d after %s", name, n, which));
+      if (n == 3 && s_axi_arready !== 1'b1) fail($sformatf("%s: arready low at core edge 3 after %s", name, which));
+    end
+  endtask
+
   // Test mode with scan_en low: every clock is core_clk and every reset follows its pin
   task automatic case_test_mode();
     int seqs [$];
@@ -2972,10 +3129,7 @@ module llrt_tb;
     join
     for (int d = 0; d < 2; d++) link.hold_until[d] = $realtime;
 
-    // the cfg_clk domain leaves reset at the first edge after the pin
-    @(posedge core_clk);
-    #0.1;
-    if (s_axi_arready !== 1'b1) fail($sformatf("%s: arready low at the first core edge after the core reset pin rose", name));
+    check_arready_after_test_reset(name, "the core reset");
     set_ctrl(2'b11);
     cycles(40);
     for (int d = 0; d < 2; d++) for (int v = 0; v < 4; v++) emitted_seq[d][v].delete();
@@ -3062,9 +3216,7 @@ module llrt_tb;
       end
     join
     ready_mode[0] = READY_HIGH;
-    @(posedge core_clk);
-    #0.1;
-    if (s_axi_arready !== 1'b1) fail($sformatf("%s: arready low at the first core edge after the second core reset", name));
+    check_arready_after_test_reset(name, "the second core reset");
     cycles(40);
     check_counters(name);
   endtask
@@ -3129,7 +3281,6 @@ module llrt_tb;
     rst_assert_t = 0.0;
     rst_release_t = 0.0;
     rst_edges = 0;
-    hold_known = 0;
     last_eof_t[0] = -1.0;
     last_eof_t[1] = -1.0;
     aw_taken_t = 0.0;
