@@ -85,7 +85,6 @@ set ::env(CTS_ARGS) [list \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \
-  -repair_clock_nets \
   -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -clk_nets [join $::llrt_clock_nets " "]]
