@@ -192,11 +192,10 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        that holds a valid, or ``s_axi_rready``, across the reset completes a
        transfer that the block drops.
      - high
-     - Not fixed yet. The five outputs need a reset that acts without
-       ``cfg_clk`` (asserted with ``core_rst_n`` at once), which is an RTL
-       change with its own timing of the reset pin. Until then the
-       specification requires the master to keep its valids and
-       ``s_axi_rready`` low until the first ``cfg_clk_out`` edge after the
-       restart.
-     - the core reset checks of every bench run, which follow that rule and
-       therefore do not show the fault
+     - Fixed. The four flops behind the five outputs take an asynchronous
+       clear from a synchronizer of ``core_rst_n`` on ``cfg_clk``
+       (``u_cfg_reset_sync``), besides ``cfg_rst``. The outputs go low with
+       the pin and stay low until the slave's reset ends, so the master only
+       follows the AXI reset rule.
+     - bench run ``test=resets``, whose two core resets with transfers open
+       fail on the RTL from before the fix; the reset checks of every run

@@ -105,6 +105,28 @@ that holds no register, which reads as zero and ignores writes. Writes to
 read-only registers are ignored with OKAY. A byte whose ``s_axi_wstrb`` bit is
 low is not written.
 
+A core reset also resets the slave. When ``core_rst_n`` falls,
+``cfg_clk_out`` stops low, and ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` go low at once,
+without a clock edge. They stay low while the pin is low and through the
+first two ``cfg_clk_out`` edges after it rises, at which the slave is still
+in reset. The readies can rise at the third edge, so the first transfer is
+taken at the fourth, and a response that was waiting when the pin fell is
+lost. ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are not cleared
+by the pin. They keep their values until the slave's reset acts at a
+``cfg_clk_out`` edge.
+
+The master must follow the AXI rule for a reset. Keep the valids low while
+``core_rst_n`` is low, and raise them at any ``cfg_clk_out`` edge after it
+rises. The slave takes nothing before the fourth edge whatever the master
+drives, so a write or read that is offered early, or that stays offered
+through the reset, is taken at that edge.
+
+In test mode ``cfg_clk_out`` is ``core_clk`` and runs during the reset. The
+five outputs are then low while the pin is low and through the second
+``core_clk`` edge after it rises, and a transfer is taken at the fourth edge
+at the earliest.
+
 
 Registers
 ---------

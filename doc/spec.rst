@@ -369,9 +369,13 @@ timed as ordinary synchronous paths, so the core counters are read directly.
 In the ``shift`` mode ``test_mode`` is 1. Each lane clock mux then selects
 ``core_clk``, the ``cfg_clk`` divider is bypassed, the reset synchronizers are
 bypassed, and every flop shifts on ``core_clk`` at 100 MHz through sixteen
-chains, each within one functional clock domain. All flops take reset through
-D, so that every flop can be a scan flop. Only the reset synchronizers and the
-divider have asynchronous resets, and they stay out of the chains.
+chains, each within one functional clock domain. The synchronizer of the
+AXI4-Lite readies and response valids is the exception. It keeps running on
+``core_clk``, so in test mode those outputs stay low until the third
+``core_clk`` edge after ``core_rst_n`` rises, two edges after the rest of the
+``cfg_clk`` logic leaves reset. All other flops take reset through D, so that
+they can be scan flops. The reset synchronizers, the divider and the four
+AXI4-Lite flops have asynchronous resets, and they stay out of the chains.
 
 
 Resets
@@ -421,13 +425,10 @@ written while the lane is held. The reset reaches the core logic at the
 third ``core_clk`` edge after ``core_rst_n`` falls, so a word can still move on
 ``trc_D_*`` at the first two edges, and the outputs hold their values there
 while ``trc_D_ready`` is low. ``cfg_clk_out`` stops as soon as ``core_rst_n``
-falls, so ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid`` and ``s_axi_rvalid`` keep the values of its last edge for
-the whole reset, and no transfer can complete. The first ``cfg_clk_out`` edge
-after the restart resets the slave: from that edge all five are low, and
-nothing is taken at it or at the second edge. Keep the master's valids low,
-and take no response, from the fall of ``core_rst_n`` until after that first
-edge.
+falls, and the AXI4-Lite readies and response valids go low at the same
+moment and stay low until the slave's reset ends, so no transfer completes
+during the reset. The edges and the master's rule are given in the AXI4-Lite
+section of :doc:`interface`.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -453,6 +454,15 @@ itself would hold its released state while the clock is stopped, so the
 flops: it is asserted at the first two ``cfg_clk`` edges after the divider
 restarts, and the synchronous resets of that domain take effect. An access in the first ``cfg_clk`` cycle after
 ``s_axi_awready`` or ``s_axi_arready`` first rises is served.
+
+``cfg_rst`` acts only at a ``cfg_clk`` edge, so on its own it would leave the
+slave's readies and response valids at their values from before the reset
+until the first restarted edge. The four flops behind them (the write
+readies, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``) therefore
+also take an asynchronous clear from a synchronizer of ``core_rst_n`` on
+``cfg_clk``. It asserts with the pin and releases at the second restarted
+edge, while ``cfg_rst`` still holds the slave, so ``cfg_rst`` alone decides
+when the slave leaves reset.
 
 After ``core_rst_n`` rises, the core logic leaves reset four core cycles
 later, the ``cfg_clk`` domain six core cycles later, and each lane four

@@ -113,10 +113,11 @@ Every run checks, on both trace outputs:
   core period, and rests low during a core reset;
 * ``trc_D_valid`` is low from the third core edge after ``core_rst_n`` falls
   (the first in test mode) until the next enable;
-* while ``core_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
-  ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` keep the values
-  they had when the pin fell, and all five are low after the first and the
-  second ``cfg_clk_out`` edge of the restart;
+* from 0.2 ns after ``core_rst_n`` falls to the second ``cfg_clk_out`` edge
+  after it rises, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and no handshake of any of
+  the five channels completes at an edge while the pin is low or at the
+  first three edges after it rises;
 * at every quiet point the fourteen counters of each direction lie in the
   model's range, and ``STATUS`` shows no lane in reset, both directions
   aligned, and the lost bits that every reading agrees on.
@@ -164,13 +165,19 @@ plusargs       drives and checks                                              fi
 ``+seed=6``    minimum length of 5.12 ns in each of six successive core
                cycles after a lane edge; each lane reset alone at 5.12 ns
                and for 25 lane cycles; all lane resets together; every reset
-               together. After each core reset, an AXI4-Lite write and read
-               of ``CTRL`` are held from the first ``cfg_clk`` edge,
+               together. After these core resets, an AXI4-Lite write and
+               read of ``CTRL`` are held from the first ``cfg_clk`` edge,
                ``trc_ready`` rises in the first core cycle, and a control
                frame is the first lane word after the lanes leave reset.
                After each lane reset the first frame captured after the
-               fifth lane edge must be accepted. A read response is left
-               waiting across the long core reset.
+               fifth lane edge must be accepted. Two more core resets, of
+               30 cycles and of 5.12 ns, fall with transfers open, first a
+               read response waiting and the write readies high, then a
+               write response waiting and ``s_axi_arready`` high. A write
+               and a read of ``CTRL`` stay offered through each reset, and
+               ``s_axi_bready`` and ``s_axi_rready`` rise inside it. Both
+               must be taken at the fourth restarted ``cfg_clk`` edge and
+               answered at the fifth.
 ``axi``        Every register after reset (ID, also at offsets 1 and 3,       R3
 ``+seed=7``    ``CTRL``, ``CLEAR``, ``STATUS``, all 28 counters), eight
                unmapped addresses for SLVERR on read and write, writes to
@@ -362,11 +369,12 @@ opens, so it has no result at all. Only 951 reaches the tracker.
 
 The test mode case sets ``test_mode`` inside a core and lane reset and keeps
 ``scan_en`` low, so every clock is ``core_clk`` and every reset output
-follows its pin (:doc:`units/clock_reset`). It checks that:
+follows its pin (:doc:`units/clock_reset`), except the clear of the
+AXI4-Lite readies and response valids. It checks that:
 
 * ``cfg_clk_out`` follows ``core_clk``, in reset too;
-* the AXI4-Lite readies are low in reset, and ``s_axi_arready`` is high at the
-  first core edge after ``core_rst_n`` rises;
+* the AXI4-Lite readies are low in reset, and ``s_axi_arready`` is low at the
+  first two core edges after ``core_rst_n`` rises and high at the third;
 * frames of both directions are accepted and emitted as the model predicts;
 * ``STATUS.LANE_RESET`` shows a0 and a1 in a read taken at the second core
   edge after their pins fall, and is clear in a read taken at the second edge
@@ -379,6 +387,16 @@ follows its pin (:doc:`units/clock_reset`). It checks that:
 On a copy of the RTL in which one ``test_mode`` select of
 ``llrt_clock_reset`` is replaced by its synchronized reset, the check of that
 reset fails, and the ``cfg_clk_out`` check fails with ``test_mode`` held low.
+
+On the RTL of ``e2e9f84``, from before the asynchronous clear of the AXI4-Lite
+readies and response valids, the ``resets``, ``axi`` and ``model`` runs
+fail. The five outputs keep their values through each core reset, and in the
+first core reset of ``resets`` with transfers open, the offered write and the
+waiting read response complete at the first restarted edge:
+
+.. code-block:: text
+
+   ERROR 1204347: axi handshake (write 1, write response 0, read 0, read data 1) in a core reset, at cfg_clk_out edge 1 after the restart
 
 
 Settled cases
@@ -407,9 +425,11 @@ timestamps after a reset       at most seven cycles from the pins   :doc:`spec`,
                                for frames captured in the 20 ns     Resets
                                after a lane reset; every other
                                frame within the usual band
-AXI4-Lite outputs in a core    they keep their values while         :doc:`spec`,         every core reset of every
-reset                          ``cfg_clk_out`` is stopped and are   Resets               run; the read response
-                               low from the first restarted edge                         left waiting (``resets``)
+AXI4-Lite outputs in a core    readies and response valids low      :doc:`interface`,    every core reset of every
+reset                          from the fall of ``core_rst_n`` to   AXI4-Lite            run; transfers open across
+                               the second restarted edge; a                              a core reset (``resets``);
+                               transfer offered through the reset                        test mode case
+                               is taken at the fourth
 ``trc_D_valid`` at a core      a word can move at the first two     :doc:`spec`,         every run's monitor; word
 reset                          core edges and holds while           Resets;              offered at a core reset
                                ``trc_D_ready`` is low; zero from    :doc:`interface`,    (``model``); test mode case
@@ -584,10 +604,6 @@ Not checked
   edge at which the counter also changes samples a ``core_clk`` flop at a
   shared edge, which the RTL simulation and the silicon can resolve a cycle
   apart, so the bench reads counters only when they are still.
-* A master that holds a valid or ``s_axi_rready`` high across a core reset.
-  The readies and response valids still show their values from before the
-  reset at the first ``cfg_clk_out`` edge of the restart, and the bench
-  raises no valid and no ready before that edge.
 * That the NACK path wins over a pending release read inside the block. The
   ``nack`` run only shows at the ports that replays right after the latency
   bound are accepted while the output is busy.

@@ -505,9 +505,9 @@ module llrt_tb;
     end
   end
 
-  // Sample the handshakes half a core cycle ahead of each edge; the master
-  // drives its inputs early in the cycle, and the slave's outputs move only
-  // at the edges and when core_rst_n falls
+  // Sample the handshakes half a core cycle ahead of each edge. The master
+  // drives its inputs early in the cycle, and the slave's outputs move only at
+  // the edges and when core_rst_n falls.
   logic [3:0] axi_handshake;
   always @(negedge core_clk) begin
     axi_handshake[0] = s_axi_awvalid & s_axi_awready & s_axi_wvalid & s_axi_wready;
@@ -523,9 +523,9 @@ module llrt_tb;
     if (!started) return;
     in_reset = (core_rst_n === 1'b0 && $realtime > rst_assert_t + 0.001) || (core_rst_n === 1'b1 && n <= 3);
     if (in_reset && axi_handshake != 4'b0000) begin
-      fail($sformatf("axi handshake (write %b, write response %b, read %b, read data %b) at cfg_clk_out edge %0s of a core reset",
+      fail($sformatf("axi handshake (write %b, write response %b, read %b, read data %b) in a core reset, %s",
                      axi_handshake[0], axi_handshake[1], axi_handshake[2], axi_handshake[3],
-                     core_rst_n ? $sformatf("%0d after the restart", n) : "with core_rst_n low"));
+                     core_rst_n ? $sformatf("at cfg_clk_out edge %0d after the restart", n) : "while core_rst_n is low"));
     end
   endfunction
 
@@ -541,7 +541,8 @@ module llrt_tb;
     while (core_rst_n !== 1'b1 || cfg_edges_since_restart < 2) begin
       if (!axi_outputs_low()) begin
         fail($sformatf("axi outputs in a core reset (%s): ready %b%b%b valid %b%b, all must be low",
-                       core_rst_n ? $sformatf("restart edge %0d", cfg_edges_since_restart) : "core_rst_n low",
+                       core_rst_n ? ((cfg_edges_since_restart == 0) ? "before the first restarted edge" :
+                                     $sformatf("after restart edge %0d", cfg_edges_since_restart)) : "core_rst_n low",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
       end
       @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid or core_rst_n or posedge cfg_clk_out);
@@ -1258,7 +1259,7 @@ module llrt_tb;
     end
     cycles(4);
 
-    // offer a CTRL write and read; with read_open the write readies rise one cycle later
+    // offer a CTRL write and read
     @(posedge cfg_clk_out);
     #0.1;
     s_axi_awaddr = REG_CTRL;
@@ -1268,6 +1269,8 @@ module llrt_tb;
     s_axi_wvalid = 1'b1;
     s_axi_araddr = REG_CTRL;
     s_axi_arvalid = 1'b1;
+
+    // with no write response waiting, the write readies rise a cycle later
     if (read_open) begin
       @(posedge cfg_clk_out);
       #0.1;
@@ -3098,7 +3101,8 @@ module llrt_tb;
     end
   endtask
 
-  // Test mode with scan_en low: every clock is core_clk and every reset follows its pin
+  // Test mode with scan_en low: every clock is core_clk, and every reset but
+  // that of the AXI4-Lite readies and responses follows its pin
   task automatic case_test_mode();
     int seqs [$];
     logic [31:0] value;
