@@ -337,9 +337,10 @@ After ``core_rst_n`` rises, the core logic leaves reset four ``core_clk``
 cycles later, the ``cfg_clk`` domain six ``core_clk`` cycles later and each
 lane four of its own clock cycles later. While a domain is in reset its
 ports accept nothing: lane words are not written, ``trc_D_valid`` is low and
-the AXI4-Lite readies are low. A ready that was high when ``core_rst_n``
-fell can stay high for up to four ``core_clk`` cycles, but ``cfg_clk_out``
-has stopped by then, so no transfer completes.
+the AXI4-Lite readies are low. The AXI4-Lite readies, ``s_axi_bvalid`` and
+``s_axi_rvalid`` go low as soon as ``core_rst_n`` falls, before
+``cfg_clk_out`` stops, and stay low until the ``cfg_clk`` domain leaves reset,
+so no transfer completes across a core reset (:doc:`interface`).
 
 A lane reset alone stops that lane writing its FIFO and empties the FIFO.
 Its direction's aligner counts a deskew loss if the lanes were aligned,

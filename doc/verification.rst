@@ -616,6 +616,12 @@ Not checked
 * Lane halves that disagree on ``sof`` or ``eof`` on a control frame, on
   a word outside a frame, or on more than one word of a frame. The bench
   sends them on one word of a data frame only.
+* The ``cfg_rst`` branch of the four AXI4-Lite flops that ``cfg_arst_n``
+  also clears. The asynchronous clear covers every ``cfg_clk`` edge at which
+  ``cfg_rst`` is high, in both modes, so the branch cannot act and no test
+  can reach it. It costs the coverage of four branches (lines 123, 140, 294
+  and 326 of ``rtl/llrt_regfile.sv``), and a mutant drawn there would
+  survive. The RTL keeps it for now.
 
 
 Coverage

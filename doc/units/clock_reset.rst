@@ -17,11 +17,13 @@ port               dir  width  function
 ``lane_clk``       out  4      lane clocks, ``core_clk`` in scan
 ``core_rst``       out  1      ``core_clk`` domain reset
 ``cfg_rst``        out  1      ``cfg_clk`` domain reset
+``cfg_arst_n``     out  1      asynchronous clear of the AXI4-Lite readies and responses
 ``lane_wr_rst``    out  4      lane capture and FIFO write side, on the lane clock
 ``lane_rd_rst``    out  4      FIFO read side and aligner lane state, on ``core_clk``
 =================  ===  =====  ===================================================
 
-Every reset output is active high and reaches its logic synchronously.
+Every reset output except ``cfg_arst_n`` is active high and reaches its
+logic synchronously.
 
 Structure
 ---------
@@ -42,9 +44,17 @@ because those stop with the clock and would still hold the released value when
 it restarts. ``cfg_rst`` is the core reset delayed by two more ``core_clk``
 flops instead. It is a synchronous path into the ``cfg_clk`` domain.
 
-In scan every output follows its reset pin directly (the pins are held
-inactive during shift). The synchronizers and the divider have the only
-asynchronous clears in the block and are kept out of the chains.
+The four flops behind the AXI4-Lite readies and responses must be low while
+``cfg_clk`` is stopped, so that no ready or response from before a core reset
+reaches the master. ``u_cfg_reset_sync`` clears them asynchronously with
+``core_rst_n`` and releases ``cfg_arst_n`` on the second ``cfg_clk`` edge
+after the pin rises. It is not bypassed in scan, so in test mode these
+flops leave reset two edges after the pin rises.
+
+In scan every synchronous reset output follows its reset pin directly (the
+pins are held inactive during shift). The synchronizers, the divider and the
+four AXI4-Lite flops have the only asynchronous clears in the block and are
+kept out of the chains.
 
 Cycle counts
 ------------

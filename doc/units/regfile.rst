@@ -13,6 +13,7 @@ port                   dir  width  clock         function
 =====================  ===  =====  ============  ===========================================
 ``cfg_clk``            in   1                    AXI4-Lite clock
 ``cfg_rst``            in   1      ``cfg_clk``   AXI4-Lite side reset
+``cfg_arst_n``         in   1                    asynchronous clear of the readies and responses
 ``core_clk``           in   1                    core clock
 ``core_rst``           in   1      ``core_clk``  core reset, also clears the counters
 ``s_axi_*``                        ``cfg_clk``   as the block's AXI4-Lite ports
@@ -45,8 +46,9 @@ that edge and held on ``s_axi_rvalid`` until ``s_axi_rready``. A read and a
 write taken at the same edge at one address return the value from before the
 write.
 
-While ``cfg_rst`` is high, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low.
+While ``cfg_rst`` is high or ``cfg_arst_n`` is low, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+are low. ``cfg_arst_n`` clears them at once, while ``cfg_clk`` is stopped.
 
 Counters
 --------
