@@ -144,17 +144,18 @@ $(FLOW_BUILD)/cts.done: $(STAMPS)/cts.hash
 	touch $@
 
 # Global route
-# The repair on the global route's parasitics ground for half an hour on hold
-# without progress in two runs (runs/006 and runs/007), so it is skipped, and
-# the ECO stage repairs both checks on the routed database, one corner at a
-# time.
-GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk flow/hold_view.tcl
+# The flow's repair on the global route's parasitics ground for half an hour
+# on hold without progress in two runs (runs/006 and runs/007), so it is
+# skipped. flow/grt_repair.tcl repairs setup alone there, and the ECO stage
+# repairs both checks on the routed database, one corner at a time.
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route.mk flow/hold_view.tcl \
+	flow/grt_repair.tcl
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(FLOW_BUILD)/cts.done))
 
 grt: $(FLOW_BUILD)/grt.done
 $(FLOW_BUILD)/grt.done: $(STAMPS)/grt.hash
 	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc
-	$(ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	$(ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_repair.tcl
 	cp $(RESULTS)/5_1_grt.odb $(FLOW_BUILD)/llrt_grt.odb
 	touch $@
 
