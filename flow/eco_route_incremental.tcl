@@ -51,9 +51,55 @@ foreach {variable flag} {OR_SEED -or_seed OR_K -or_k DETAILED_ROUTE_END_ITERATIO
     lappend route_args $flag $::env($variable)
   }
 }
+# Open the kept wires around a pin that the router found no access to
+# A kept wire can cover a new or resized cell's pin (DRT-1231, runs/013).
+# The nets of every cell within 3 um of the pin's cell lose their wires, keep
+# their guides and are routed again in the next attempt.
+proc open_wires_near { pin_name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst [regsub {/[^/]+$} $pin_name {}]]
+  if { $inst eq "NULL" } {
+    utl::error FLW 997 "No cell found for pin $pin_name."
+  }
+  set box [$inst getBBox]
+  set reach [llrt::dbu 3.0]
+  set x0 [expr { [$box xMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set y0 [expr { [$box yMin] - $reach }]
+  set y1 [expr { [$box yMax] + $reach }]
+  set opened 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr opened
+      }
+    }
+  }
+  utl::info FLW 998 "Opened the wires of $opened nets around $pin_name."
+}
+
+source $::env(FLOW_DIR)/setup.tcl
 set start [clock seconds]
-detailed_route {*}$route_args
-utl::info FLW 992 "The ECO's detailed route took [expr { [clock seconds] - $start }] s."
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$route_args } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
+    utl::error FLW 999 "The ECO's detailed route stopped in attempt $attempt: $message"
+  }
+  utl::warn FLW 989 "Attempt $attempt of the ECO's detailed route stopped: no access point on $pin_name."
+  open_wires_near [string map {\\ ""} $pin_name]
+}
+utl::info FLW 992 "The ECO's detailed route took [expr { [clock seconds] - $start }] s in $attempt attempts."
 
 # Reroute the nets of the router's violations, as after the main route
 source $::env(FLOW_DIR)/drc_cleanup.tcl
