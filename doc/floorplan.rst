@@ -265,8 +265,12 @@ buffers (:doc:`../runs/013-new-outline`). The trunk is built instead:
   (0.55 to 0.59 ps/um on M5). The root takes at most four branches and a
   repeater three.
 * Every new clock cell is placed on the nearest free row site and held
-  FIXED through legalization, and the trunk nets are held out of the
-  builder's wire repair, which had split one run and cost it 133 ps.
+  FIXED through legalization, and the trunk nets are dont_touch while the
+  builder runs. The builder's repair of the wire from each clock source to
+  its tree root (``-repair_clock_nets``) had split one run and cost it
+  133 ps, and in run 014 it stopped on the dont_touch trunk (RSZ-3006), so
+  it is not used. The trunk buffers that wire for ``core_clk``, and the lane
+  trees met their targets without it.
 * After the tree, delay buffers in front of each tap and gate bring every
   tree's latest register within 65 ps of the latest of all.
 
@@ -322,17 +326,23 @@ today is behind a hub 60 um from the pin that the trunk reaches over a
 386 um run, because nearer hubs branch off the runs to the farthest ones.
 At the tree stage the trunk gave ``core_clk`` 420.3 ps of insertion and
 77.7 ps of skew and ``cfg_clk`` 391.5 ps, against 465.9, 95.5 and 582.8 ps
-for the stock tree on the same placement.
+for the stock tree on the same placement. On run 014's placement it gave
+396.7 ps, 78.1 ps and 366.4 ps (:doc:`../runs/014-leaf-order`).
 
 
 Routing and ECO
 ---------------
 
 ``make grt`` routes globally with the platform's layer adjustment of 0.25
-on M2 to M7 and clocks on M4 to M7. Its repair on the global route's
-parasitics is skipped, because it ground on hold without progress
+on M2 to M7 and clocks on M4 to M7. The flow's own repair on the global
+route's parasitics is skipped, because it ground on hold without progress
 (:doc:`../runs/007-first-full-pass`), so the repair after the tree keeps
-30 ps of setup margin. ``make route`` routes in detail, then runs
+30 ps of setup margin. ``flow/grt_repair.tcl`` then runs as the global
+route's last step: ``repair_design`` for the wires that the tree stage drew,
+and a repair of setup alone, with buffering, to 10 ps of margin on the
+global route's parasitics. Hold is left to the ECO. In run 014 it took
+setup from -48.6 to -24.5 ps (:doc:`../runs/014-leaf-order`).
+``make route`` routes in detail, then runs
 ``flow/route_cleanup.tcl``, which reroutes the nets of every router
 violation for up to three rounds and checks antennas (ASAP7's technology
 LEF has no antenna rules, so the check is expected to find nothing), and

@@ -1,0 +1,107 @@
+Leaf-ordered chains and setup repair at global route
+====================================================
+
+Run 014 rebuilds the block from synthesis in an empty build folder, with the
+asynchronous clear of the AXI4-Lite readies and responses (review finding
+C6, commit c619846), the designed ``core_clk`` trunk of run 013's attempt 2,
+scan chains ordered by clock leaf after the tree, shift-mode inputs counted
+from 1.0 ns, a setup repair on the global route's parasitics and an ECO that
+locks unchanged cells and routes only the nets that it opened. Every stage
+ran at eight threads in a checkout of its commit, whose content the stages'
+stamps record:
+
+=============================  ========  ==========================================
+stage                          commit    change that reached it
+=============================  ========  ==========================================
+synthesis, floorplan, place    4630fe3   C6 (c619846); no flow change
+clock trees                    be38f91   scan order by leaf, builder options
+global route                   88fc6db   setup repair after the global route
+detailed route, ECO            211dc56   locked legalization, incremental route
+=============================  ========  ==========================================
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 88,784 cells (run 013: 88,039) and 23,485 flops. The four
+AXI4-Lite flops with the asynchronous clear and the two flops of the new
+``cfg_clk`` reset synchronizer map to ``DFFASRHQNx1`` and stay out of the
+chains, so chain 11 has 38 flops. ``make check-floorplan`` passed on the
+placed database at 50.0% of the L's core (90,928 cells), and ``make early``
+passed (sdc, constrained, exceptions, placement).
+
+A first pass at four threads was discarded: passing ``NUM_CORES=4`` to a
+report target changed the stamps' settings and rebuilt every stage from
+synthesis in the shared build folder. The stages were rebuilt at eight.
+
+Clock tree stage
+----------------
+
+The tree builder stopped twice on the trunk before it built anything:
+
+.. code-block:: text
+
+   [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'core_clk_hub_1_repeater_2_net' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net core_clk_hub_1_repeater_2_net
+
+``-no_insertion_delay`` alone did not change it. Without
+``-repair_clock_nets``, which buffers the wire from each clock source to its
+tree root, the builder built every tree (``flow/clock.tcl``). The trunk
+already buffers that wire for ``core_clk``, and the lane trees came out
+faster than in run 013 without it.
+
+``flow/scan_order.tcl`` then ordered each chain leaf by leaf:
+
+.. code-block:: text
+
+   [INFO FLW-0964] Scan chains reordered by leaf: 15392 leaf hops before, 1659 after, 5 idle buffers removed.
+
+``make report-clocks`` and ``make report-lanes`` on the tree stage's
+database, placement parasitics, after the repair:
+
+===========================  ==============  ==============  ==================  ========
+figure                       run 013 stock   run 013 trunk   run 014             target
+===========================  ==============  ==============  ==================  ========
+``core_clk`` insertion, SS   465.9 ps        420.3 ps        396.7 ps            350 ps
+``core_clk`` skew, SS        95.5 ps         77.7 ps         78.1 ps             80 ps
+``cfg_clk`` insertion, SS    582.8 ps        391.5 ps        366.4 ps            420 ps
+lane insertion, SS           158.6-175.9 ps  up to 180.8 ps  131.8-144.4 ps      180 ps
+lane skew, SS                5.6-14.7 ps     not recorded    6.4-17.1 ps         25 ps
+lane spread, SS              18.1-35.1 ps    not recorded    15.5-37.2 ps        150 ps
+===========================  ==============  ==============  ==================  ========
+
+At FF, ``core_clk`` reaches its registers by 301.4 ps with 76.6 ps of skew.
+
+The repair after the tree ended at -31.0 ps of setup on
+``dir_b_buffer.line_gate.u_icg/ENA`` in its estimate and placed 12,298 hold
+buffers (+2.3% area), leaving +5.0 ps at its 5 ps margin with both corners
+loaded.
+
+Global route
+------------
+
+Global route had no overflow on any layer (952,147 um), but setup at SS on
+its parasitics read -48.6 ps (TNS -8.09 ns), on tracker B's sequence update
+(``dir_b_tracker.desc_wdata_q``, ``expected_h_q``) and on the AXI4-Lite read
+data (``u_regfile.s_axi_rdata``, -26.9 ps, behind a four-stage fanout tree
+of the read address). The ECO on the routed database can only swap and size,
+and run 013's ECO stopped at -23.0 ps on the same kind of path, so the
+detailed route was stopped in its first minutes, and ``flow/grt_repair.tcl``
+now repairs setup with buffering as the global route's last step:
+
+.. code-block:: text
+
+   [INFO FLW-0985] Global route: worst setup slack -48.6 ps before the repair.
+   [INFO RSZ-0038] Inserted 64 buffers in 24 nets.
+       final |       6 |     536 |      137 |      5 |   179 |    +0.0% |  -25.003 |   -49702.7 |     -806.9 |    104 | scan_out[10]
+   [INFO FLW-0986] Global route: worst setup slack -24.5 ps after the repair.
+
+Timed again in a session of its own, the repaired global route reads -25.4 ps
+(TNS -0.87 ns), on the clock gate enables of ``dir_b_buffer.line_gate`` and
+``dir_b_release.spare_gate``, tracker B's ``expected_h_q`` and
+``scan_out[10]``, and -11.9 ps of hold, which the ECO repairs.
+
+``scan_out[10]`` comes from the new order. Each chain's tour starts at the
+old first flop and ends wherever its last leaf lies, which for chain 10 is
+``dir_a_buffer.word_data_q[90]``, far from its port on the right edge. The
+next change to ``flow/scan_order.tcl`` is to build each tour back from the
+flop nearest its ``scan_out`` pin.
