@@ -105,3 +105,25 @@ old first flop and ends wherever its last leaf lies, which for chain 10 is
 ``dir_a_buffer.word_data_q[90]``, far from its port on the right edge. The
 next change to ``flow/scan_order.tcl`` is to build each tour back from the
 flop nearest its ``scan_out`` pin.
+
+Detailed route
+--------------
+
+The first detailed route, with the trunk nets under the ``clock_trunk`` rule
+(twice the width and spacing on M5 to M7), fell to 80 violations by its
+seventh iteration and then stalled:
+
+.. code-block:: text
+
+   iteration    0      1     2     3    4    5    6    7    8    9
+   violations   30421  3448  1902  159  104  97   86   80   80   72
+
+Its report after the fifth iteration held 84 ``Rect Only`` markers on M5 and
+3 on M6, every one on a trunk net (``core_clk_hub_0_repeater_1_net``,
+``core_clk_hub_12_net``), where the wide wire jogs or meets a via, and 10
+``Metal Spacing`` markers, on M5 at the same trunk net and on M2 where lane
+B's data pins meet the notch's obstruction. Each stubborn iteration took
+about ten minutes, so the route was stopped after 105 minutes.
+``flow/route_prepare.tcl`` now clears the rule from the 118 trunk nets ahead
+of the detailed route, and the route is bounded at 20 iterations, after
+which ``flow/route_cleanup.tcl`` reroutes the nets of what is left.
