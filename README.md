@@ -13,15 +13,15 @@ the PHY.
 
 The design is not signed off. Run 012 (`runs/012-eco-guards.rst`) is the
 last run that went through the whole flow and `signoff run`: `SIGNOFF
-OPEN`, 27 checks passed, with setup and hold met in both modes. The limits
-have since been corrected (planned size 87,000 cells, a die area of 91,400
-to 95,100 um2 for 52% utilization, IR drop judged at SS), so run 013
-(`runs/013-new-outline.rst`) rebuilt the block from synthesis at the new
-363.96 x 256.23 um outline, with the reserved field counters of the RTL
-(commit 693532a). Run 013 has been taken through placement, clock trees,
-global and detailed routing and the ECO's repair, and `signoff`'s
-routing, power and IR checks passed on its routed database before the ECO.
-Its ECO route, final database and full sign-off have not been run. Figures below name their run.
+OPEN`, 27 checks passed, with setup and hold met in both modes, at the old
+outline. Run 013 (`runs/013-new-outline.rst`) rebuilt the block at the
+corrected 363.96 x 256.23 um outline and passed `signoff`'s routing, power
+and IR checks on its routed database. Run 014 (`runs/014-leaf-order.rst`)
+rebuilds it from synthesis in an empty build folder with the fix of review
+finding C6, the designed `core_clk` trunk, scan chains ordered by clock
+leaf, a setup repair at global route and a locked, incremental ECO. Its
+figures below come from the stage that they name; its ECO, final database
+and full sign-off are recorded in the run's record as far as they have run.
 The misses stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
@@ -33,30 +33,30 @@ that rests on the SRAM views is an estimate.
 | target | required | measured | run |
 |---|---|---|---|
 | throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | bench run `test=capacity`, commit 2014ebe |
-| setup at 941 ps, both modes | clean | -23.0 ps in `func` after the ECO's repair, in its estimate on the routed parasitics (`dir_a_tracker.expected_h_q`); run 012: +4.5 ps at sign-off | run 013, `make eco-repair` |
-| hold, both modes, SS and FF | clean | +10.0 ps in the ECO's estimate, `func` and `shift` at FF; run 012: +2.2 ps at sign-off | run 013, `make eco-repair` |
-| `core_clk` skew, insertion | 80 ps, 350 ps | tree stage, placement parasitics: 95.5 ps, 465.9 ps (stock tree, missed); designed trunk: 77.7 ps, 420.3 ps (missed); run 012 final: 77.1 ps, 429.9 ps | run 013, `make report-clocks` |
-| `cfg_clk` insertion | 420 ps | tree stage: 582.8 ps (stock tree, missed); designed trunk: 391.5 ps; run 012 final: 511.9 ps | as above |
-| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | tree stage: 158.6 to 175.9 ps, 5.6 to 14.7 ps; run 012 final: 157.3 to 173.9 ps, 8.5 to 9.3 ps | run 013, `make report-lanes` |
-| lane data pin-to-flop minus insertion spread | 150 ps | tree stage: 18.1 to 35.1 ps; run 012 final: 37.4 to 67.1 ps | as above |
+| setup at 941 ps, both modes | clean | -24.5 ps in `func` on the global route's parasitics after its setup repair (tracker B's `expected_h_q`, clock gate enables, `scan_out[10]`); run 012: +4.5 ps at sign-off | run 014, `make grt` |
+| hold, both modes, SS and FF | clean | +5.0 ps after the tree stage's repair (both corners loaded, 12,298 buffers); the ECO repairs hold one corner at a time; run 012: +2.2 ps at sign-off | run 014, `make cts` |
+| `core_clk` skew, insertion | 80 ps, 350 ps | tree stage, placement parasitics: 78.1 ps, 396.7 ps with the designed trunk (insertion missed; stock tree in run 013: 95.5 ps, 465.9 ps) | run 014, `make report-clocks` on the tree stage's database |
+| `cfg_clk` insertion | 420 ps | tree stage: 366.4 ps (stock tree in run 013: 582.8 ps) | as above |
+| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | tree stage: 131.8 to 144.4 ps, 6.4 to 17.1 ps | run 014, `make report-lanes` on the tree stage's database |
+| lane data pin-to-flop minus insertion spread | 150 ps | tree stage: 15.5 to 37.2 ps | as above |
 | SLVT share of cells | at most 35% | 4.5% placed (run 013); 5.16% final (run 012) | `make report-place`, `make report-cells` |
 | static IR drop per rail | at most 2.5% at SS | VDD 1.66%, VSS 1.79% (worst at B's descriptor array), with the workload's activity; run 012 final: VDD 2.98% (missed) | `signoff run --only routing,ir,power`, run 013 routed database before the ECO |
-| utilization over the L | 52% +- 2 (final) | 50.0% placed (run 013); 56.1% final at the old outline (run 012, missed) | `make check-floorplan`, `make report-cells` |
+| utilization over the L | 52% +- 2 (final) | 50.0% placed (run 014); 56.1% final at the old outline (run 012, missed) | `make check-floorplan`, `make report-cells` |
 | die area | 91,400 to 95,100 um2 | 93,258 um2 (363.96 x 256.23 um) | run 013 outline |
 | routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7, no routing marker (run 012's two notch markers are gone) | as above |
-| placed cells | about 87,000 (ceiling 174,000) | 88,039 synthesized; 90,872 placed with taps, scan and repair | run 013 |
-| coverage | 90% lines and branches | 99.60% and 99.67% | `signoff --only coverage`, commit 2014ebe |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, commit 2014ebe |
+| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized; 90,928 placed with taps, scan and repair | run 014 |
+| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | `signoff --only function`, RTL c619846 with the bench of 0fabc49 |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | as above |
 
 What is closed: the specification, the protocol model check, the RTL with
-the reserved field counters, the testbench (eleven runs, all passing),
-coverage and mutants, the four-state reset simulation (`tests/xstate`), the
-constraints of both modes, the flow through the ECO's repair at the new
-outline, and the hand-off scripts with their own view check. What is open:
-the `core_clk` and `cfg_clk` insertion, setup after the ECO's repair, the
-ECO route, sign-off of run 013, the AXI4-Lite outputs through a core reset
-(review finding C6, an RTL change still to make), the timing models of the
-AXI4-Lite outputs, and the weaknesses listed in `doc/verification.rst`.
+the reserved field counters and the AXI4-Lite reset fix (review finding C6),
+the testbench (eleven runs, all passing), coverage and mutants, the
+four-state reset simulation (`tests/xstate`), the constraints of both modes,
+the flow through global route at the new outline, and the hand-off scripts
+with their own view check. What is open: the `core_clk` insertion (best
+396.7 ps at the tree stage after three attempts), setup after routing, run
+014's ECO, final database and sign-off, the timing models of the AXI4-Lite
+outputs, and the weaknesses listed in `doc/verification.rst`.
 
 ## Using the repository
 
