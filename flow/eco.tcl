@@ -135,10 +135,65 @@ proc repair_clock_slew { target } {
     utl::info FLW 975 [format "Clock driver %s on %s: %.1f ps to %.1f ps, now %s." \
       $inst_name $net_name $before $slew [get_property $inst ref_name]]
     if { $slew > $target } {
+      split_clock_net $net_name
       incr left
     }
   }
-  utl::info FLW 976 "Sized up $resized clock drivers, $left still over [format %.0f $target] ps."
+  utl::info FLW 976 "Sized up $resized clock drivers, $left still over [format %.0f $target] ps and split."
+}
+
+# Split a clock net that the strongest driver leaves over the target
+# In run 014 a leaf of dir_a_tracker.header_gate reached flops 120 um from
+# its driver, 101.7 ps at TT behind a BUFx24. The loads beyond half of the
+# farthest load's distance and the nearer loads each move to a BUFx12f at
+# their middle, so that every load keeps the same number of stages and the
+# long wire ends on a buffer input and not on clock pins.
+set ::clock_splits 0
+proc split_clock_net { net_name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] ok dx dy
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+    lappend loads [list $iterm $distance $x $y]
+    set farthest [expr { max($farthest, $distance) }]
+  }
+  set groups [dict create far {} near {}]
+  foreach load $loads {
+    dict lappend groups [expr { [lindex $load 1] > $farthest / 2.0 ? "far" : "near" }] $load
+  }
+  foreach side {far near} {
+    set group [dict get $groups $side]
+    if { [llength $group] == 0 } {
+      continue
+    }
+    set name "clock_split_$::clock_splits"
+    incr ::clock_splits
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    set sx 0.0
+    set sy 0.0
+    foreach load $group {
+      lassign $load iterm distance x y
+      $iterm disconnect
+      $iterm connect $output
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr { int($sx / [llength $group]) }] [expr { int($sy / [llength $group]) }]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 979 [format "Clock net %s: %d of %d loads moved to %s." $net_name [llength $group] [llength $loads] $name]
+  }
 }
 set step $::env(LLRT_ECO_STEP)
 set check [expr { $corner eq "fast" ? "hold" : "setup" }]
