@@ -127,3 +127,47 @@ about ten minutes, so the route was stopped after 105 minutes.
 ``flow/route_prepare.tcl`` now clears the rule from the 118 trunk nets ahead
 of the detailed route, and the route is bounded at 20 iterations, after
 which ``flow/route_cleanup.tcl`` reroutes the nets of what is left.
+
+The second detailed route, with the rule cleared, ended clean after seven
+iterations in 59 minutes of routing (66 minutes for the stage with clean-up
+and fill):
+
+.. code-block:: text
+
+   iteration    0      1     2     3   4   5   6
+   violations   29367  3069  1662  38  11  11  0
+
+   [INFO FLW-0981] Detailed route left 0 violations on 0 nets.
+   [INFO FLW-0983] Antenna repair took 0 rounds.
+
+ECO repair
+----------
+
+The ECO's sessions on the routed parasitics, one corner each:
+
+.. code-block:: text
+
+   [INFO FLW-0950] ECO step setup in func mode at the slow corner: worst setup slack -10.3 ps before.
+   [INFO FLW-0951] ECO step setup in func mode at the slow corner: worst setup slack -4.4 ps after, on the old parasitics.
+   [INFO FLW-0975] Clock driver clkbuf_3_3_0_dir_a_tracker.header_gate.gclk on clknet_3_3_0_dir_a_tracker.header_gate.gclk: 104.2 ps to 101.7 ps, now BUFx24_ASAP7_75t_SL.
+   [INFO FLW-0975] Clock driver clkbuf_leaf_3_g_lane\[0\].u_capture.clk on clknet_leaf_3_g_lane\[0\].u_capture.clk: 71.2 ps to 63.8 ps, now BUFx24_ASAP7_75t_SL.
+   [INFO FLW-0950] ECO step hold in func mode at the fast corner: worst hold slack -18.3 ps before.
+   [INFO RSZ-0032] Inserted 1834 hold buffers.
+   [INFO FLW-0950] ECO step hold in shift mode at the fast corner: worst hold slack -6.3 ps before.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   [INFO FLW-0951] ECO step recheck in func mode at the slow corner: worst setup slack -4.4 ps after, on the old parasitics.
+
+The hold classes that run 013 traced to structure are gone. The ECO placed
+1,840 hold buffers against run 013's 9,834: 1,834 in ``func`` (run 013:
+5,446, of which 3,825 on scan inputs that hop between leaves) and 6 in
+``shift`` (run 013: 4,388, of which 4,357 on the lane data inputs). The
+tree stage's repair had placed 12,298 with both corners loaded (run 013:
+9,952).
+
+Two clock leaves stayed over sign-off's 60 ps at TT even behind a BUFx24.
+The leaf of ``dir_a_tracker.header_gate`` reaches flops about 120 um from
+its driver. The clock step of ``flow/eco.tcl`` now splits such a net: its
+far loads and its near loads each get a BUFx12f at their middle, so every
+load keeps the same number of stages. The ECO's route, which had started
+on 4,135 opened nets with 106,559 wires kept, was stopped, and the ECO ran
+again from its repair.
