@@ -171,3 +171,31 @@ far loads and its near loads each get a BUFx12f at their middle, so every
 load keeps the same number of stages. The ECO's route, which had started
 on 4,135 opened nets with 106,559 wires kept, was stopped, and the ECO ran
 again from its repair.
+
+The second ECO repair, with the split:
+
+.. code-block:: text
+
+   [INFO FLW-0979] Clock net clknet_3_3_0_dir_a_tracker.header_gate.gclk: 5 of 7 loads moved to clock_split_0.
+   [INFO FLW-0979] Clock net clknet_3_3_0_dir_a_tracker.header_gate.gclk: 2 of 7 loads moved to clock_split_1.
+   [INFO FLW-0979] Clock net clknet_leaf_3_g_lane\[0\].u_capture.clk: 9 of 30 loads moved to clock_split_2.
+   [INFO FLW-0979] Clock net clknet_leaf_3_g_lane\[0\].u_capture.clk: 21 of 30 loads moved to clock_split_3.
+   [INFO FLW-0951] ECO step clock in func mode at the typical corner: worst clock slew slack 2.0 ps after, on the old parasitics.
+   [INFO RSZ-0032] Inserted 1592 hold buffers.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   [INFO FLW-0951] ECO step recheck in func mode at the slow corner: worst setup slack -4.4 ps after, on the old parasitics.
+
+ECO route
+---------
+
+With unchanged cells locked in every session's legalization, the
+incremental route of the opened nets ran past the point where run 013's
+stopped on ``DRT-1231``:
+
+.. code-block:: text
+
+   [INFO FLW-0991] Routing 3658 nets in detail, 106798 nets keep their wires.
+   [INFO DRT-0199]   Number of violations = 3525.
+
+Its first pass took about 20 minutes, since each pass still visits every
+tile of the die.
