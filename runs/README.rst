@@ -22,6 +22,7 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 011  :doc:`011-test-clocks-and-eco`  GDS           -37.4   -0.1    -0.6  0         1    16,335 um2
 012  :doc:`012-eco-guards`          GDS           +4.5    0.0     +2.2  0         2    16,683 um2
 013  :doc:`013-new-outline`          ECO repair    -23.0   -0.4    +10   0         0    n/a
+014  :doc:`014-leaf-order`           ECO repair    -4.4    n/a     +10   0         0    n/a
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
@@ -49,5 +50,7 @@ routing checker. Run 010 is the sign-off run of run 008's
 database; its hold figure is ``shift`` at SS. Run 013's figures are the
 ECO repair's own estimate on the routed parasitics (setup at SS after the
 last session, hold at FF after the hold sessions), and its DRC count is
-sign-off's routing checker on the routed database before the ECO. Overflow from run
+sign-off's routing checker on the routed database before the ECO. Run
+014's figures are its ECO repair's own estimate in the same way, and its
+DRC count is the detailed router's on the main route. Overflow from run
 006 on is the global router's, before that the global placer's.

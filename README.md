@@ -33,8 +33,8 @@ that rests on the SRAM views is an estimate.
 | target | required | measured | run |
 |---|---|---|---|
 | throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | bench run `test=capacity`, commit 2014ebe |
-| setup at 941 ps, both modes | clean | -24.5 ps in `func` on the global route's parasitics after its setup repair (tracker B's `expected_h_q`, clock gate enables, `scan_out[10]`); run 012: +4.5 ps at sign-off | run 014, `make grt` |
-| hold, both modes, SS and FF | clean | +5.0 ps after the tree stage's repair (both corners loaded, 12,298 buffers); the ECO repairs hold one corner at a time; run 012: +2.2 ps at sign-off | run 014, `make cts` |
+| setup at 941 ps, both modes | clean | -4.4 ps in `func` after the ECO's repair, in its estimate on the routed parasitics (global route after its setup repair: -24.5 ps); run 012: +4.5 ps at sign-off | run 014, `make eco-repair` |
+| hold, both modes, SS and FF | clean | +10.0 ps in the ECO's estimate, `func` and `shift` at FF, with 1,598 ECO hold buffers (run 013: 9,834); run 012: +2.2 ps at sign-off | run 014, `make eco-repair` |
 | `core_clk` skew, insertion | 80 ps, 350 ps | tree stage, placement parasitics: 78.1 ps, 396.7 ps with the designed trunk (insertion missed; stock tree in run 013: 95.5 ps, 465.9 ps) | run 014, `make report-clocks` on the tree stage's database |
 | `cfg_clk` insertion | 420 ps | tree stage: 366.4 ps (stock tree in run 013: 582.8 ps) | as above |
 | lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | tree stage: 131.8 to 144.4 ps, 6.4 to 17.1 ps | run 014, `make report-lanes` on the tree stage's database |
@@ -52,10 +52,11 @@ What is closed: the specification, the protocol model check, the RTL with
 the reserved field counters and the AXI4-Lite reset fix (review finding C6),
 the testbench (eleven runs, all passing), coverage and mutants, the
 four-state reset simulation (`tests/xstate`), the constraints of both modes,
-the flow through global route at the new outline, and the hand-off scripts
+the flow through the ECO's repair at the new outline, and the hand-off scripts
 with their own view check. What is open: the `core_clk` insertion (best
-396.7 ps at the tree stage after three attempts), setup after routing, run
-014's ECO, final database and sign-off, the timing models of the AXI4-Lite
+396.7 ps at the tree stage after three attempts), setup after the ECO
+(-4.4 ps in its estimate), run 014's ECO route, final database and
+sign-off, the timing models of the AXI4-Lite
 outputs, and the weaknesses listed in `doc/verification.rst`.
 
 ## Using the repository
