@@ -16,7 +16,9 @@ stage                          commit    change that reached it
 synthesis, floorplan, place    4630fe3   C6 (c619846); no flow change
 clock trees                    be38f91   scan order by leaf, builder options
 global route                   88fc6db   setup repair after the global route
-detailed route, ECO            211dc56   locked legalization, incremental route
+detailed route                 ab270a2   trunk rule cleared, 20 iterations at most
+ECO                            14e358d   locked legalization, incremental route,
+                                         clock net split
 =============================  ========  ==========================================
 
 Synthesis and placement
