@@ -97,7 +97,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     utl::error FLW 999 "The ECO's detailed route stopped in attempt $attempt: $message"
   }
   utl::warn FLW 989 "Attempt $attempt of the ECO's detailed route stopped: no access point on $pin_name."
-  open_wires_near [string map {\\ ""} $pin_name]
+  open_wires_near $pin_name
 }
 utl::info FLW 992 "The ECO's detailed route took [expr { [clock seconds] - $start }] s in $attempt attempts."
 
