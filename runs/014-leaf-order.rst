@@ -201,3 +201,29 @@ stopped on ``DRT-1231``:
 
 Its first pass took about 20 minutes, since each pass still visits every
 tile of the die.
+
+In its second pass the router stopped on a pin of a flop that no session
+had moved, and the retry of ``flow/eco_route_incremental.tcl`` failed to
+find the cell, because it stripped the backslashes of the database name
+before the lookup (fixed after this run):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 784.
+   [ERROR DRT-1231] Pin dir_a_tracker.floor_q\[25\]$_SDFFE_PP0P_/D does not have access point
+   [WARNING FLW-0989] Attempt 1 of the ECO's detailed route stopped: no access point on dir_a_tracker.floor_q\[25\]$_SDFFE_PP0P_/D.
+   [ERROR FLW-0997] No cell found for pin dir_a_tracker.floor_q[25]$_SDFFE_PP0P_/D.
+
+Locking the unchanged cells is therefore not enough. The flop kept its
+place, and its ``D`` net was one that the hold session opened, so a new
+cell or wire beside it can take its access points too. The stage fell back
+to the full route of ``flow/eco_route.tcl`` about 54 minutes after it
+started.
+
+Not run
+-------
+
+The full ECO route, the threshold swaps, the final database, the hand-off
+views, ``make signoff RECORD=1`` and the own checks on a final database
+were not reached before this record was written. No sign-off figure of run
+014 exists yet.
