@@ -377,8 +377,12 @@ or leaves a violation, the stage routes every net again with
 ``ECO_ROUTE=full`` goes to the full route at once. In run 013, with
 legalization free to move any cell, the incremental route stopped in its
 first pass, because a moved flop sat under a kept wire and its scan enable
-pin had no access point (:doc:`../runs/013-new-outline`). A change of
-either route script reruns only the route stage.
+pin had no access point (:doc:`../runs/013-new-outline`). In run 014, with
+unchanged cells locked, it stopped the same way in its second pass on a flop
+that had not moved but whose ``D`` net the hold session had opened
+(:doc:`../runs/014-leaf-order`). On such a stop the script opens the wires
+of every cell within 3 um of the pin and routes again, up to four attempts.
+A change of either route script reruns only the route stage.
 
 ``make vt`` then extracts the routed result once more and swaps
 thresholds on the paths that the route left under 10 ps of setup slack at
