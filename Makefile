@@ -208,9 +208,13 @@ else
 endif
 	touch $@
 
-# The route: the nets that the repair opened are routed in detail, and every
-# net again only if that fails. ECO_ROUTE=full goes to the full route at once.
-ECO_ROUTE ?= incremental
+# The route: every signal wire destroyed and every net routed in detail again
+# on the guides that the repair left (flow/eco_route.tcl), bounded at 20
+# iterations as the main route is. The incremental route of the opened nets
+# alone (ECO_ROUTE=incremental, flow/eco_route_incremental.tcl) stopped on
+# DRT-1231 in runs 013 and 014, and the stage then falls back to the full
+# route.
+ECO_ROUTE ?= full
 ECO_INPUTS = $(RESULTS)/5_4_eco_recheck.odb flow/config.mk flow/eco_route.tcl flow/eco_route_incremental.tcl \
 	flow/drc_cleanup.tcl
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_BUILD)/eco_repair.done, eco=$(LLRT_ECO) route=$(ECO_ROUTE)))
@@ -226,7 +230,8 @@ else
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_incremental.tcl RUN_LOG_NAME_STEM=5_4_eco_route_incremental) || { \
 	  echo "eco: routing every net again"; rm -f $(RESULTS)/5_route.odb; \
 	  $(ECO_RUN) LLRT_ECO_IN=5_4_eco_recheck.odb \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; }
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	    DETAILED_ROUTE_END_ITERATION=20; }
 endif
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_routed.odb
 	touch $@

@@ -369,20 +369,25 @@ loaded: ``flow/eco_extract.tcl`` extracts the routed parasitics, and
 Each session routes the nets that it changed globally. Its legalization
 moves only the new and resized cells, and every other cell is locked, so
 that each routed pin stays where its wire reaches it. ``make eco`` then
-routes in detail only the nets that the repair left without a wire
-(``flow/eco_route_incremental.tcl``), keeps every other wire, cleans up the
-router's violations as the main route does, and fills. If that route stops
-or leaves a violation, the stage routes every net again with
-``flow/eco_route.tcl``, which destroys every signal wire first.
-``ECO_ROUTE=full`` goes to the full route at once. In run 013, with
-legalization free to move any cell, the incremental route stopped in its
-first pass, because a moved flop sat under a kept wire and its scan enable
-pin had no access point (:doc:`../runs/013-new-outline`). In run 014, with
-unchanged cells locked, it stopped the same way in its second pass on a flop
-that had not moved but whose ``D`` net the hold session had opened
-(:doc:`../runs/014-leaf-order`). On such a stop the script opens the wires
-of every cell within 3 um of the pin and routes again, up to four attempts.
-A change of either route script reruns only the route stage.
+destroys every signal wire and routes every net in detail again on the
+guides that the sessions left (``flow/eco_route.tcl``): the main global
+route's for the unchanged nets and the sessions' own for the rest, so that
+the route follows the paths that the repair judged. Only a net without
+guides would send the script back to a global route of the whole design.
+The route is bounded at 20 iterations, as the main route is, and then
+cleaned up and filled. ``ECO_ROUTE=incremental`` instead routes only the
+nets that the repair left without a wire (``flow/eco_route_incremental.tcl``)
+and keeps every other wire, falling back to the full route if it stops or
+leaves a violation. It stopped on ``DRT-1231`` in both runs that tried it.
+In run 013, with legalization free to move any cell, a moved flop sat under
+a kept wire and its scan enable pin had no access point
+(:doc:`../runs/013-new-outline`). In run 014, with unchanged cells locked,
+it stopped the same way in its second pass on a flop that had not moved but
+whose ``D`` net the hold session had opened (:doc:`../runs/014-leaf-order`).
+On such a stop the script opens the wires of every cell within 3 um of the
+pin and routes again, up to four attempts. Each attempt visits the whole
+die in every pass, so it costs as much as the full route. A change of
+either route script reruns only the route stage.
 
 ``make vt`` then extracts the routed result once more and swaps
 thresholds on the paths that the route left under 10 ps of setup slack at

@@ -8,14 +8,32 @@ set block [ord::get_db_block]
 # Route every net again
 # An incremental route on the routed database gave guides to every net, and
 # the detailed router then laid new wires over the old ones (runs/008), so
-# the repaired database is routed afresh: global route, then every signal
-# wire destroyed, then a full detailed route.
-set grt_args "-congestion_iterations 30 -verbose"
-if { [info exists ::env(GLOBAL_ROUTE_ARGS)] } {
-  set grt_args $::env(GLOBAL_ROUTE_ARGS)
+# every signal wire is destroyed and every net is routed in detail afresh.
+# The ECO's sessions leave each net with guides: the main global route's
+# for the nets that they did not change, their own incremental global
+# route's for the others. Those guides are kept, so that the route follows
+# the paths that the repair judged. Only if a net has none is the whole
+# design routed globally again first.
+set unguided {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2 } {
+    continue
+  }
+  if { [llength [$net getGuides]] == 0 } {
+    lappend unguided [$net getName]
+  }
 }
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$grt_args
+if { [llength $unguided] == 0 } {
+  utl::info FLW 958 "Every net has route guides: the guides are kept."
+} else {
+  utl::warn FLW 959 "[llength $unguided] nets have no route guides, such as [lindex $unguided 0]: global route again."
+  set grt_args "-congestion_iterations 30 -verbose"
+  if { [info exists ::env(GLOBAL_ROUTE_ARGS)] } {
+    set grt_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$grt_args
+}
 set destroyed 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
