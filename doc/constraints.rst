@@ -6,15 +6,16 @@ Timing constraints
 ==========  ==========================  ==================================================
 mode        file                        use
 ==========  ==========================  ==================================================
-``func``    ``llrt_func.sdc``           normal operation; the flow reads it at every stage
-``shift``   ``llrt_shift.sdc``          scan shift at 100 MHz, for sign-off only
+``func``    ``llrt_func.sdc``           normal operation, read at every stage of the flow
+``shift``   ``llrt_shift.sdc``          scan shift at 100 MHz, read by sign-off, the
+                                        flow's checks and the ECO's shift hold session
 ==========  ==========================  ==================================================
 
 Both files are in ps and fF, the units of the ASAP7 Liberty. The sign-off
-configuration reads each file in every mode and corner, and holds it to the
-limits in ``signoff/llrt.limits.toml``. Port budgets that count from the mean
-clock arrival use ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which
-names a reference register once the clock tree is built.
+configuration reads each file in its own mode at every corner, and holds it to
+the limits in ``signoff/llrt.limits.toml``. Port budgets that count from the
+mean clock arrival use ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``,
+which names a reference register once the clock tree is built.
 
 
 Clocks
@@ -94,8 +95,8 @@ port           ``func``        ``shift``
 =============  ==============  ==============================================================
 ``test_mode``  0               1: the lane clock muxes and the ``cfg_clk`` mux select
                                ``core_clk``, and the reset synchronizers are bypassed
-``scan_en``    0 at sign-off,  1 at sign-off, free in the flow: every flop shifts
-               free in the
+``scan_en``    0 at sign-off,  1 at sign-off and in the ECO, so that every flop shifts,
+               free in the     and free in the flow's checks
                flow
 resets         timed           1: the tester holds every reset pin inactive while
                                it shifts
@@ -117,13 +118,14 @@ both modes hold it.
 
 ``llrt_shift.sdc`` leaves ``scan_en`` free in the flow as well, with the
 tester's 4.0 ns input delay, and holds it at 1 only when ``SIGNOFF_MODE`` is
-set. Held at 1, OpenSTA reports every functional ``D`` pin as an
-unconstrained endpoint, and it passes no clock edge through a clock gate
-whose ``SE`` is held at 1, so the registers behind the gates are unclocked.
-The flow's check of that file would then list 19,249 endpoints and hide a
-real one among them. Free, every ``SI`` pin and every ``scan_out`` is timed
-at 10 ns together with the ``D`` pins, so an unconstrained scan path still
-shows up.
+set. The ECO's shift hold session sets it, so that only the shift paths and
+the ports get hold buffers, as sign-off times them. Held at 1, OpenSTA reports
+every functional ``D`` pin as an unconstrained endpoint, and it passes no
+clock edge through a clock gate whose ``SE`` is held at 1, so the registers
+behind the gates are unclocked. The flow's check of that file would then list
+19,249 endpoints (run 002's global placement) and hide a real one among them.
+Free, every ``SI`` pin and every ``scan_out`` is timed at 10 ns together with
+the ``D`` pins, so an unconstrained scan path still shows up.
 
 In ``shift`` only ``core_clk`` reaches the registers, at 10 ns. The lane
 clock ports and the divider clock nothing in that mode, so they are not
@@ -134,14 +136,14 @@ The lane clock muxes and the ``cfg_clk`` mux are ``llrt_clock_mux``, which
 synthesis maps to ordinary gates. Case analysis on ``test_mode`` disables the
 unselected input at each of them. OpenSTA's ``check_setup -multiple_clock``
 ignores case analysis and lists the registers behind the muxes as having
-several clocks (5,317 lane and ``cfg_clk`` registers in ``func``). That list
-does not describe the timed paths: every path found to a lane capture flop,
-setup and hold, is launched and captured by its lane clock. No clock group
-is set to silence it. In ``func`` only one clock passes each mux, so there
-is no pair of clocks behind it to make exclusive, and a group between
+several clocks (5,317 lane and ``cfg_clk`` registers in ``func`` in run 002).
+That list does not describe the timed paths: every path found to a lane
+capture flop, setup and hold, is launched and captured by its lane clock. No
+clock group is set to silence it. In ``func`` only one clock passes each mux,
+so there is no pair of clocks behind it to make exclusive, and a group between
 ``core_clk`` and a lane clock would also remove the bounds on the lane FIFO
-and reset crossings. Sign-off does not judge this list, and the flow's
-check leaves it out.
+and reset crossings. Sign-off does not judge this list, and the flow's check
+leaves it out.
 
 
 Ports
@@ -332,7 +334,8 @@ report a path across it, for example::
 
 The path reports ``max_delay`` in place of a clock edge.
 
-``flow/checks.tcl`` runs this check in every mode on each placed database,
+``flow/checks.tcl`` runs ``check_setup`` in every mode on the globally placed
+database (``make ci-place``) and on the placed one (``make place-checks``),
 without ``SIGNOFF_MODE``, so ``scan_en`` is free in both files. It skips one
 case alone: an output port that carries a generated clock (``cfg_clk_out``),
 which check_setup lists as an unconstrained endpoint although it is the
@@ -343,5 +346,5 @@ With ``scan_en`` held at 1, plain OpenSTA leaves the registers behind every
 clock gate unclocked (5,899 endpoints on the synthesized netlist), because a
 gate whose ``SE`` is held at 1 passes no rising edge there. Sign-off times
 these registers, so judge ``shift`` as held by its early run
-(``make early``), which reads both files in every mode and corner and holds
-them to the limits.
+(``make early``), which reads each file in its own mode at every corner and
+holds them to the limits.

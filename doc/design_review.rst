@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed from the requirements and the plan alone, by working
-concrete cases through it. A second review added the cases S1 to S4. Each
+concrete cases through it. A second review added the cases S1 to S4, and
+the cases C1 to C6 were found in later work on the RTL, bench and flow. Each
 row gives the failing case, its severity, the fix now in the specification or
 the reason for none, and the test or run that covers it. Run names are those
 of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
@@ -21,7 +22,7 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        frame 32 later overwrites one not yet emitted.
      - high
      - Room is counted from the oldest frame not yet read out, which the
-       release unit returns; a frame without room is dropped as an overflow
+       release unit returns. A frame without room is dropped as an overflow
        and the lane resynchronizes.
      - bench run ``test=stall``
    * - R2
@@ -30,7 +31,7 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - high
      - The whole frame, FCS included, runs through the CRC and the register
        is compared with the residue.
-     - bench run ``test=errors``; unit test of ``llrt_crc32``
+     - bench run ``test=errors`` and the unit test of ``llrt_crc32``
    * - R3
      - Counters on ``cfg_clk`` miss events that last one core cycle.
      - medium
@@ -38,7 +39,7 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - bench run ``test=axi``
    * - R4
      - A joint pop holds a word in its FIFO for the crossing plus the skew and
-       a Gray full flag is false at line rate; a single lane reset makes the
+       a Gray full flag is false at line rate. A single lane reset makes the
        partner's FIFO lap its reader.
      - high
      - Each FIFO is popped as soon as it is non-empty into its own deskew
@@ -56,7 +57,7 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        wraps, because the far receiver never NACKs it.
      - high
      - A good ACK at or after the expected sequence makes the lane lose its
-       place; it resynchronizes on its next good frame and counts the skip.
+       place. It resynchronizes on its next good frame and counts the skip.
      - bench run ``test=tap_loss``
    * - R7
      - A core reset alone leaves the lane write sides running into FIFOs whose
@@ -88,28 +89,30 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - The rewind counts from the cycle in which the FCS is known good and
        reads no memory (the valid bits are flip-flops), so no port conflict
        can delay it.
-     - assertion in ``llrt_retry_tracker``; bench run ``test=nack``
+     - assertion in ``llrt_retry_tracker`` and bench run ``test=nack``
    * - R11
      - Sixteen macros in one row leave 3.7 um channels.
      - medium
      - A's macros form one row of four mirrored pairs and B's a block of two
-       by two pairs at the right edge, with 12 um channels.
-     - placement run and ``make check-floorplan``; the global route of
+       by two pairs beside the right edge, with 12 um channels.
+     - placement run and ``make check-floorplan``. The global route of
        ``runs/006`` has no overflow on any layer, channel mouths included,
-       and the detailed route of ``runs/008`` ends with no violation
+       and the detailed route of ``runs/008`` ends with no violation. Runs
+       013 and 014 repeat both at the current outline (run 014 on its second
+       detailed route).
    * - S1
      - Reset synchronizer outputs fall asynchronously into flops that reset
        through D next to running logic, so some flops reset and some do not.
      - high
      - Two ordinary flops follow each synchronizer, and only the second drives
-       logic; their cycles are in the minimum reset length.
+       logic. Their cycles are in the minimum reset length.
      - bench run ``test=resets``
    * - S2
      - A NACK beyond the expected sequence releases a frame that failed only
-       at the block; a stale NACK behind the ACK point rewinds and repeats
-       frames.
+       at the block, and a stale NACK behind the ACK point rewinds and
+       repeats frames.
      - high
-     - A NACK before the ACK point changes nothing; one beyond the expected
+     - A NACK before the ACK point changes nothing. One beyond the expected
        sequence releases only committed frames and counts the rest as skipped.
      - bench run ``test=review``
    * - S3
@@ -132,14 +135,14 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        cannot be seen at any register.
      - low
      - ``LANE0_RESERVED`` and ``LANE1_RESERVED`` count each lane's valid words
-       with a nonzero reserved field; idle words never count. Lane 1's
+       with a nonzero reserved field, and idle words never count. Lane 1's
        ``sof`` and ``eof``, which the aligner did not read, now mark a word
        bad when they disagree with lane 0's, so that every capture flop
        serves the function and no flow mark keeps any.
-     - reserved field case in bench run ``test=model``; the model's count of
-       both counters at every quiet point of every run; for the delimiter
+     - reserved field case in bench run ``test=model`` and the model's count
+       of both counters at every quiet point of every run. For the delimiter
        rule, the delimiter case in bench run ``test=model`` and the split
-       frames of ``test=errors``
+       frames of ``test=errors``.
    * - C2
      - The bench accepted either reading of seven points where requests meet
        (an ACK before ``A`` with ``rv`` clear, a cancelled write that the rules
@@ -149,11 +152,11 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        ``CLEAR`` write, so a clear lasting two cycles (mutant 5) passed.
      - medium
      - Each point is settled to the RTL's behaviour and stated once in the
-       specification or the interface page; a ``CLEAR`` acts at the core
+       specification or the interface page. A ``CLEAR`` acts at the core
        edge of the write's ``cfg_clk`` edge, and an event of the next core
        cycle counts.
-     - settled cases in bench runs ``test=model`` and ``test=axi``; the
-       monitors of every run; ``signoff`` mutants
+     - settled cases in bench runs ``test=model`` and ``test=axi``, the
+       monitors of every run and the ``signoff`` mutants
    * - C3
      - The cell report judged utilization at "at most 70%" and the placed
        check at "at most 60%", so run 012's 56.1% over the L passed against
@@ -162,18 +165,23 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - The outline is sized from run 012's final areas at 52% (363.96 x
        256.23 um, notch 145.53 x 102.6 um). ``make report-cells`` judges
        52 +- 2% on the final database, and the placed check holds 54%.
-     - ``make report-cells`` failing on run 012's final database (56.07%);
-       run 013's placement at 50.0%
+     - ``make report-cells`` failing on run 012's final database (56.07%),
+       and run 013's placement at 50.0%
    * - C4
-     - ``core_clk`` insertion is 429.9 ps against 350, with about 104 ps of
-       wire repeaters from the pin at the bottom of the right edge and the
-       register trees delayed to meet the clock gates' tree; ``cfg_clk`` is
-       511.9 ps against 420, since its divider hangs on an upper tree net.
+     - On run 012's final database ``core_clk`` insertion is 429.9 ps
+       against 350, with about 104 ps of wire repeaters from the pin at the
+       bottom of the right edge and the register trees delayed to meet the
+       clock gates' tree. ``cfg_clk`` is 511.9 ps against 420, since its
+       divider hangs on an upper tree net.
      - high
      - The pin moves to the right edge beside B's block, where the longest
-       branches are about 440 um against 575. A designed trunk with taps per
-       region was tried at the tree stage and was slower than the stock
-       tree (:doc:`../runs/013-new-outline`); the target stays open.
+       branches are about 440 um against 575. A first designed trunk with
+       taps per region was slower than the stock tree at the tree stage
+       (:doc:`../runs/013-new-outline`). The second, with repeaters from
+       the pin to regional hubs (``flow/clock_trunk.tcl``), gave 396.7 ps
+       with 78.1 ps of skew and ``cfg_clk`` 366.4 ps at SS at run 014's
+       tree stage (:doc:`../runs/014-leaf-order`). The ``core_clk``
+       insertion stays open in ``signoff/pending``.
      - ``make report-clocks`` at the tree stage and on the final database
    * - C5
      - IR drop was judged at the typical corner by the sign-off command and
@@ -182,7 +190,8 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - The limits set the power corner to SS, the own report is retired, and
        the descriptor arrays, where the drop at SS peaked (2.98% VDD in run
        012), get their own M5 straps at 1.08 um pitch.
-     - the sign-off run's ``ir`` item at SS
+     - the sign-off run's ``ir`` item at SS, which passed on run 013's
+       routed database before the ECO (1.66% VDD, 1.79% VSS)
    * - C6
      - While ``core_rst_n`` is low, ``cfg_clk`` stops, so ``s_axi_awready``,
        ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
@@ -198,4 +207,5 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        the pin and stay low until the slave's reset ends, so the master only
        follows the AXI reset rule.
      - bench run ``test=resets``, whose two core resets with transfers open
-       fail on the RTL from before the fix; the reset checks of every run
+       fail on the RTL from before the fix, and the reset checks of every
+       run

@@ -9,9 +9,11 @@ place, route, time, power and test it. The ports and registers are in
 floorplan in :doc:`floorplan`.
 
 Every figure below names the run that it comes from. Run 012 is the last
-full run (:doc:`../runs/012-eco-guards`). The flow is being rebuilt at a
-larger outline, and the views of that run will replace run 012's. The
-design is not signed off (see the README).
+run that wrote the hand-off views (:doc:`../runs/012-eco-guards`). Runs 013
+and 014 rebuilt the block at a larger outline, and their records end in the
+ECO stage, before any views were written (:doc:`../runs/013-new-outline`,
+:doc:`../runs/014-leaf-order`). The design is not signed off (see the
+README).
 
 
 Views
@@ -60,15 +62,16 @@ follows:
 * Each input's setup and hold margins are taken from the block's derated
   timing, with the 5% OCV derate, the SRAMs' 10% and the clock
   reconvergence credit inside them, so that a check against the clock pin
-  gives the block's own slack. tool: ``write_timing_model`` sets the
-  derates aside, so its margins were 10 to 60 ps optimistic.
+  gives the block's own slack. ``write_timing_model`` alone sets the
+  derates aside, and its margins were 10 to 60 ps optimistic in run 012's
+  first views.
 * Each clock-to-output arc comes twice, a late arc from the max arrival and
   an early one from the min arrival, and its tables give the arrival at the
   pin over your load, from 1.25 to 80 fF. The values are divided by the
   block's derates (1.05 late, 0.95 early), so apply your OCV derate of 5% to
   the block's instance as to any cell. An output pin's capacitance is 0,
-  because the tables already hold the block's own net. tool:
-  ``write_timing_model`` writes one table for early and late. tool: OpenSTA
+  because the tables already hold the block's own net.
+  ``write_timing_model`` alone writes one table for early and late. OpenSTA
   keeps only one of two timing groups that differ in their tables alone, so
   the early arc carries ``sdf_cond : "early"``, which has no other use.
 * ``cfg_clk_out`` has arcs from ``core_clk``: an edge-triggered arc in
@@ -76,8 +79,8 @@ follows:
   one in ``shift``. They give its latency in your session.
 * The AXI4-Lite ports and ``scan_in[11]`` and ``scan_out[11]`` get their
   ``func`` arcs from ``core_clk``, because the model has no ``cfg_clk`` pin.
-  tool: ``write_timing_model`` makes arcs only to clocks defined on ports, so
-  it made none for these ports. Their setup margins are written against
+  ``write_timing_model`` makes arcs only to clocks defined on ports, so it
+  makes none for these ports. Their setup margins are written against
   the ``core_clk`` edge one period before the ``cfg_clk`` edge that
   captures, which is the edge your session takes for a launch on
   ``cfg_clk_out`` or ``cfg_clk``. Launch these inputs on ``cfg_clk_out``
@@ -85,10 +88,10 @@ follows:
   them.
 * The reset pins' setup arcs hold the data delay and the recovery check
   without the clock latency, so that your ``set_max_delay
-  -ignore_clock_latency`` gives the block's bound. tool:
-  ``write_timing_model`` subtracted the latency.
-* VDD and VSS are ``pg_pin`` groups with a ``voltage_map``. tool:
-  ``write_timing_model`` gives them as signal inputs.
+  -ignore_clock_latency`` gives the block's bound. ``write_timing_model``
+  alone subtracts the latency.
+* VDD and VSS are ``pg_pin`` groups with a ``voltage_map``.
+  ``write_timing_model`` alone gives them as signal inputs.
 
 Two limits remain, both pessimistic. Your session launches the outputs on
 ``cfg_clk`` (the ``s_axi_*`` outputs and ``scan_out[11]``) on every
@@ -125,17 +128,18 @@ area of the L                    72,638.9 um2           the final database's die
 
 .. note::
 
-   The outline is being rebuilt at a bounding box of 363.96 x 256.23 um
-   with a notch of 145.53 x 102.6 um (``DIE_AREA`` in ``flow/layout.mk``).
-   The new run's figures go in the table above, in place of run 012's:
-   run ``make view-figures`` on its views and copy the lines
-   ``lef_width_um``, ``lef_height_um``, ``notch_width_um``,
-   ``notch_height_um`` and ``outline_l_area_um2``.
+   Runs 013 and 014 were built at a bounding box of 363.96 x 256.23 um
+   with a notch of 145.53 x 102.6 um (``DIE_AREA`` in ``flow/layout.mk``),
+   but neither wrote a LEF. The figures of the first run at that outline
+   to write its views replace run 012's in the table above. ``make
+   view-figures`` prints them from the views as ``lef_width_um``,
+   ``lef_height_um``, ``notch_width_um``, ``notch_height_um`` and
+   ``outline_l_area_um2``.
 
 No block metal lies above M7. The block routes its signals on M2 to M7
 (``MAX_ROUTING_LAYER``), and its supply pins are its M7 straps, so M8 and
 above are free for your straps and routes across the block. The LEF
-obstructs M1 to M7 over the L and no other layer. tool:
+obstructs M1 to M7 over the L and no other layer. Used alone,
 ``write_abstract_lef -bloat_occupied_layers`` obstructs every layer of the
 technology over the whole rectangle, M8, M9, Pad and the notch included
 (run 012's first LEF), so ``scripts/handoff.tcl`` keeps the tool's pins and
@@ -175,9 +179,10 @@ right (x 350.46)      ``test_mode``, ``scan_en``, ``scan_in``,    M4     191    
 
 The pitch varies along an edge because each pin is moved to its nearest
 track, and the gaps between macro pairs and columns are larger. The current
-``flow/pins.tcl`` no longer places ``core_clk`` among the right edge's pins:
-it enters the strip beside B's macros at y 170.0 um (``clock_pin_y`` in
-``flow/setup.tcl``), and the next run's LEF will show it there.
+``flow/pins.tcl`` places ``core_clk`` apart from the right edge's other
+pins, at y 170.0 um in the strip beside B's macros (``clock_pin_y`` in
+``flow/setup.tcl``). Runs 013 and 014 placed it there, but neither wrote a
+LEF.
 
 Lane pin order
 ~~~~~~~~~~~~~~
@@ -421,7 +426,11 @@ the drop of your grid up to the feed points adds to it, so budget your grid
 for the chip's total less the block's 2.5%. In run 012 the block missed its
 share at SS with OpenSTA's default activity (4.41% on VDD, 4.90% on VSS),
 and sign-off's ``ir`` check, then run at its typical corner with the
-workload's activity, passed (the README's table of targets).
+workload's activity, passed. Run at SS with the workload's activity, the
+``ir`` check gave 2.98% on VDD for run 012's final database, with the worst
+drop at a descriptor array. With the arrays on their own M5 straps, run
+013's routed database gave 1.66% on VDD and 1.79% on VSS before the ECO
+(:doc:`../runs/013-new-outline`).
 
 
 Estimates
@@ -452,8 +461,8 @@ module reads the GDS), and OpenROAD and OpenSTA sessions of
 from ``VIEWS_DIR`` (default ``build/handoff``) and the database from
 ``VIEWS_RESULTS`` (default ``build/flow/results/asap7/llrt/base``), and
 writes its sessions' logs, constraints and slack tables to ``VIEWS_WORK``
-(default ``build/check_views``). It takes about 7 minutes at two threads
-(``VIEWS_THREADS``). ``make signoff`` runs it beside the sign-off command.
+(default ``build/check_views``). It took about 7 minutes at two threads
+(``VIEWS_THREADS``) on run 012's views. ``make signoff`` runs it beside the sign-off command.
 
 =====================================  ===================================================================
 item                                   fails when
@@ -585,7 +594,7 @@ finding                    first views                           views written a
 ports on ``cfg_clk``       No ``func`` arc for any AXI4-Lite     Fixed for the inputs and
                            port, ``scan_in[11]`` or              ``scan_in[11]``, whose margins count
                            ``scan_out[11]``, 138 checks a        from the ``core_clk`` edge before the
-                           corner untimed. tool:                 capturing ``cfg_clk`` edge. The 39
+                           corner untimed, because               capturing ``cfg_clk`` edge. The 39
                            ``write_timing_model`` makes arcs     timed AXI4-Lite output bits and
                            only to clocks on ports.              ``scan_out[11]`` have arcs from
                                                                  ``core_clk``, and their setup slack
@@ -601,23 +610,23 @@ ports on ``cfg_clk``       No ``func`` arc for any AXI4-Lite     Fixed for the i
                                                                  for its driver.
 input margins              Optimistic by 10 to 36 ps at SS in    Fixed, the margins hold the
                            ``func`` and up to 60 ps in           derates.
-                           ``shift``. tool:
+                           ``shift``, because
                            ``write_timing_model`` sets the
                            derates aside.
 output early and late      Hold optimistic by 15 to 37 ps,       Fixed by an early and a late arc,
                            setup 8 to 14 ps pessimistic at SS.   except on the AXI4-Lite outputs,
-                           tool: one table for early and late.   which stay pessimistic by 52.6 ps at
+                           The tool wrote one table for both.    which stay pessimistic by 52.6 ps at
                                                                  SS and 31.8 ps at FF, the clock
                                                                  reconvergence credit against
                                                                  ``cfg_clk_out`` in flat timing.
 reset pins                 Optimistic by 89 to 154 ps.           Fixed, the arcs hold the data delay
                                                                  and the check alone.
-LEF layers                 M8, M9 and Pad obstructed. tool:      Fixed (see `Outline and
+LEF layers                 M8, M9 and Pad obstructed by          Fixed (see `Outline and
                            ``-bloat_occupied_layers``.           keep-outs`_).
 lane pin order             ``lclk_L`` and ``lane_L_rst_n``       Fixed.
                            missing.
-supplies in the models     Signal inputs. tool:                  Fixed, ``pg_pin`` groups.
-                           ``write_timing_model``.
+supplies in the models     Signal inputs, as                     Fixed, ``pg_pin`` groups.
+                           ``write_timing_model`` writes them.
 =========================  ====================================  ====================================
 
 Until a run's views pass, time the chip's paths to the AXI4-Lite outputs

@@ -1,8 +1,11 @@
 LLRT interface
 ==============
 
-This page gives what you see at the block's ports and registers. Frame and
-lane word formats and the retry rules are in :doc:`spec`.
+``llrt`` takes four capture lanes from the PHY, each on its own lane clock,
+and hands the frames of each direction to the trace storage controller on a
+512-bit stream on ``core_clk``. An AXI4-Lite slave on the divided
+``cfg_clk`` holds its configuration and counters. The frame and lane word
+formats and the retry rules are in :doc:`spec`.
 
 
 Ports
@@ -137,7 +140,7 @@ offset     name               type  reset        contents
 0x000      ``ID``             RO    0x4C4C5254   block identifier, "LLRT"
 0x004      ``CTRL``           RW    0            bit 0 ``ENABLE_A``, bit 1 ``ENABLE_B``
 0x008      ``CLEAR``          WO    0            write 1 to bit 0 to clear A's counters, bit 1
-                                                 for B's; reads as zero
+                                                 for B's, and reads as zero
 0x00C      ``STATUS``         RO    see below    lane, alignment and place status
 0x100      ``A_COUNTERS``     RO    0            fourteen counters of direction A
 0x140      ``B_COUNTERS``     RO    0            fourteen counters of direction B

@@ -37,9 +37,11 @@ You can point a report at another database with these variables:
 ======================  ===================================================
 variable                meaning
 ======================  ===================================================
+``REPORT_RESULTS``      a results folder, whose ``6_final`` database and
+                        SPEF are the defaults of the next three
 ``REPORT_DB``           the database
-``REPORT_SPEF_SLOW``    parasitics for SS; empty to estimate from placement
-``REPORT_SPEF_FAST``    parasitics for FF; empty to estimate from placement
+``REPORT_SPEF_SLOW``    parasitics for SS, empty to estimate from placement
+``REPORT_SPEF_FAST``    parasitics for FF, empty to estimate from placement
 ``REPORT_SDC``          the constraints
 ======================  ===================================================
 
@@ -59,7 +61,8 @@ target is missed or anything that it needs is missing. A missing database,
 SPEF or Liberty file, a clock that is not found, a lane whose capture flops
 do not match its pins, or a clock whose tree is not built each fail the
 run, and so does any target that could not be measured because of them.
-Figure names end in the corner (``_ss``, ``_ff``).
+The names of the lane and clock figures end in the corner (``_ss``,
+``_ff``).
 
 A target can be tightened for a run, for example
 ``REPORT_LANE_SKEW_PS=20``. A value looser than the specification's fails
@@ -116,9 +119,9 @@ figure                                     meaning                              
 ``core_clk_insertion_C``                   latest arrival at a register or SRAM        at most 350 ps
 ``core_clk_sram_arrival_min_C``, ``_max``  SRAM clock pins, printed apart              none
 ``cfg_clk_insertion_C``                    latest arrival at a ``cfg_clk`` register    at most 420 ps
-``cfg_clk_out_port_arrival_C``             ``cfg_clk`` at the ``cfg_clk_out`` port      none
+``cfg_clk_out_port_arrival_C``             ``cfg_clk`` at the ``cfg_clk_out`` port     none
 ``port_registers_G_deviation_C``           largest distance from the mean, see below   none
-``CLOCK_untreed_C``                         registers not clocked by a tree buffer      none at all
+``CLOCK_untreed_C``                        registers not clocked by a tree buffer      none at all
 ``CLOCK_leaf_fanout_C``                    most sinks on one net of the clock          none
 ``sram_clock_pins``                        SRAM clock pins, each on ``core_clk``       all 20
 =========================================  ==========================================  ===========
@@ -142,8 +145,8 @@ Cells and utilization
 ---------------------
 
 ``report-cells`` reads the database alone. The standard cells are all
-instances except macros, taps (``TAPCELL``), fill and decap (class
-``CORE SPACER``).
+instances except macros, taps (``TAPCELL``), and fill, decap, antenna and
+end cap cells (class ``CORE SPACER``, ``CORE ANTENNACELL`` or ``ENDCAP``).
 
 ===========================  ==============================================================  ===========
 figure                       meaning                                                         target
@@ -172,10 +175,10 @@ Hold classes
 
 ``make report-hold-classes`` reads the databases of the ECO's two hold
 sessions (``5_4_eco_clock.odb`` for ``func``, ``5_4_eco_hold.odb`` for
-``shift``) with the routed parasitics that they read, at FF, and sorts
-every endpoint under the ECO's 10 ps margin into classes: SRAM inputs, scan
-``SI`` by chain, scan enable, lane capture, lane FIFO writes, port
-registers, crossings and register to register. For each class it prints
+``shift``) with the routed parasitics that they read, at FF, and sorts every
+endpoint under the ECO's 10 ps margin into classes: SRAM inputs, scan ``SI``
+by chain, scan enable, lane capture, lane FIFO writes, port registers,
+crossings, register to register and output ports. For each class it prints
 the count, the worst and median slack, the skew (capture clock latency less
 launch clock latency), the share of endpoints launched from another clock
 leaf net, and the hold buffers that the session put on those paths, read
@@ -201,8 +204,9 @@ again when the grid or the outline changes, and commit the file with the
 change. The current file was written from the placement of the 363.96 x
 256.23 um outline (338 points on each rail).
 
-``make power-sources-check`` makes that change in a copy under
-``build/reports/signoff/`` and runs ``signoff validate`` on it.
+``make power-sources-check`` copies ``signoff/llrt.toml`` to
+``build/reports/signoff/``, checks that the copy includes the feed point
+file (``REPORT_POWER_TOML``) and runs ``signoff validate`` on it.
 
 Seeing the reports fail
 -----------------------
@@ -213,8 +217,8 @@ only if the report fails with the expected line:
 ==========================  =========================================  ==========================
 target                      bad input                                  expected line
 ==========================  =========================================  ==========================
-``report-lanes-broken``     273 capture flops expected a lane           ``FAIL lane_a0_flops``
-``report-clocks-broken``    ``core_clk`` skew tightened to 1 ps         ``FAIL core_clk_skew_ss``
+``report-lanes-broken``     273 capture flops expected a lane          ``FAIL lane_a0_flops``
+``report-clocks-broken``    ``core_clk`` skew tightened to 1 ps        ``FAIL core_clk_skew_ss``
 ``report-cells-broken``     SLVT share tightened to 0.1%               ``FAIL slvt_share``
 ==========================  =========================================  ==========================
 
