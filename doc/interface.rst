@@ -60,6 +60,11 @@ port               dir  width  clock         function
 ``scan_out``       out  16     ``core_clk``  scan chain outputs
 =================  ===  =====  ============  ==============================================
 
+Every chain shifts on ``core_clk``, since ``test_mode`` muxes the lane
+clocks and ``cfg_clk`` to it. In ``func`` the ports of chain 11 are timed on
+``cfg_clk`` and those of chains 12 to 15 on their lane clocks, the clocks of
+their own flops in that mode.
+
 AXI4-Lite
 ~~~~~~~~~
 
