@@ -205,8 +205,9 @@ change. The current file was written from the placement of the 363.96 x
 256.23 um outline (338 points on each rail).
 
 ``make power-sources-check`` copies ``signoff/llrt.toml`` to
-``build/reports/signoff/``, checks that the copy includes the feed point
-file (``REPORT_POWER_TOML``) and runs ``signoff validate`` on it.
+``build/reports/signoff/`` with the feed point file that
+``REPORT_POWER_TOML`` names in place of ``signoff/llrt.power.toml``, checks
+that the copy includes it and runs ``signoff validate`` on the copy.
 
 Seeing the reports fail
 -----------------------

@@ -69,7 +69,7 @@ power-sources:
 # Read the feed points into a scratch copy of the sign-off configuration
 power-sources-check:
 	@mkdir -p $(REPORT_OUT)/signoff
-	sed 's|^include = "signoff/llrt.limits.toml"|include = ["signoff/llrt.limits.toml", "$(REPORT_POWER_TOML)"]|' \
+	sed 's|"signoff/llrt.power.toml"|"$(REPORT_POWER_TOML)"|' \
 	  signoff/llrt.toml > $(REPORT_OUT)/signoff/llrt.toml
 	grep -q '$(REPORT_POWER_TOML)' $(REPORT_OUT)/signoff/llrt.toml
 	signoff validate $(REPORT_OUT)/signoff/llrt.toml
