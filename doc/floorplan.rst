@@ -255,7 +255,7 @@ buffers (:doc:`../runs/013-new-outline`). The trunk is built instead:
   carries a ``core_clk`` branch.
 * Each clock gate whose registers spread widely is copied, one copy for up
   to 256 registers within about 45 um, and placed at the middle of them.
-* The ``core_clk`` registers are grouped into 16 hubs. Each hub is a BUFx24
+* The ``core_clk`` registers are grouped into 20 hubs. Each hub is a BUFx24
   that drives its gate copies and one BUFx16f tap for every 900 ungated
   registers, so that the tap stage on the ungated registers matches the
   gate stage on the gated ones.

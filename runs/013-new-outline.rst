@@ -155,7 +155,7 @@ its taps but removes what the first attempt measured as slow:
   FIXED through legalization (largest move 18 um, against 59 um);
 * each clock gate whose registers spread widely is copied, one copy for up
   to 256 registers within about 45 um (24 gates became 56);
-* all ``core_clk`` registers hang on 16 hubs, each a BUFx24 that drives its
+* all ``core_clk`` registers hang on 20 hubs, each a BUFx24 that drives its
   gate copies and one register tap for every 900 ungated registers;
 * the trunk runs from a BUFx24 at the pin through BUFx16f repeaters at
   most 120 um apart, the spacing that a measured chain of repeaters gave
