@@ -337,7 +337,7 @@ check_views = env VIEWS_DIR=$(abspath $(1)) VIEWS_RESULTS=$(abspath $(VIEWS_RESU
 	$(VIEWS_PYTHON) scripts/check_views.py $(3)
 
 .PHONY: check-views check-views-broken view-figures
-check-views:
+check-views: $(if $(filter $(HANDOFF),$(VIEWS_DIR)),$(HANDOFF_VIEWS))
 	@mkdir -p $(VIEWS_WORK)
 	@$(call check_views,$(VIEWS_DIR),$(VIEWS_WORK)) 2>&1 | tee $(VIEWS_WORK)/check_views.log
 
@@ -363,13 +363,16 @@ check-views-broken:
 	  grep -m 1 "^$$line" $(VIEWS_WORK)/broken/check_views.log; done
 	@echo "$@: failed as expected"
 
-# Full sign-off from the routed database and GDS, with the own checks run
-# beside it. RECORD=1 renews runs/signoff.csv. The target fails when the
-# command's verdict is FAIL or an own check fails without a pending row.
+# Full sign-off from the routed database and GDS, with the hand-off views
+# and the own checks built and run beside it. RECORD=1 renews
+# runs/signoff.csv. The target fails when the command's verdict is FAIL or an
+# own check fails without a pending row.
 OWN_CHECKS = report-lanes report-clocks report-cells scan-test xstate-test check-views
-signoff: handoff
+signoff: $(FLOW_BUILD)/finish.done
 	@rm -f build/own_checks.txt build/own_checks.log; touch build/own_checks.txt; \
-	( for check in $(OWN_CHECKS); do \
+	( echo "signoff: building the hand-off views"; \
+	  $(MAKE) --no-print-directory -j2 handoff HANDOFF_THREADS=2 || echo handoff >> build/own_checks.txt; \
+	  for check in $(OWN_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $(MAKE) --no-print-directory $$check || echo $$check >> build/own_checks.txt; \
 	  done; echo "signoff: own checks done" ) > build/own_checks.log 2>&1 & own=$$!; \
