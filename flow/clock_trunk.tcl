@@ -348,6 +348,31 @@ foreach inst [list $divider {*}[lreverse $divider_path] $cfg_mux] {
 }
 $cfg_root swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
+# Move the tie cells of the moved cells with them
+# The divider's set pin kept its tie cell 290 um away, and that wire's slew
+# broke the 320 ps limit (runs/015).
+set moved [list $divider {*}$divider_path $cfg_mux]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && [lsearch -exact $moved [$load getInst]] < 0 } {
+        utl::error FLW 908 "Tie cell [[$driver getInst] getName] also drives [[$load getInst] getName], which stays."
+      }
+    }
+    [$driver getInst] setLocation [expr { $root_x - [llrt::dbu [expr { 4.0 + 2.5 * $offset }]] }] $root_y
+    incr offset
+    utl::info FLW 907 "Tie cell [[$driver getInst] getName] moves beside [$inst getName]."
+  }
+}
+
 # Return the estimated delay of a buffered run of a length in dbu
 # A BUFx16f stage costs about 28 ps and the wire 0.2 to 0.26 ps per um at
 # SS with clock wires on M5, with a repeater every 120 um at most.

@@ -82,23 +82,62 @@ proc reaches_bterm { net bterm } {
   return 0
 }
 
-# Return the input pin or block pin that the chain's last flop drives
-# toward scan_out: the port itself, or the first buffer input on the way.
-proc tail_pin { net bterm } {
-  foreach other [$net getBTerms] {
-    if { [$other getName] eq [$bterm getName] } {
-      return [list bterm $other]
+# Return the pin to move onto the new last flop's output
+# Only a buffer whose output drives the scan_out pin alone can move. A buffer
+# nearer the old last flop can also carry that flop's functional loads, and
+# moving it once gave two registers the new last flop's data (runs/015).
+# Without such a buffer the block pin itself moves.
+proc tail_pin { bterm } {
+  set net [$bterm getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      incr loads
     }
   }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if { $output ne "NULL" && [reaches_bterm $output $bterm] } {
-        return [list iterm $iterm]
+  if { $driver ne "" && $loads == 0 && [llength [$net getBTerms]] == 1 \
+         && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+    return [list iterm [[$driver getInst] findITerm A]]
+  }
+  return [list bterm $bterm]
+}
+
+# Return each functional load that a flop drives through buffers, as a dict
+# from the load to the flop
+proc functional_loads { members } {
+  set loads {}
+  foreach inst $members {
+    set queue [list [[$inst findITerm QN] getNet]]
+    set seen {}
+    while { [llength $queue] } {
+      set queue [lassign $queue current]
+      if { $current eq "NULL" || [dict exists $seen [$current getName]] } {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach bterm [$current getBTerms] {
+        if { ![string match scan_out* [$bterm getName]] } {
+          dict set loads "port [$bterm getName]" [$inst getName]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if { [regexp {^(BUF|HB)} [[$load getMaster] getName]] } {
+          lappend queue [[$load findITerm Y] getNet]
+        } elseif { $pin ne "SI" } {
+          dict set loads "[$load getName]/$pin" [$inst getName]
+        }
       }
     }
   }
-  return ""
+  return $loads
 }
 
 # Return a flop's clock arrival in ps, early, through the map of timing pins
@@ -238,10 +277,11 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   if { [llength $members] == 0 } {
     utl::error FLW 961 "Scan chain $chain has no flop."
   }
-  set tail [tail_pin $net $scan_out]
-  if { $tail eq "" } {
+  if { ![reaches_bterm $net $scan_out] } {
     utl::error FLW 962 "Scan chain $chain: [[lindex $members end] getName] does not reach scan_out\[$chain\]."
   }
+  set tail [tail_pin $scan_out]
+  set loads_before [functional_loads $members]
 
   # Order the chain by leaf, from its first flop
   set ::llrt_scan_xy {}
@@ -294,8 +334,13 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
     set previous [[$inst findITerm QN] getNet]
   }
   lassign $tail kind pin
+  set old_net [$pin getNet]
   $pin disconnect
   $pin connect $previous
+  if { $kind eq "bterm" && $old_net ne $previous && [$old_net getName] eq [$scan_out getName] \
+         && [llength [$old_net getITerms]] > 0 } {
+    $old_net rename "scan_tail_${chain}_net"
+  }
 
   # Remove buffers that now drive nothing
   set idle 1
@@ -328,6 +373,18 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
     }
     set idle [llength $idle]
   }
+  # Check that every functional load kept its flop
+  set loads_after [functional_loads $ordered]
+  dict for {load flop} $loads_before {
+    if { ![dict exists $loads_after $load] || [dict get $loads_after $load] ne $flop } {
+      set now [expr { [dict exists $loads_after $load] ? [dict get $loads_after $load] : "nothing" }]
+      utl::error FLW 966 "Scan chain $chain: the reorder moved $load from $flop to $now."
+    }
+  }
+  if { [dict size $loads_after] != [dict size $loads_before] } {
+    utl::error FLW 967 "Scan chain $chain: the reorder changed the functional loads from [dict size $loads_before] to [dict size $loads_after]."
+  }
+
   utl::info FLW 963 [format "Scan chain %2d: %5d flops, %4d leaf hops before, %4d after, ends on %s." \
     $chain [llength $ordered] $before $after [[lindex $ordered end] getName]]
 }
