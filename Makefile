@@ -252,6 +252,8 @@ $(FLOW_BUILD)/vt.done: $(STAMPS)/vt.hash
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_plan
 	LLRT_VT_STEP=apply LLRT_ECO_IN=5_4_eco_routed.odb LLRT_ECO_OUT=5_route.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
+	LLRT_VT_STEP=hold LLRT_ECO_OUT=5_route.odb LLRT_ECO_SPEF=5_5_vt.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_hold
 	touch $@
 
 # Final database, netlist, parasitics and GDS

@@ -177,6 +177,7 @@ proc split_clock_net { net_name } {
     set name "clock_split_$::clock_splits"
     incr ::clock_splits
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+    $buffer setSourceType TIMING
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
     set sx 0.0
@@ -292,6 +293,16 @@ if { $step eq "hold" } {
   unset_case_analysis [get_ports test_mode]
   repair_design -verbose
   set_case_analysis 0 [get_ports test_mode]
+  # Hold at the slow corner
+  # The SRAM read paths carry the views' 10% derate, and 20 of them missed
+  # hold at SS by up to 1.5 ps while FF passed (runs/015).
+  set guarded [guard_critical_nets $critical_file $hold_margin]
+  if { [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose } message] } {
+    utl::warn FLW 952 "Hold repair stopped: $message"
+  }
+  foreach net $guarded {
+    unset_dont_touch $net
+  }
   # Setup again, after the hold buffers
   repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap sizeup" -skip_last_gasp -verbose
 } else {

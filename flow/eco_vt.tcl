@@ -42,6 +42,26 @@ if { $step eq "plan" } {
     [sta::worst_slack -max]]
   global_route -start_incremental
   repair_timing -setup -setup_margin 10 -sequence "vt_swap" -skip_last_gasp -verbose
+
+  # Swap the launching flops of the paths that still fail
+  # Every SDF* cell is barred from the repair, so it never swaps a flop. In
+  # run 015 every failing path started at one LVT flop whose clock came 93 ps
+  # late, behind SLVT logic. The fast corner's hold is checked after the
+  # swaps are made.
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if { $start eq "" } {
+      continue
+    }
+    set master [get_property $start ref_name]
+    if { ![regexp {^(SDFH.*)_ASAP7_75t_(L|R)$} $master -> core] } {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    replace_cell $start ${core}_ASAP7_75t_SL
+    utl::info FLW 978 [format "Launching flop %s: %s to %s_ASAP7_75t_SL, on a path at %.1f ps." \
+      [get_full_name $start] $master $core $slack]
+  }
   set out [open $plan w]
   set swapped 0
   foreach inst [$block getInsts] {
@@ -71,7 +91,8 @@ if { $step eq "plan" } {
   set stream [open $plan]
   set swapped 0
   while { [gets $stream line] >= 0 } {
-    lassign $line name master_name
+    # Split the line as text: a name keeps the backslashes of its brackets
+    lassign [split $line " "] name master_name
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if { $inst eq "NULL" || $master eq "NULL" } {
@@ -96,6 +117,37 @@ if { $step eq "plan" } {
   }
   utl::info FLW 989 "Swapped $swapped cells; the wires of all $wires routed nets stand."
   write_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
+} elseif { $step eq "hold" } {
+  # Check hold at the fast corner on the swapped database
+  # The swaps judged setup at the slow corner alone, and a faster flop or
+  # gate takes hold slack at every corner.
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(LLRT_SDC_FILE)
+  read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
+  set stream [open $plan]
+  set worst ""
+  while { [gets $stream line] >= 0 } {
+    set outputs [get_pins -of_objects [get_cells [lindex [split $line " "] 0]] -filter "direction == output"]
+    foreach path_end [find_timing_paths -path_delay min -through $outputs -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if { $worst eq "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  close $stream
+  if { $worst eq "" } {
+    utl::info FLW 969 "Threshold-swap ECO: no swap to check at the fast corner."
+  } elseif { $worst < 0 } {
+    utl::error FLW 968 [format "Threshold-swap ECO: hold from the swapped cells is %.1f ps at the fast corner." $worst]
+  } else {
+    utl::info FLW 969 [format "Threshold-swap ECO: hold from the swapped cells is at least %.1f ps at the fast corner." $worst]
+  }
 } else {
   utl::error FLW 979 "Unknown threshold-swap step $step."
 }
