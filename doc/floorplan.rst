@@ -220,6 +220,14 @@ nearest-neighbour walk. In the band order, each ``core_clk`` chain hopped
 between leaf nets about 1,000 times, and in run 013 the hops onto a later
 leaf took 3,825 of the ECO's hold buffers in ``func``.
 
+A chain's new last flop takes over ``scan_out`` through the buffer that
+drives the port alone, or else the port itself, never through a buffer that
+also carries the old last flop's functional loads. In run 015 such a buffer
+was moved, and two registers took another flop's data
+(:doc:`../runs/015-full-signoff`). The script therefore records which flop
+drives each functional load through buffers before it stitches a chain, and
+stops if any load has another driver after.
+
 ==========  ===========  ===============
 chains      domain       flops a chain
 ==========  ===========  ===============
@@ -252,7 +260,8 @@ buffers (:doc:`../runs/013-new-outline`). The trunk is built instead:
 
 * A BUFx24 root sits at the pin, and a BUFx12f beside it drives the
   ``cfg_clk`` divider and the test-mode gate, so that ``cfg_clk`` no longer
-  carries a ``core_clk`` branch.
+  carries a ``core_clk`` branch. The divider's tie cells move with it, since
+  a tie left 290 um away broke the slew limit in run 015.
 * Each clock gate whose registers spread widely is copied, one copy for up
   to 256 registers within about 45 um, and placed at the middle of them.
 * The ``core_clk`` registers are grouped into 20 hubs. Each hub is a BUFx24
@@ -357,7 +366,9 @@ loaded: ``flow/eco_extract.tcl`` extracts the routed parasitics, and
    sizing, 10 ps of margin) and lists every input pin under 50 ps of setup
    slack there;
 #. sizes up clock buffers whose register, gate or memory clock pins see
-   more than 55 ps at the typical corner, against the limit of 60 ps;
+   more than 55 ps at the typical corner, against the limit of 60 ps, and
+   splits a net that stays over it into a far and a near group, each behind
+   a BUFx12f that is marked as a tree buffer as the builder's are;
 #. repairs hold in ``func`` and then in ``shift`` at the fast corner (10 ps
    of margin, at most 10% more cells), keeping the buffers off the nets of
    listed pins that also miss hold, since a session at the fast corner
@@ -394,9 +405,18 @@ thresholds on the paths that the route left under 10 ps of setup slack at
 the slow corner. ``flow/eco_vt.tcl`` finds the swaps with
 ``repair_timing`` in one session and makes them with ``swapMaster`` in a
 second, since the repair's own edits drop the wires of the nets on each
-swapped cell. A swap keeps the footprint and the pins, so no net is routed
-again, and the script fails if any wire is lost. ``LLRT_ECO=0`` passes the
-filled routed database on unchanged.
+swapped cell. The repair never swaps a scan flop, because every ``SDF*``
+cell is on the do-not-use list, so the script then swaps the launching flop
+of each path that still fails to SLVT. A third session checks hold from
+every swapped cell at the fast corner and fails below zero. A swap keeps
+the footprint and the pins, so no net is routed again, and the script fails
+if any wire is lost. ``LLRT_ECO=0`` passes the filled routed database on
+unchanged.
+
+The recheck session at the slow corner also repairs hold there, with the
+same 10 ps margin. The SRAM read paths carry the views' 10% derate, and in
+run 015 twenty of them missed hold at SS by up to 1.5 ps while the fast
+corner passed.
 
 Both corners are loaded in the flow's sessions before the ECO, and there
 the latency of ``cfg_clk`` up to its divider takes the slow corner's delays

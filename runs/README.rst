@@ -23,6 +23,7 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 012  :doc:`012-eco-guards`          GDS           +4.5    0.0     +2.2  0         2    16,683 um2
 013  :doc:`013-new-outline`          ECO repair    -23.0   -0.4    +10   0         0    n/a
 014  :doc:`014-leaf-order`           ECO repair    -4.4    n/a     +10   0         0    n/a
+015  :doc:`015-full-signoff`         sign-off      -5.0    -0.02   -81   0         0    n/a
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
@@ -52,5 +53,9 @@ ECO repair's own estimate on the routed parasitics (setup at SS after the
 last session, hold at FF after the hold sessions), and its DRC count is
 sign-off's routing checker on the routed database before the ECO. Run
 014's figures are its ECO repair's own estimate in the same way, and its
-DRC count is the detailed router's on the main route. Overflow from run
-006 on is the global router's, before that the global placer's.
+DRC count is the detailed router's on the main route. Run 015's figures
+are from its full ``signoff run``: setup in ``func`` at SS (TNS -15.8 ps
+over 9 endpoints), hold the worst of both modes and every corner
+(``scan_in[15]`` in ``shift`` at SS), and its DRC count is sign-off's
+routing and DRC checks. Overflow from run 006 on is the global router's,
+before that the global placer's.

@@ -9,55 +9,60 @@ failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
 `fakeregfile_128x64` window descriptor arrays, in an L-shaped outline around
 the PHY.
 
-![placement of run 013, cells coloured by unit, macros outlined](runs/013-placement.png)
+![final placement of run 015, cells coloured by unit, macros outlined](runs/015-placement.png)
 
-The design is not signed off. Run 012 (`runs/012-eco-guards.rst`) is the
-last run that went through the whole flow and `signoff run`: `SIGNOFF
-OPEN`, 27 checks passed, with setup and hold met in both modes, at the old
-outline. Run 013 (`runs/013-new-outline.rst`) rebuilt the block at the
-corrected 363.96 x 256.23 um outline and passed `signoff`'s routing, power
-and IR checks on its routed database. Run 014 (`runs/014-leaf-order.rst`)
-rebuilds it from synthesis in an empty build folder with the fix of review
-finding C6, the designed `core_clk` trunk, scan chains ordered by clock
-leaf, a setup repair at global route and a locked, incremental ECO. Its
-figures below come from the stage that they name; its ECO, final database
-and full sign-off are recorded in the run's record as far as they have run.
-The misses stand in `signoff/pending` with their figures and causes.
+The design is not signed off. Run 015 (`runs/015-full-signoff.rst`) rebuilt
+the block from synthesis in an empty build folder and took it through the
+ECO, the final database and `make signoff RECORD=1`: `SIGNOFF FAIL`, 20
+checks passed. Routing, DRC, LVS, the grid, crossings, the bench, coverage,
+mutants and the outline goals pass. Its scan reorder after the clock tree
+gave two registers of frame buffer B another flop's data, so the
+equivalence, RTL, gate simulation, power and IR checks fail. That is fixed
+at the clock tree stage, together with a tie cell that broke the slew limit,
+and the ECO now also swaps failing launch flops and repairs hold at SS. None
+of those changes has been through a full run yet. The routed view of run
+015 is `runs/015-routed.png`. Release 1.0 has not been made, because it
+waits for a signed-off database.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
 views, and the specification's uncertainty; hold also at FF. Every figure
-that rests on the SRAM views is an estimate.
+that rests on the SRAM views is an estimate. Sign-off figures are from run
+015's `signoff run` at commit 721fb7f, on the database built from the stage
+inputs of commit bea875e.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | bench run `test=capacity`, commit 2014ebe |
-| setup at 941 ps, both modes | clean | -4.4 ps in `func` after the ECO's repair, in its estimate on the routed parasitics (global route after its setup repair: -24.5 ps); run 012: +4.5 ps at sign-off | run 014, `make eco-repair` |
-| hold, both modes, SS and FF | clean | +10.0 ps in the ECO's estimate, `func` and `shift` at FF, with 1,598 ECO hold buffers (run 013: 9,834); run 012: +2.2 ps at sign-off | run 014, `make eco-repair` |
-| `core_clk` skew, insertion | 80 ps, 350 ps | tree stage, placement parasitics: 78.1 ps, 396.7 ps with the designed trunk (insertion missed; stock tree in run 013: 95.5 ps, 465.9 ps) | run 014, `make report-clocks` on the tree stage's database |
-| `cfg_clk` insertion | 420 ps | tree stage: 366.4 ps (stock tree in run 013: 582.8 ps) | as above |
-| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | tree stage: 131.8 to 144.4 ps, 6.4 to 17.1 ps | run 014, `make report-lanes` on the tree stage's database |
-| lane data pin-to-flop minus insertion spread | 150 ps | tree stage: 15.5 to 37.2 ps | as above |
-| SLVT share of cells | at most 35% | 4.5% placed (run 013); 5.16% final (run 012) | `make report-place`, `make report-cells` |
-| static IR drop per rail | at most 2.5% at SS | VDD 1.66%, VSS 1.79% (worst at B's descriptor array), with the workload's activity; run 012 final: VDD 2.98% (missed) | `signoff run --only routing,ir,power`, run 013 routed database before the ECO |
-| utilization over the L | 52% +- 2 (final) | 50.0% placed (run 014); 56.1% final at the old outline (run 012, missed) | `make check-floorplan`, `make report-cells` |
-| die area | 91,400 to 95,100 um2 | 93,258 um2 (363.96 x 256.23 um) | run 013 outline |
-| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7, no routing marker (run 012's two notch markers are gone) | as above |
-| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized; 90,928 placed with taps, scan and repair | run 014 |
-| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | `signoff --only function`, RTL c619846 with the bench of 0fabc49 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | as above |
+| function of the layout netlist | equal to the RTL | 2 of 23,485 registers differ (`dir_b_buffer.high_data_q[490]`, `low_data_q[490]`), from the scan reorder; fixed in commit 504951a, not yet rebuilt | run 015, sign-off `equiv`, `rtl`, `gatesim` |
+| throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | run 015, sign-off `bench` |
+| setup at 941 ps, both modes | clean | -5.0 ps in `func` at SS, 9 endpoints, all from `dir_b_tracker.hop_vl_q[1]`; `shift` +5.17 ns. The ECO's flop swap gives +2.4 ps on the same database in its own estimate | run 015, sign-off `slack` |
+| hold, both modes, SS and FF | clean | `func` FF +2.0 ps, `func` SS -1.5 ps (20 SRAM read paths); `shift` -58.8 ps at FF and -81.1 ps at SS on `scan_in[15]`, and -12.5 ps output hold on 18 AXI4-Lite outputs at FF | run 015, sign-off `slack` |
+| max slew | 320 ps | 386 ps on the `cfg_clk` divider's set pin (its tie cell 290 um away, fixed in commit 504951a), 25 more pins at FF up to 341 ps | run 015, sign-off `electrical` |
+| `core_clk` skew, insertion | 80 ps, 350 ps | 82.0 ps, 367.9 ps (FF: 73.6 ps, 273.9 ps); insertion missed after three attempts | run 015, `report-clocks` on the final database |
+| `cfg_clk` insertion | 420 ps | 334.9 ps | as above |
+| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 127.1 to 135.1 ps, 10.0 to 17.3 ps; sign-off's port skew reads up to 95.1 ps against 64 ps, cause not found | run 015, `report-lanes`, sign-off `clocks` |
+| lane data pin-to-flop minus insertion spread | 150 ps | 16.6 to 32.8 ps | run 015, `report-lanes` |
+| SLVT share of cells | at most 35% | 6.75% | run 015, `report-cells` |
+| static IR drop per rail | at most 2.5% at SS | not measured in run 015, whose workload fails on its netlist; run 013's routed database before the ECO: VDD 1.66%, VSS 1.79% | run 013, `signoff run --only routing,ir,power` |
+| utilization over the L | 52% +- 2 (final) | 52.21% | run 015, `report-cells` |
+| die area | 91,400 to 95,100 um2 | 93,257 um2 (363.96 x 256.23 um) | run 015, sign-off `goals` |
+| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7; routing and DRC checks pass | run 015, sign-off `routing`, `drc` |
+| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized | run 015, sign-off `size` |
+| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 015, sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109) | run 015, sign-off `mutants` |
+| scan shift, four-state reset | every chain flushes, no X after reset | pass, pass | run 015, `scan-test`, `xstate-test` |
 
 What is closed: the specification, the protocol model check, the RTL with
-the reserved field counters and the AXI4-Lite reset fix (review finding C6),
-the testbench (eleven runs, all passing), coverage and mutants, the
-four-state reset simulation (`tests/xstate`), the constraints of both modes,
-the flow through the ECO's repair at the new outline, and the hand-off scripts
-with their own view check. What is open: the `core_clk` insertion (best
-396.7 ps at the tree stage after three attempts), setup after the ECO
-(-4.4 ps in its estimate), run 014's ECO route, final database and
-sign-off, the timing models of the AXI4-Lite
-outputs, and the weaknesses listed in `doc/verification.rst`.
+the reserved field counters and the AXI4-Lite reset fix, the testbench,
+coverage and mutants, the four-state reset simulation, the constraints of
+both modes, the flow to a routed, DRC-clean final database at the corrected
+outline, and the hand-off scripts with their own view check. What is open:
+the layout netlist's function (fixed, to be rebuilt), setup and hold in
+the table above, one slew miss, the `core_clk` insertion (pending after
+three attempts), the lane port skew that sign-off reads, IR drop on the
+final database, the timing models of the AXI4-Lite outputs and three
+`timebase` bits, and the weaknesses listed in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -77,7 +82,7 @@ KLayout, and `rumur` for the Murphi models (Debian package `rumur`).
 | `make cts`, `make grt`, `make route`, `make eco-repair`, `make eco`, `make vt`, `make finish` | clock trees, global and detailed routing with DRC and antenna clean-up, the ECO's repair sessions and its route (`LLRT_ECO=0` leaves both out), threshold swaps on the routed result, and the final database, netlist, parasitics and GDS |
 | `make handoff` | GDS, LEF, a timing model per mode and corner, netlist, SPEF, SDC and the lane pin order, in `build/handoff` |
 | `make check-views` | holds the hand-off views to each other and to flat timing of the final database (`doc/integration.rst`); `make check-views-broken` shows it failing on damaged views |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run` in full with the project's own checks beside it; misses must stand in `signoff/pending`, and `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run` in full with the hand-off views and the project's own checks built and run beside it; misses must stand in `signoff/pending`, and `RECORD=1` renews `runs/signoff.csv` |
 | `make reports` | the per-lane, clock and cell reports (`doc/reports.rst`) |
 | `make -C tests/scan`, `make -C tests/xstate` | the scan shift simulation and the four-state reset simulation |
 
