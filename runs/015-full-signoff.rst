@@ -122,29 +122,29 @@ sdc and goals passed. The run renewed ``runs/signoff.csv``, and
 
 The own checks on the same database, beside the command:
 
-================  ======  ===================================================
-check             result  figures
-================  ======  ===================================================
-``report-cells``  pass    utilization 52.21% of the L (52 +- 2), SLVT 6.75%
-``report-lanes``  fail    insertion 127.1 to 135.1 ps at SS, 82.5 to 87.7 at
-                          FF, skew 10.0 to 17.3 ps, spread 10.1 to 32.8 ps,
-                          all within their targets. It fails because 22 of
-                          lane a0's flops hang on the two buffers that the ECO
-                          split their leaf with, which carried no tree mark
-                          (now set, commit b47cf92).
-``report-clocks`` fail    ``core_clk`` insertion 367.9 ps and skew 82.0 ps at
-                          SS (350 and 80), 273.9 and 73.6 ps at FF,
-                          ``cfg_clk`` 334.9 ps at SS. Six registers hang on
-                          the split buffers of ``dir_a_tracker.header_gate``,
-                          as above.
-``scan-test``     pass    16 chains flushed through the final netlist
-``xstate-test``   pass
-``check-views``   fail    12 items pass. Port slacks fail on the AXI4-Lite
-                          outputs and ``scan_out[11]`` (the known pessimism)
-                          and on 3 ``timebase`` bits in the slow models,
-                          whose model differs from flat timing by -20.3 ps
-                          (setup) and +17.5 ps (hold)
-================  ======  ===================================================
+=================  ======  ===================================================
+check              result  figures
+=================  ======  ===================================================
+``report-cells``   pass    utilization 52.21% of the L (52 +- 2), SLVT 6.75%
+``report-lanes``   fail    insertion 127.1 to 135.1 ps at SS, 82.5 to 87.7 at
+                           FF, skew 10.0 to 17.3 ps, spread 10.1 to 32.8 ps,
+                           all within their targets. It fails because 22 of
+                           lane a0's flops hang on the two buffers that the ECO
+                           split their leaf with, which carried no tree mark
+                           (now set, commit b47cf92).
+``report-clocks``  fail    ``core_clk`` insertion 367.9 ps and skew 82.0 ps at
+                           SS (350 and 80), 273.9 and 73.6 ps at FF,
+                           ``cfg_clk`` 334.9 ps at SS. Six registers hang on
+                           the split buffers of ``dir_a_tracker.header_gate``,
+                           as above.
+``scan-test``      pass    16 chains flushed through the final netlist
+``xstate-test``    pass
+``check-views``    fail    12 items pass. Port slacks fail on the AXI4-Lite
+                           outputs and ``scan_out[11]`` (the known pessimism)
+                           and on 3 ``timebase`` bits in the slow models,
+                           whose model differs from flat timing by -20.3 ps
+                           (setup) and +17.5 ps (hold)
+=================  ======  ===================================================
 
 The lane figures of ``report-lanes`` pass, while sign-off's ``clocks``
 check reads up to 95.1 ps of port skew among the same registers, against

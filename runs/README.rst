@@ -20,10 +20,10 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 009  :doc:`009-clock-gate-split`     clock tree    n/a     n/a     n/a   n/a       n/a  n/a
 010  :doc:`010-first-signoff`        sign-off      -45.4   -14.7   -593  0         0    15,879 um2
 011  :doc:`011-test-clocks-and-eco`  GDS           -37.4   -0.1    -0.6  0         1    16,335 um2
-012  :doc:`012-eco-guards`          GDS           +4.5    0.0     +2.2  0         2    16,683 um2
+012  :doc:`012-eco-guards`           GDS           +4.5    0.0     +2.2  0         2    16,683 um2
 013  :doc:`013-new-outline`          ECO repair    -23.0   -0.4    +10   0         0    n/a
 014  :doc:`014-leaf-order`           ECO repair    -4.4    n/a     +10   0         0    n/a
-015  :doc:`015-full-signoff`         sign-off      -5.0    -0.02   -81   0         0    n/a
+015  :doc:`015-full-signoff`         sign-off      -5.0    -0.02   -81   0         0    16,825 um2
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
