@@ -622,6 +622,12 @@ Not checked
   can reach it. It costs the coverage of four branches (lines 123, 140, 294
   and 326 of ``rtl/llrt_regfile.sv``), and a mutant drawn there would
   survive. The RTL keeps it for now.
+* That scan stitching and the reorder after the clock tree leave the
+  functional logic alone. The scan shift simulation checks the chains only,
+  and in run 015 it passed on a netlist whose reorder had given two
+  registers another flop's data, which sign-off's equivalence check found.
+  ``flow/scan_order.tcl`` now checks every load that a chain's flops reach
+  through buffers, but not past an inverter.
 
 
 Coverage
