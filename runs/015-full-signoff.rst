@@ -242,9 +242,21 @@ Not run
 
 ``power`` and ``ir`` could not run, because their workload fails on this
 netlist, so this run has no IR figure. The changes above reach the clock
-tree stage, so the next run rebuilds from there. That rebuild had not
-reached detailed routing when this record was written, and none of the
-changes has been through sign-off. The ``shift`` hold misses on
+tree stage, so the next run rebuilds from there. That rebuild, at commit
+b47cf92, repeated this run's tree stage (setup -31.0 ps after its repair,
+12,298 hold buffers) but stopped at the global route. The first global
+route had no overflow (951,503 um), and the setup repair after it ran as in
+this run (81 buffers from ``repair_design``, 86 from ``repair_timing``, -52.3
+ps before), but its incremental route then ended in congestion:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 951503 um
+   [INFO FLW-0985] Global route: worst setup slack -52.3 ps before the repair.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion map of that route was not written, and the cause was not
+looked for. None of the changes has been through sign-off. The ``shift`` hold misses on
 ``scan_in[15]`` and the AXI4-Lite outputs, the 25 slow pins at FF, the
 lane port skew that sign-off reads and the ``timebase`` model differences
 have no fix yet.
