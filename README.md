@@ -20,7 +20,9 @@ gave two registers of frame buffer B another flop's data, so the
 equivalence, RTL, gate simulation, power and IR checks fail. That is fixed
 at the clock tree stage, together with a tie cell that broke the slew limit,
 and the ECO now also swaps failing launch flops and repairs hold at SS. None
-of those changes has been through a full run yet. The routed view of run
+of those changes has been through a full run yet, and the rebuild with
+them stopped at the global route on congestion (GRT-0116) after its setup
+repair. The routed view of run
 015 is `runs/015-routed.png`. Release 1.0 has not been made, because it
 waits for a signed-off database.
 
