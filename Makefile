@@ -175,14 +175,15 @@ $(FLOW_BUILD)/route.done: $(STAMPS)/route.hash
 # ECO on the routed database for the last violations, in two stages. The
 # repair: the routed parasitics extracted in a session of their own, then
 # setup repaired in func at the slow corner, clock leaf slew at the typical
-# corner, hold in func and in shift at the fast corner, the test_mode nets
-# and setup again at the slow corner, each in a session of its own. Each
+# corner, hold in func and in shift at the fast corner, hold in shift at the
+# slow corner, the test_mode nets and setup again at the slow corner, each in
+# a session of its own. Each
 # session routes its changed nets globally. The route: the nets that the
 # repair opened routed in detail, clean-up and fill. LLRT_ECO=0 passes the
 # filled routed database on unchanged.
 LLRT_ECO ?= 1
 ECO_REPAIR_INPUTS = $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(SDC_INPUT) constraints/llrt_shift.sdc \
-	flow/config.mk flow/eco_extract.tcl flow/eco.tcl
+	flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/liberty.tcl
 $(eval $(call stamp,eco_repair,$(ECO_REPAIR_INPUTS),$(FLOW_BUILD)/route.done, eco=$(LLRT_ECO)))
 ECO_RUN = LLRT_ECO_SPEF=5_4_eco.spef LLRT_SHIFT_SDC=$(CURDIR)/constraints/llrt_shift.sdc \
 	LLRT_ECO_CRITICAL=5_4_eco_critical.txt
@@ -204,7 +205,8 @@ else
 	$(call eco_step,clock,func,typical,5_4_eco_setup.odb,5_4_eco_clock.odb)
 	$(call eco_step,hold,func,fast,5_4_eco_clock.odb,5_4_eco_hold.odb)
 	$(call eco_step,hold,shift,fast,5_4_eco_hold.odb,5_4_eco_shift.odb)
-	$(call eco_step,recheck,func,slow,5_4_eco_shift.odb,5_4_eco_recheck.odb)
+	$(call eco_step,hold,shift,slow,5_4_eco_shift.odb,5_4_eco_shift_slow.odb)
+	$(call eco_step,recheck,func,slow,5_4_eco_shift_slow.odb,5_4_eco_recheck.odb)
 endif
 	touch $@
 
@@ -240,7 +242,8 @@ endif
 # The ECO's fresh route takes a few picoseconds of setup from paths that its
 # repair left just above the margin. A swap keeps each footprint, so no net
 # is routed again.
-VT_INPUTS = $(RESULTS)/5_4_eco_routed.odb $(SDC_INPUT) flow/config.mk flow/eco_extract.tcl flow/eco_vt.tcl
+VT_INPUTS = $(RESULTS)/5_4_eco_routed.odb $(SDC_INPUT) flow/config.mk flow/eco_extract.tcl flow/eco_vt.tcl \
+	flow/liberty.tcl
 $(eval $(call stamp,vt,$(VT_INPUTS),$(FLOW_BUILD)/eco.done))
 
 vt: $(FLOW_BUILD)/vt.done

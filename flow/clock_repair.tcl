@@ -471,6 +471,103 @@ while { 1 } {
 }
 utl::info FLW 929 "Added $added delay buffers ahead of cfg_clk_out."
 
+# Raise the lane FIFO clock gates toward the lane tree roots
+# The builder hangs each FIFO entry gate on a leaf of its lane tree, beside
+# the capture flops, and gives the gate a tree of its own below, so the entry
+# registers ended about 90 ps after the capture flops at SS. Sign-off holds
+# the capture flops to the lane clock's mean arrival over all its registers,
+# most of which are entry registers (port skew 95 ps against 64, runs/015).
+# Feed each gate from the lane tree net that brings its registers' mean
+# closest to the capture flops' mean, by the driver's arrival and 20 ps for
+# each 50 um feed buffer.
+set lane_ports {lclk_a0 lclk_a1 lclk_b0 lclk_b1}
+set um [$block getDbUnitsPerMicron]
+set gates_moved 0
+foreach mux_name $::llrt_clock_muxes {
+  set mux [$block findInst $mux_name]
+  set lane ""
+  foreach iterm [$mux getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if { [$bterm getName] in $lane_ports } {
+          set lane [$bterm getName]
+        }
+      }
+    }
+  }
+  if { $lane eq "" } {
+    continue
+  }
+  set root [[$mux findITerm Y] getNet]
+  set capture_pins [flop_pins $root]
+  if { [llength $capture_pins] == 0 } {
+    utl::error FLW 800 "No flops found on the $lane tree below $mux_name."
+  }
+  set capture_sum 0.0
+  foreach iterm $capture_pins {
+    set capture_sum [expr { $capture_sum + [get_property [dict get $::timing_pin $iterm] arrival_max_rise] }]
+  }
+  set capture_mean [expr { $capture_sum / [llength $capture_pins] }]
+  set lane_nets {}
+  set gates {}
+  foreach entry [tree_nets $root] {
+    set net [lindex $entry 1]
+    lappend lane_nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        lappend gates $iterm
+      }
+    }
+  }
+  set mean_before [flop_mean $root max]
+  foreach gate_clock $gates {
+    set gate [$gate_clock getInst]
+    set old_net [$gate_clock getNet]
+    set gated_mean [flop_mean [[$gate findITerm GCLK] getNet] max]
+    set pin_arrival [get_property [dict get $::timing_pin $gate_clock] arrival_max_rise]
+    lassign [$gate_clock getAvgXY] ok x y
+    set best $old_net
+    set best_estimate $gated_mean
+    set best_error [expr { abs($gated_mean - $capture_mean) }]
+    foreach net $lane_nets {
+      set arrival [driver_arrival $net max]
+      if { $arrival eq "" } {
+        continue
+      }
+      lassign [driver_xy $net] net_x net_y
+      set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($um) }]
+      set parts [expr { max(1, int(ceil($distance / $::llrt_feed_limit))) }]
+      set estimate [expr { $gated_mean - $pin_arrival + $arrival + 20.0 * ($parts - 1) }]
+      if { abs($estimate - $capture_mean) < $best_error - 5.0 } {
+        set best $net
+        set best_estimate $estimate
+        set best_error [expr { abs($estimate - $capture_mean) }]
+      }
+    }
+    if { $best eq $old_net } {
+      continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect $best
+    shorten_feed $gate_clock
+    incr gates_moved
+    utl::info FLW 801 [format "%s: %s feeds from %s, registers %.1f ps against the capture flops' %.1f ps by estimate." \
+      $lane [$gate getName] [$best getName] $best_estimate $capture_mean]
+
+    # Take out a leaf buffer left without loads
+    set driver [net_driver $old_net]
+    if { [llength [$old_net getITerms]] == 1 && $driver ne "" && [is_clock_buffer $driver] } {
+      set lane_nets [lsearch -all -inline -not -exact $lane_nets $old_net]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 802 [format "%s: capture flops' mean %.1f ps, all registers' mean %.1f ps before and %.1f ps after." \
+    $lane $capture_mean $mean_before [flop_mean $root max]]
+}
+utl::info FLW 803 "Fed $gates_moved lane FIFO clock gates from upper tree nets."
+
 # Balance the test-mode clock branch by hand
 # In test mode the lane clock muxes and the cfg_clk mux pass core_clk from a
 # gate that test_mode enables. The builder balanced that gate's input with a

@@ -12,9 +12,8 @@ if { $corner eq "fast" } {
 } else {
   set libs $::env(SLOW_LIB_FILES)
 }
-foreach lib $libs {
-  read_liberty $lib
-}
+source $::env(FLOW_DIR)/liberty.tcl
+llrt_read_liberty $libs
 read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_IN)
 
 # Note each cell's master, to tell new and resized cells from the rest
@@ -26,7 +25,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 set mode $::env(LLRT_ECO_MODE)
 
-# Read the mode's constraints
+# Read the parasitics, then the mode's constraints
+# The port budgets count from the register whose clock arrives at the mean,
+# and the constraints find it as they are read. Read ahead of the parasitics,
+# they took a register about 70 ps later than sign-off's, and the shift
+# session passed scan_in[15] at +10 ps of hold where sign-off read -58.8 ps
+# (runs/015). Sign-off reads the parasitics first.
+read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
+
 # Shift is repaired as sign-off times it, with scan_en held high, so that
 # only the shift paths and the ports get hold buffers.
 if { $mode eq "shift" } {
@@ -36,7 +42,6 @@ if { $mode eq "shift" } {
   read_sdc $::env(LLRT_SDC_FILE)
 }
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
 
 # Margins
 # The fresh route after the repair took 5.6 ps of hold from a port input
@@ -52,7 +57,7 @@ proc worst { } {
   if { $::step eq "clock" } {
     return [expr { $::clock_slew_target - [lindex [worst_clock_slew] 0] }]
   }
-  if { $::corner eq "fast" } {
+  if { $::corner eq "fast" || $::step eq "hold" } {
     return [sta::worst_slack -min]
   }
   return [sta::worst_slack -max]
@@ -197,7 +202,7 @@ proc split_clock_net { net_name } {
   }
 }
 set step $::env(LLRT_ECO_STEP)
-set check [expr { $corner eq "fast" ? "hold" : "setup" }]
+set check [expr { $corner eq "fast" || $step eq "hold" ? "hold" : "setup" }]
 if { $step eq "clock" } {
   set check "clock slew"
 }

@@ -24,15 +24,14 @@ proc core_name { master } {
 
 if { $step eq "plan" } {
   # Find the swaps at the slow corner
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
-  }
+  source $::env(FLOW_DIR)/liberty.tcl
+  llrt_read_liberty $::env(SLOW_LIB_FILES)
   read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_IN)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set ::clock_tree_built 1
+  read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
   read_sdc $::env(LLRT_SDC_FILE)
   set_dont_use $::env(DONT_USE_CELLS)
-  read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -121,14 +120,13 @@ if { $step eq "plan" } {
   # Check hold at the fast corner on the swapped database
   # The swaps judged setup at the slow corner alone, and a faster flop or
   # gate takes hold slack at every corner.
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty $lib
-  }
+  source $::env(FLOW_DIR)/liberty.tcl
+  llrt_read_liberty $::env(FAST_LIB_FILES)
   read_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set ::clock_tree_built 1
-  read_sdc $::env(LLRT_SDC_FILE)
   read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
+  read_sdc $::env(LLRT_SDC_FILE)
   set stream [open $plan]
   set worst ""
   while { [gets $stream line] >= 0 } {

@@ -18,7 +18,15 @@ repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+
+# Route every net again
+# The incremental route reroutes only the nets that the repair opened, and
+# after the repair of the rebuild at the end of runs/015 it ended on
+# congestion (GRT-0116) that it could not move off its neighbours. The full
+# route takes under a minute here and settles the overflow with every net.
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt -verbose
+write_guides $::env(RESULTS_DIR)/route.guide
 global_connect
 estimate_parasitics -global_routing
 utl::info FLW 986 [format "Global route: worst setup slack %.1f ps after the repair." [sta::worst_slack -max]]
