@@ -273,6 +273,13 @@ proc guard_critical_nets { file margin } {
 # inputs (runs/007).
 global_route -start_incremental
 if { $step eq "hold" } {
+  # Slew at the fast corner
+  # The 103 loads of one enable net, driven by a BUFx24 across dir_a's
+  # aligner queue, reached up to 341 ps of slew at FF against 320 ps, while
+  # the slow corner's repair saw them within the limit (runs/015).
+  if { $corner eq "fast" && $mode eq "func" } {
+    repair_design -verbose
+  }
   set guarded [guard_critical_nets $critical_file $hold_margin]
   # Keep the buffers placed when the repair reaches its bound (RSZ-0060)
   if { [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose } message] } {

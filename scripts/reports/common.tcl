@@ -169,10 +169,6 @@ proc report::read_timing { script } {
   # Drop the warning that the lane clocks share no period with core_clk,
   # since they are asynchronous to it by design.
   suppress_message STA 1010
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  puts "$script: $sdc in mode $::env(SIGNOFF_MODE), clocks propagated"
-
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set spef [setting REPORT_SPEF]
   if { $spef ne "" } {
@@ -180,15 +176,25 @@ proc report::read_timing { script } {
       fail "REPORT_SPEF $spef does not exist"
       finish $script
     }
+
+    # Read the parasitics ahead of the constraints, as sign-off does, because
+    # the port budgets count from the register nearest the mean clock
+    # arrival, found as the constraints are read.
     read_spef $spef
     puts "$script: parasitics from $spef"
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
   } else {
     # Estimate clock wires on M5, as the flow does for its trees, because
-    # the platform's clock default of 51 ohm/um is far above M5's.
+    # the platform's clock default of 51 ohm/um is far above M5's. The
+    # clock wires are known once the constraints are read.
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     puts "$script: note: no SPEF given, parasitics estimated from placement (clock wires as M5)"
   }
+  puts "$script: $sdc in mode $::env(SIGNOFF_MODE), clocks propagated"
 }
 
 # Return the time of a clock's edge in ps

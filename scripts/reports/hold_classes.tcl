@@ -33,12 +33,13 @@ if { $mode eq "shift" } {
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 suppress_message STA 1010
-read_sdc [report::require_file REPORT_SDC]
 
 # Drop the warnings on the nets that the earlier sessions split, since the
 # hold sessions read the routed database's parasitics unchanged as well.
+# The parasitics go ahead of the constraints, as sign-off reads them.
 suppress_message STA 1651
 read_spef [report::setting REPORT_SPEF]
+read_sdc [report::require_file REPORT_SDC]
 puts "hold_classes: $mode mode at ff, parasitics from [report::setting REPORT_SPEF]"
 puts [format "hold_classes: worst hold slack %.1f ps, margin %s ps" [sta::worst_slack -min] $margin]
 
