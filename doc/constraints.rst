@@ -120,10 +120,21 @@ both modes hold it.
 tester's 4.0 ns input delay, and holds it at 1 only when ``SIGNOFF_MODE`` is
 set. The ECO's shift hold session sets it, so that only the shift paths and
 the ports get hold buffers, as sign-off times them. Held at 1, OpenSTA reports
-every functional ``D`` pin as an unconstrained endpoint, and it passes no
-clock edge through a clock gate whose ``SE`` is held at 1, so the registers
-behind the gates are unclocked. The flow's check of that file would then list
-19,249 endpoints (run 002's global placement) and hide a real one among them.
+every functional ``D`` pin as an unconstrained endpoint. The flow's check of
+that file would then list 19,249 endpoints (run 002's global placement) and
+hide a real one among them.
+
+The kit's clock gate views give the ``CLK`` to ``GCLK`` arc the condition
+that ``ENA`` or ``SE`` is high, and OpenSTA passes no clock edge through a
+gate whose ``SE`` is held at 1. Sign-off times the registers behind the
+gates all the same. The ECO and threshold-swap sessions therefore read each
+sequential view from a copy in the build folder without that condition
+(``flow/liberty.tcl``), so that the gated registers are clocked there and
+count in the mean arrival that the port budgets start from. They also read
+the parasitics ahead of the constraints, as sign-off does, because the
+reference register is chosen as the constraints are read. Up to run 015 the
+shift session did neither, and passed ``scan_in[15]`` and 18 AXI4-Lite
+outputs that sign-off failed by up to 58.8 and 12.5 ps at FF.
 Free, every ``SI`` pin and every ``scan_out`` is timed at 10 ns together with
 the ``D`` pins, so an unconstrained scan path still shows up.
 
