@@ -311,20 +311,20 @@ $(HANDOFF)/llrt.spef: $(HANDOFF_INPUT)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_RESULTS)/6_final.spef $@
 
-$(HANDOFF)/llrt.lef: $(HANDOFF_INPUT) scripts/handoff.tcl
+$(HANDOFF)/llrt.lef: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl
 	$(call handoff_view,lef,func,slow)
 
-$(HANDOFF)/llrt_lane_pins.csv: $(HANDOFF_INPUT) scripts/handoff.tcl
+$(HANDOFF)/llrt_lane_pins.csv: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl
 	$(call handoff_view,pins,func,slow)
 
 define handoff_mode
-$(HANDOFF)/llrt_$(1).sdc: $(HANDOFF_INPUT) scripts/handoff.tcl constraints/llrt_$(1).sdc
+$(HANDOFF)/llrt_$(1).sdc: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl constraints/llrt_$(1).sdc
 	$$(call handoff_view,sdc,$(1),slow)
 
-$(HANDOFF)/llrt_$(1)_slow.lib: $(HANDOFF_INPUT) scripts/handoff.tcl constraints/llrt_$(1).sdc
+$(HANDOFF)/llrt_$(1)_slow.lib: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl constraints/llrt_$(1).sdc
 	$$(call handoff_view,lib,$(1),slow)
 
-$(HANDOFF)/llrt_$(1)_fast.lib: $(HANDOFF_INPUT) scripts/handoff.tcl constraints/llrt_$(1).sdc
+$(HANDOFF)/llrt_$(1)_fast.lib: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl constraints/llrt_$(1).sdc
 	$$(call handoff_view,lib,$(1),fast)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))

@@ -7,8 +7,10 @@
 # the mean clock arrival that the port budgets count from. Sign-off times
 # those registers. Each sequential view is read from a copy in the build
 # folder without that condition, and a copy that lost no line stops the run.
-proc llrt_read_liberty { libs } {
-  set folder $::env(OBJECTS_DIR)/liberty
+proc llrt_read_liberty { libs { folder "" } } {
+  if { $folder eq "" } {
+    set folder $::env(OBJECTS_DIR)/liberty
+  }
   file mkdir $folder
   foreach lib $libs {
     if { ![string match *SEQ_* [file tail $lib]] || [string match *SEQ_SRAM_* [file tail $lib]] } {

@@ -94,9 +94,8 @@ if { $step eq "outline" } {
 # Load one corner
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-foreach lib $::env(VIEWS_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] .. flow liberty.tcl]
+llrt_read_liberty $::env(VIEWS_LIBS) $work/liberty
 
 # Time the final database flat, with the mode's constraints as sign-off reads them
 if { $step eq "flat" } {

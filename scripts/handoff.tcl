@@ -5,9 +5,8 @@ set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_OUT)
 set work $::env(HANDOFF_WORK)
 file mkdir $out $work
-foreach lib $::env(HANDOFF_LIBS) {
-  read_liberty $lib
-}
+source [file join [file dirname [info script]] .. flow liberty.tcl]
+llrt_read_liberty $::env(HANDOFF_LIBS) $work/liberty
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
