@@ -15,7 +15,12 @@ estimate_parasitics -global_routing
 utl::info FLW 985 [format "Global route: worst setup slack %.1f ps before the repair." [sta::worst_slack -max]]
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Keep the buffers that the tree stage placed
+# In the rebuild after the lane gate change the repair undid a buffer
+# removal at its 141st step, and the incremental router's edge usage then
+# wrapped below zero (GRT-0228, usage 65535 on one edge).
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
