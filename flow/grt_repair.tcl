@@ -23,14 +23,29 @@ repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
 
-# Route every net again
+# Route every net again on congestion
 # The incremental route reroutes only the nets that the repair opened, and
-# after the repair of the rebuild at the end of runs/015 it ended on
-# congestion (GRT-0116) that it could not move off its neighbours. The full
-# route takes under a minute here and settles the overflow with every net.
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt -verbose
+# in the rebuild at the end of runs/015 it ended on congestion (GRT-0116)
+# that it could not move off its neighbours. The full route then settles it
+# with every net, and a second repair and incremental route follow, which
+# must end clean. The full route is not run otherwise, because in runs/016
+# it took another 15 ps of setup from the repaired paths.
+if { [catch { global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt } message] } {
+  if { ![string match *GRT-0116* $message] } {
+    error $message
+  }
+  utl::warn FLW 806 "The incremental route after the repair left congestion: routing every net again."
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt -verbose
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair.rpt
+} else {
+  utl::info FLW 807 "The incremental route after the repair left no congestion."
+}
 write_guides $::env(RESULTS_DIR)/route.guide
 global_connect
 estimate_parasitics -global_routing
