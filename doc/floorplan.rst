@@ -307,7 +307,7 @@ test-mode gate on the     the builder hung it on a register-tree leaf behind
 side net, its delay       19 delay buffers, which clocked the shift-mode lane
 chain taken out           and ``cfg_clk`` registers at about 985 ps
 lane FIFO entry gates     the builder hung each on a lane tree leaf, which
-fed from an upper lane    put the entry registers about 90 ps after the
+fed from an upper lane    put the entry registers 113 to 127 ps after the
 tree net                  capture flops at SS; sign-off holds the capture
                           flops to 64 ps from the mean of all the lane's
                           registers, four fifths of which are entry registers

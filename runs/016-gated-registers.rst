@@ -1,0 +1,126 @@
+Gated registers in shift and the lane gates' feed
+=================================================
+
+Run 016 rebuilds the block from run 015's placement, with the fixes of
+commits 504951a and b47cf92 (scan reorder tail, divider tie cells, launch
+flop swaps, hold at SS), and with the causes of three of run 015's sign-off
+misses found and fixed at the clock tree stage and in the ECO. Every stage
+ran at eight threads in its own checkout and build folder.
+
+Causes found
+------------
+
+Shift hold on ``scan_in[15]`` and output hold on the AXI4-Lite outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's clock gate views condition the ``CLK`` to ``GCLK`` arc on ``ENA``
+or ``SE``. In ``shift`` mode ``scan_en`` holds every gate's ``SE`` at 1, and
+OpenSTA then passes no edge through the gate, so the flow's shift session
+left every register behind a clock gate unclocked. Sign-off times them.
+Those registers were also missing from the mean clock arrival that the port
+budgets count from, and the session read the constraints before the
+parasitics, so it took another reference register than sign-off did.
+
+A session on run 015's final database with sign-off's FF parasitics,
+reading the sequential views without the condition (``flow/liberty.tcl``)
+and the parasitics ahead of the constraints, gives sign-off's figures to the
+hundredth of a picosecond, where the old order and views read both paths as
+met:
+
+=========================================  ===========  ==========  =========
+path, ``shift`` at FF                      old session  new session  sign-off
+=========================================  ===========  ==========  =========
+``scan_in[15]`` to its lane FIFO register  no path      -58.82 ps   -58.82 ps
+``s_axi_arready`` output hold              +11.57 ps    -12.47 ps   -12.47 ps
+=========================================  ===========  ==========  =========
+
+The ECO sessions, the threshold swaps, the hand-off views and their check now
+read the sequential views in that way and the parasitics first, and the ECO
+repairs ``shift`` hold at SS as well as at FF.
+
+Lane port skew
+~~~~~~~~~~~~~~
+
+Sign-off holds each lane's port registers within 64 ps of the mean arrival
+over all the lane clock's registers. The tree builder hung each FIFO entry
+gate on a leaf of the lane tree and built a tree below it, so the 1,056
+entry registers of a lane came 113 to 127 ps after its 280 ungated flops by
+the tree stage's estimate at SS, and the mean sat among them. ``report-lanes`` measures the capture flops alone,
+which is why it read 10 to 17 ps where sign-off read 95 ps.
+``flow/clock_repair.tcl`` now feeds each entry gate from the lane tree net
+that brings its registers' mean nearest the capture flops' mean:
+
+.. code-block:: text
+
+   [INFO FLW-0802] lclk_a0: capture flops' mean 133.7 ps, all registers' mean 234.0 ps before and 174.4 ps after.
+   [INFO FLW-0802] lclk_a1: capture flops' mean 125.6 ps, all registers' mean 218.2 ps before and 167.8 ps after.
+   [INFO FLW-0802] lclk_b0: capture flops' mean 133.7 ps, all registers' mean 223.2 ps before and 170.6 ps after.
+   [INFO FLW-0802] lclk_b1: capture flops' mean 128.0 ps, all registers' mean 226.4 ps before and 167.5 ps after.
+   [INFO FLW-0803] Fed 16 lane FIFO clock gates from upper tree nets.
+
+These are SS estimates on placement parasitics. Every gate took the first
+tree net below the lane clock mux, and the entry registers still arrive
+47 to 53 ps after the ungated flops. The capture to entry paths lost most of
+their clock lead, and the tree stage's hold repair fell from 12,298 buffers
+to 7,083:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 7083 hold buffers.
+
+Slew at FF
+~~~~~~~~~~
+
+The 25 pins over the slew limit at FF are AND3 inputs on one enable net of
+103 loads across dir_a's aligner queue, driven by a BUFx24. The slow
+corner's repair passed them. The ECO's ``func`` hold session at FF now runs
+``repair_design`` first.
+
+Global route
+------------
+
+The first rebuild with the reorder fixes stopped in the incremental route
+after the setup repair on congestion (GRT-0116), since that route may
+reroute only the nets that the repair opened. A full global route with its
+congestion iterations takes under a minute on this block, so it was made to
+follow every repair. In the third attempt the incremental route ended clean,
+and the full route after it took 15 ps from the repaired paths:
+
+.. code-block:: text
+
+       final |       0 |     554 |      109 |      5 |   158 |    +0.0% |  -29.583 | ...
+   [INFO FLW-0986] Global route: worst setup slack -44.3 ps after the repair.
+
+That run was stopped in its detailed route. The full route now follows only
+when the incremental route ends on congestion, and a second repair and
+incremental route, which must end clean, follow it. That branch has not
+run yet.
+
+The second attempt, with the lane gates fed from above, stopped inside the
+setup repair, at the step after the repair undid one of its own buffer
+removals:
+
+.. code-block:: text
+
+        140* |       3 |      16 |        8 |      0 |    20 |    +0.0% |  -29.829 | ...
+        141* |       2 |      10 |        8 |      0 |    19 |    +0.0% |  -29.392 | ...
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (409, 185) usage=65535 limit=3300
+
+A usage of 65535 is a 16-bit count taken below zero. The repair at global
+route now keeps every buffer (``-skip_buffer_removal``).
+
+A read of the change from the requirements and the plan alone found no
+timing fault in the gate enables, the capture to entry paths, the capture
+skew or the clock slew. It found these weaknesses, which stand:
+
+* The capture mean in ``FLW-0802`` is taken before the gates move, while the
+  moved gates load the net above every capture flop, so the printed gap is
+  an estimate against the old capture arrival. The message also compares
+  means, where sign-off judges the earliest port register.
+* A leaf buffer that still drives one of the builder's dummy loads after its
+  gate moved is kept, and a parent buffer left without loads is not
+  removed.
+* The entry registers' own mean is about 178 to 185 ps at SS. The lane
+  insertion target of 180 ps is read at the capture flops, as
+  ``report-lanes`` measures it. Read over every register of a lane clock it
+  would be missed.
