@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. A second review added the cases S1 to S4, and
-the cases C1 to C6 were found in later work on the RTL, bench and flow. Each
+the cases C1 to C8 were found in later work on the RTL, bench and flow. Each
 row gives the failing case, its severity, the fix now in the specification or
 the reason for none, and the test or run that covers it. Run names are those
 of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
@@ -209,3 +209,31 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
      - bench run ``test=resets``, whose two core resets with transfers open
        fail on the RTL from before the fix, and the reset checks of every
        run
+   * - C7
+     - In ``shift`` mode every clock gate's ``SE`` is held at 1, and the
+       kit's gate views pass a clock edge only with ``ENA`` or ``SE`` high
+       as a condition, so OpenSTA left the gated registers unclocked in the
+       flow's shift session, while sign-off times them. The session also
+       read the constraints before the parasitics and took another
+       reference register for the port budgets. It passed ``scan_in[15]``
+       and 18 AXI4-Lite outputs that sign-off failed by 58.8 and 12.5 ps
+       at FF (run 015).
+     - high
+     - The ECO, threshold-swap and hand-off sessions read the sequential
+       views from copies without the condition (``flow/liberty.tcl``) and
+       the parasitics first. On run 015's database the session then gives
+       sign-off's slacks exactly. Shift hold is also repaired at SS.
+     - :doc:`../runs/016-gated-registers`, its sign-off ``slack`` item
+   * - C8
+     - The tree builder hung each lane FIFO entry gate on a leaf of the
+       lane tree, so the entry registers, four fifths of a lane clock's
+       registers, came after the capture flops by more than the 64 ps that
+       sign-off allows a port register from the clock's mean arrival
+       (95.1 ps in run 015). The own lane report measured the capture flops
+       alone and passed.
+     - high
+     - ``flow/clock_repair.tcl`` feeds each entry gate from the lane tree
+       net that brings its registers' mean nearest the capture flops'. At
+       the tree stage the gap fell from 113 to 127 ps to 47 to 53 ps, and
+       the hold buffers of the stage from 12,298 to 7,083.
+     - :doc:`../runs/016-gated-registers`, its sign-off ``clocks`` item
