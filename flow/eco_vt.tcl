@@ -46,8 +46,10 @@ if { $step eq "plan" } {
   # Every SDF* cell is barred from the repair, so it never swaps a flop. In
   # run 015 every failing path started at one LVT flop whose clock came 93 ps
   # late, behind SLVT logic. The fast corner's hold is checked after the
-  # swaps are made.
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  # swaps are made. Paths within 5 ps are taken too, since the final
+  # extraction and sign-off's differ by a few picoseconds.
+  set flop_margin 5.0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $flop_margin] {
     set start [get_cells -quiet -of_objects [get_property $path_end startpoint]]
     if { $start eq "" } {
       continue
@@ -61,6 +63,79 @@ if { $step eq "plan" } {
     utl::info FLW 978 [format "Launching flop %s: %s to %s_ASAP7_75t_SL, on a path at %.1f ps." \
       [get_full_name $start] $master $core $slack]
   }
+
+  # Swap the capturing flops of the paths that still fail
+  # An SLVT scan flop needs less setup time. The hold step checks the paths
+  # into each swapped flop as well as those out of it.
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $flop_margin] {
+    set end [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if { $end eq "" } {
+      continue
+    }
+    set master [get_property $end ref_name]
+    if { ![regexp {^(SDFH.*)_ASAP7_75t_(L|R)$} $master -> core] } {
+      continue
+    }
+    set slack [get_property $path_end slack]
+    replace_cell $end ${core}_ASAP7_75t_SL
+    utl::info FLW 811 [format "Capturing flop %s: %s to %s_ASAP7_75t_SL, on a path at %.1f ps." \
+      [get_full_name $end] $master $core $slack]
+  }
+
+  # Speed the balance buffers ahead of the launching flops that still fail
+  # The tree stage delays each early register tree with LVT BUFx4 buffers
+  # (clock_balance_*) until it ends within 65 ps of the latest register. In
+  # run 016 the sequence update paths of both trackers started on such trees,
+  # about 94 ps after their capturing flops' clock, and the logic between
+  # was SLVT already. An SLVT buffer of the same footprint takes about 5 ps
+  # off each stage at SS. The swaps stand only if the worst setup slack
+  # improves, and the hold step checks the registers below them at FF.
+  set wns_before [sta::worst_slack -max]
+  set balance {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set start [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if { $start eq "" } {
+      continue
+    }
+    set clock_pin [[sta::sta_to_db_inst $start] findITerm CLK]
+    if { $clock_pin eq "NULL" } {
+      continue
+    }
+    set net [$clock_pin getNet]
+    while { $net ne "NULL" } {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      if { [string match clock_balance_* [$driver getName]] && [regexp {_ASAP7_75t_(L|R)$} [[$driver getMaster] getName]] } {
+        dict set balance [$driver getName] $driver
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set balance_masters {}
+  foreach {name driver} $balance {
+    set master [[$driver getMaster] getName]
+    dict set balance_masters $name $master
+    replace_cell [get_cells $name] [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+  }
+  set wns_after [sta::worst_slack -max]
+  if { [dict size $balance] > 0 && $wns_after <= $wns_before } {
+    foreach {name driver} $balance {
+      replace_cell [get_cells $name] [dict get $balance_masters $name]
+    }
+    utl::info FLW 808 [format "Threshold-swap ECO: %d balance buffers to SLVT gave %.1f ps against %.1f ps, undone." \
+      [dict size $balance] $wns_after $wns_before]
+  } else {
+    utl::info FLW 809 [format "Threshold-swap ECO: %d balance buffers to SLVT, worst setup slack %.1f ps from %.1f ps." \
+      [dict size $balance] $wns_after $wns_before]
+  }
+
   set out [open $plan w]
   set swapped 0
   foreach inst [$block getInsts] {
@@ -127,18 +202,66 @@ if { $step eq "plan" } {
   set ::clock_tree_built 1
   read_spef $::env(RESULTS_DIR)/$::env(LLRT_ECO_SPEF)
   read_sdc $::env(LLRT_SDC_FILE)
-  set stream [open $plan]
-  set worst ""
-  while { [gets $stream line] >= 0 } {
-    set outputs [get_pins -of_objects [get_cells [lindex [split $line " "] 0]] -filter "direction == output"]
-    foreach path_end [find_timing_paths -path_delay min -through $outputs -group_path_count 1 -endpoint_path_count 1] {
+  # Return the lower of a slack and the worst of a search's paths
+  # A search frees the paths of the one before it, so each is read at once.
+  proc worst_hold { worst path_ends } {
+    foreach path_end $path_ends {
       set slack [get_property $path_end slack]
       if { $worst eq "" || $slack < $worst } {
         set worst $slack
       }
     }
+    return $worst
+  }
+  set stream [open $plan]
+  set worst ""
+  while { [gets $stream line] >= 0 } {
+    set cell [get_cells [lindex [split $line " "] 0]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set worst [worst_hold $worst [find_timing_paths -path_delay min -through $outputs -group_path_count 1 -endpoint_path_count 1]]
+    if { [string match SDF* [get_property $cell ref_name]] } {
+      set inputs {}
+      foreach input {D SI SE} {
+        lappend inputs {*}[get_pins -quiet "[lindex [split $line " "] 0]/$input"]
+      }
+      set worst [worst_hold $worst [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -endpoint_path_count 1]]
+    }
   }
   close $stream
+
+  # Hold from the registers below swapped balance buffers
+  # Their clock comes earlier, so the paths that they launch lose hold.
+  set stream [open $plan]
+  set below {}
+  while { [gets $stream line] >= 0 } {
+    set name [lindex [split $line " "] 0]
+    if { ![string match clock_balance_* $name] } {
+      continue
+    }
+    set nets [list [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]]
+    while { [llength $nets] > 0 } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if { [regexp {^(DFF|SDF)} $master] } {
+          lappend below [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        } elseif { [string match BUF* $master] } {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } elseif { [string match ICG* $master] } {
+          lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+        }
+      }
+    }
+  }
+  close $stream
+  if { [llength $below] > 0 } {
+    set worst [worst_hold $worst [find_timing_paths -path_delay min -from $below -group_path_count 1 -endpoint_path_count 1]]
+    utl::info FLW 810 "Threshold-swap ECO: checked hold from [llength $below] registers below swapped balance buffers."
+  }
   if { $worst eq "" } {
     utl::info FLW 969 "Threshold-swap ECO: no swap to check at the fast corner."
   } elseif { $worst < 0 } {
