@@ -109,6 +109,75 @@ removals:
 A usage of 65535 is a 16-bit count taken below zero. The repair at global
 route now keeps every buffer (``-skip_buffer_removal``).
 
+The fourth attempt ran the stage as it now stands:
+
+.. code-block:: text
+
+   [INFO FLW-0985] Global route: worst setup slack -52.2 ps before the repair.
+   [INFO FLW-0807] The incremental route after the repair left no congestion.
+   [INFO FLW-0986] Global route: worst setup slack -29.6 ps after the repair.
+
+Detailed route
+--------------
+
+The detailed route ended clean after seven iterations (29,025, 3,362,
+1,953, 56, 5, 5 and 0 violations) in 67 minutes of routing, at a peak of
+34 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 08:12:41, elapsed time = 01:06:35, memory = 30184.67 (MB), peak = 33954.77 (MB)
+   [INFO FLW-0981] Detailed route left 0 violations on 0 nets.
+
+ECO
+---
+
+The repair sessions, now with the Liberty copies and the parasitics read
+first, at SS unless noted:
+
+==============================  ===========  ==========  ============
+session                         before       after       buffers
+==============================  ===========  ==========  ============
+setup, ``func``                 -17.0 ps     -17.0 ps    none
+clock slew, ``func`` at TT      -46.3 ps     +0.1 ps     split nets
+hold, ``func`` at FF            -15.2 ps     +10.0 ps    1,921
+hold, ``shift`` at FF           -15.8 ps     +10.0 ps    31
+hold, ``shift`` at SS           -3.7 ps      +10.0 ps    381
+recheck, ``func``               -17.0 ps     -17.0 ps    none
+==============================  ===========  ==========  ============
+
+The setup miss is on the sequence update paths of both trackers, all from
+two launching flops (``dir_b_tracker.hop_vl_q[1]`` and
+``dir_a_tracker.hop_vl_q[0]``). The launching flop's clock passes four LVT
+balance buffers that the tree stage put ahead of its tap and arrives at
+355.2 ps, while the capturing flop's arrives at 261.7 ps. The logic between
+is SLVT already, so the ECO's threshold and size moves had nothing left:
+
+.. code-block:: text
+
+     355.15 ^ dir_b_tracker.hop_vl_q[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    1178.62   data arrival time
+    1161.62   data required time
+     -17.00   slack (VIOLATED)
+
+The threshold-swap stage already swapped a failing path's launching flop to
+SLVT. It now also swaps the capturing flop, takes every path within 5 ps,
+and tries the balance buffers on the launching clock path, which stand only
+if the worst slack improves. Its hold step checks the paths into each
+swapped flop and from every register below a swapped buffer at FF. On the
+ECO's database, with the ECO's parasitics, the plan gave:
+
+.. code-block:: text
+
+   [INFO FLW-0978] Launching flop dir_b_tracker.hop_vl_q[1]$_DFF_P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, on a path at -17.0 ps.
+   [INFO FLW-0978] Launching flop dir_a_tracker.hop_vl_q[0]$_DFF_P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, on a path at -6.9 ps.
+   [INFO FLW-0811] Capturing flop dir_b_tracker.expected_h_q[4]$_SDFFE_PP0P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, on a path at -2.0 ps.
+   [INFO FLW-0809] Threshold-swap ECO: 0 balance buffers to SLVT, worst setup slack 0.1 ps from 0.1 ps.
+
+In an earlier pass without the capturing flops the four balance buffers
+gave -4.1 ps against -2.0 ps and were undone, because the registers below
+them also capture paths from elsewhere.
+
 A read of the change from the requirements and the plan alone found no
 timing fault in the gate enables, the capture to entry paths, the capture
 skew or the clock slew. It found these weaknesses, which stand:
