@@ -178,6 +178,35 @@ In an earlier pass without the capturing flops the four balance buffers
 gave -4.1 ps against -2.0 ps and were undone, because the registers below
 them also capture paths from elsewhere.
 
+ECO route, threshold swaps and final database
+---------------------------------------------
+
+The ECO's route of every net on the repair's guides ended clean after
+seven iterations (29,335, 3,445, 2,025, 81, 4, 4 and 0 violations) in
+69 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 08:26:00, elapsed time = 01:08:35, memory = 31213.54 (MB), peak = 34947.58 (MB)
+
+On the routed database's own extraction the threshold swaps found setup at
+-15.5 ps and left it at +1.5 ps with 83 swaps: the two launching flops,
+capturing flops of both trackers within 5 ps, and gates on the paths. No
+balance buffer was needed once the flops were swapped:
+
+.. code-block:: text
+
+   [INFO FLW-0980] Threshold-swap ECO: worst setup slack -15.5 ps at the slow corner before.
+   [INFO FLW-0978] Launching flop dir_a_tracker.hop_vl_q[0]$_DFF_P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, on a path at -13.2 ps.
+   [INFO FLW-0978] Launching flop dir_b_tracker.hop_vl_q[1]$_DFF_P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, on a path at -12.8 ps.
+   [INFO FLW-0809] Threshold-swap ECO: 0 balance buffers to SLVT, worst setup slack 1.5 ps from 1.5 ps.
+   [INFO FLW-0984] Threshold-swap ECO: 83 swaps found, worst setup slack 1.5 ps at the slow corner after.
+   [INFO FLW-0989] Swapped 83 cells; the wires of all 106018 routed nets stand.
+   [INFO FLW-0969] Threshold-swap ECO: hold from the swapped cells is at least 9.0 ps at the fast corner.
+
+The final placement is in ``016-placement.png`` and the routed view in
+``016-routed.png``.
+
 A read of the change from the requirements and the plan alone found no
 timing fault in the gate enables, the capture to entry paths, the capture
 skew or the clock slew. It found these weaknesses, which stand:

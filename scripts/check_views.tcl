@@ -94,6 +94,17 @@ if { $step eq "outline" } {
 # Load one corner
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
+# Give the model session, which runs in sta, the flow's message commands
+if { [info commands utl::info] eq "" } {
+  namespace eval utl {
+    proc info { tool id message } {
+      puts "\[INFO $tool-[format %04d $id]\] $message"
+    }
+    proc error { tool id message } {
+      ::error "$tool-[format %04d $id]: $message"
+    }
+  }
+}
 source [file join [file dirname [info script]] .. flow liberty.tcl]
 llrt_read_liberty $::env(VIEWS_LIBS) $work/liberty
 
