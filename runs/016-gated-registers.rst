@@ -27,12 +27,12 @@ and the parasitics ahead of the constraints, gives sign-off's figures to the
 hundredth of a picosecond, where the old order and views read both paths as
 met:
 
-=========================================  ===========  ==========  =========
+=========================================  ===========  ===========  =========
 path, ``shift`` at FF                      old session  new session  sign-off
-=========================================  ===========  ==========  =========
-``scan_in[15]`` to its lane FIFO register  no path      -58.82 ps   -58.82 ps
-``s_axi_arready`` output hold              +11.57 ps    -12.47 ps   -12.47 ps
-=========================================  ===========  ==========  =========
+=========================================  ===========  ===========  =========
+``scan_in[15]`` to its lane FIFO register  no path      -58.82 ps    -58.82 ps
+``s_axi_arready`` output hold              +11.57 ps    -12.47 ps    -12.47 ps
+=========================================  ===========  ===========  =========
 
 The ECO sessions, the threshold swaps, the hand-off views and their check now
 read the sequential views in that way and the parasitics first, and the ECO
@@ -206,6 +206,79 @@ balance buffer was needed once the flops were swapped:
 
 The final placement is in ``016-placement.png`` and the routed view in
 ``016-routed.png``.
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` ran at commit 05af476 on this database (stage
+inputs of commit c7d8705, the same flow files), at eight threads:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 530 s
+           fail slew/func/FF: 19 pins over; worst _120690_/C 0.3375 ns (at most 0.32), _121883_/C 0.3374 ns (at most 0.32)
+           fail slew/shift/FF: 19 pins over; worst _120690_/C 0.3375 ns (at most 0.32), _121883_/C 0.3374 ns (at most 0.32)
+   PASS  slack        48 of 48 items passed, 535 s
+   PASS  clocks       25 of 25 items passed, 2461 s
+   figures: bench_direction_gbps=544 synth_cells=88784 die_area_um2=93257 core_area_um2=91923 cell_area_um2=16501 wire_length_um=7.6829e+05 power_mw=204.54 period_ns=0.9412 setup_slack_ns=0.001487 hold_slack_ns=0.003795 ...
+   SIGNOFF FAIL llrt (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but ``electrical`` passed, among them equivalence, RTL, gate
+simulation, power and IR, which run 015's reorder fault had failed:
+
+=====================================  ===================  =================
+item                                   run 015              run 016
+=====================================  ===================  =================
+setup, ``func`` at SS                  -5.0 ps              +1.5 ps
+hold, ``func`` at SS and FF            -1.5 ps, +2.0 ps     +7.3 ps, +3.8 ps
+hold, ``shift`` at SS and FF           -81.1 ps, -58.8 ps   +7.3 ps, +3.8 ps
+output hold, ``shift`` at FF           -12.5 ps             +12.7 ps
+lane port skew at SS (64 ps)           92.9 ps              39.6 ps at most
+``core_clk`` port skew at SS (47 ps)   pass                 35.3 ps
+slew at FF (320 ps)                    26 pins, 388.7 ps    19 pins, 337.5 ps
+IR drop VDD, VSS at SS (2.5%)          not run              1.76%, 1.96%
+power at SS, workload                  not run              204.5 mW
+cell area                              16,825 um2           16,501 um2
+SLVT share of cells                    6.75%                7.31%
+=====================================  ===================  =================
+
+The 19 pins over the slew limit at FF are the AND3 inputs on the one
+enable net of 103 loads across dir_a's aligner queue. Its slew rises from
+SS (not among the worst) over TT (306.9 ps) to FF (337.5 ps). The ECO's
+``repair_design`` at FF found the net and repaired nothing on it:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+
+The net has to be split, with part of its loads behind a second buffer,
+and that needs a route. It was not done in this run.
+
+The own checks on the same database:
+
+=================  ======  ===================================================
+check              result  figures
+=================  ======  ===================================================
+``report-lanes``   pass    insertion 131.7 to 138.0 ps at SS, 84.6 to 88.6 at
+                           FF, skew 5.8 to 13.4 ps, spread 10.9 to 30.5 ps
+``report-clocks``  fail    ``core_clk`` insertion 363.4 ps and skew 82.7 ps
+                           at SS (350 and 80), 270.2 and 68.2 ps at FF,
+                           ``cfg_clk`` 335.4 ps; pending after three attempts
+``report-cells``   pass    utilization 51.79% of the L (52 +- 2), SLVT 7.31%
+``scan-test``      pass    16 chains flushed through the final netlist
+``xstate-test``    pass
+``check-views``    fail    13 items pass; port slacks fail on the AXI4-Lite
+                           outputs and ``scan_out[11]`` (the known model
+                           pessimism), on 3 ``timebase`` bits (-15.2 ps
+                           setup, +13.8 ps hold) and on ``s_axi_araddr[2]``
+                           (+10.5 ps setup); pending
+=================  ======  ===================================================
+
+The first ``check-views`` in the sign-off stopped in its model sessions,
+which run in sta and had no ``utl::info`` for the Liberty reader. Commit
+c23e636 gives them one, and the figures above are from ``make check-views``
+run again on the same views. ``016-worst-paths.txt`` holds the worst path
+of each mode.
 
 A read of the change from the requirements and the plan alone found no
 timing fault in the gate enables, the capture to entry paths, the capture

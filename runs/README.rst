@@ -24,6 +24,7 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 013  :doc:`013-new-outline`          ECO repair    -23.0   -0.4    +10   0         0    n/a
 014  :doc:`014-leaf-order`           ECO repair    -4.4    n/a     +10   0         0    n/a
 015  :doc:`015-full-signoff`         sign-off      -5.0    -0.02   -81   0         0    16,825 um2
+016  :doc:`016-gated-registers`      sign-off      +1.5    0.0     +3.8  0         0    16,501 um2
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional

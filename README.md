@@ -9,62 +9,58 @@ failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
 `fakeregfile_128x64` window descriptor arrays, in an L-shaped outline around
 the PHY.
 
-![final placement of run 015, cells coloured by unit, macros outlined](runs/015-placement.png)
+![final placement of run 016, cells coloured by unit, macros outlined](runs/016-placement.png)
 
-The design is not signed off. Run 015 (`runs/015-full-signoff.rst`) rebuilt
-the block from synthesis in an empty build folder and took it through the
-ECO, the final database and `make signoff RECORD=1`: `SIGNOFF FAIL`, 20
-checks passed. Routing, DRC, LVS, the grid, crossings, the bench, coverage,
-mutants and the outline goals pass. Its scan reorder after the clock tree
-gave two registers of frame buffer B another flop's data, so the
-equivalence, RTL, gate simulation, power and IR checks fail. That is fixed
-at the clock tree stage, together with a tie cell that broke the slew limit,
-and the ECO now also swaps failing launch flops and repairs hold at SS. None
-of those changes has been through a full run yet, and the rebuild with
-them stopped at the global route on congestion (GRT-0116) after its setup
-repair. The routed view of run
-015 is `runs/015-routed.png`. Release 1.0 has not been made, because it
-waits for a signed-off database.
+The design is not signed off. Run 016 (`runs/016-gated-registers.rst`)
+rebuilt the block from run 015's placement with the fixes of that run and
+took it through the ECO, the final database and `make signoff RECORD=1`:
+`SIGNOFF FAIL`, 27 checks passed, with `electrical` the only failure. Setup
+and hold pass in both modes at every corner, and so do the lane and port
+clock skews, equivalence, gate simulation, power and IR drop at SS, routing,
+DRC and LVS. The failure is 19 pins at FF on one enable net of 103 loads,
+at up to 337.5 ps of slew against 320 ps, which the ECO's repair found and
+did not split. Release 1.0 has not been made, because it waits for a
+signed-off database. The routed view is `runs/016-routed.png`.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
 views, and the specification's uncertainty; hold also at FF. Every figure
 that rests on the SRAM views is an estimate. Sign-off figures are from run
-015's `signoff run` at commit 721fb7f, on the database built from the stage
-inputs of commit bea875e.
+016's `signoff run` at commit 05af476, on the database built from the stage
+inputs of commit c7d8705.
 
 | target | required | measured | run |
 |---|---|---|---|
-| function of the layout netlist | equal to the RTL | 2 of 23,485 registers differ (`dir_b_buffer.high_data_q[490]`, `low_data_q[490]`), from the scan reorder; fixed in commit 504951a, not yet rebuilt | run 015, sign-off `equiv`, `rtl`, `gatesim` |
-| throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | run 015, sign-off `bench` |
-| setup at 941 ps, both modes | clean | -5.0 ps in `func` at SS, 9 endpoints, all from `dir_b_tracker.hop_vl_q[1]`; `shift` +5.17 ns. The ECO's flop swap gives +2.4 ps on the same database in its own estimate | run 015, sign-off `slack` |
-| hold, both modes, SS and FF | clean | `func` FF +2.0 ps, `func` SS -1.5 ps (20 SRAM read paths); `shift` -58.8 ps at FF and -81.1 ps at SS on `scan_in[15]`, and -12.5 ps output hold on 18 AXI4-Lite outputs at FF | run 015, sign-off `slack` |
-| max slew | 320 ps | 386 ps on the `cfg_clk` divider's set pin (its tie cell 290 um away, fixed in commit 504951a), 25 more pins at FF up to 341 ps | run 015, sign-off `electrical` |
-| `core_clk` skew, insertion | 80 ps, 350 ps | 82.0 ps, 367.9 ps (FF: 73.6 ps, 273.9 ps); insertion missed after three attempts | run 015, `report-clocks` on the final database |
-| `cfg_clk` insertion | 420 ps | 334.9 ps | as above |
-| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 127.1 to 135.1 ps, 10.0 to 17.3 ps; sign-off's port skew reads up to 95.1 ps against 64 ps, cause not found | run 015, `report-lanes`, sign-off `clocks` |
-| lane data pin-to-flop minus insertion spread | 150 ps | 16.6 to 32.8 ps | run 015, `report-lanes` |
-| SLVT share of cells | at most 35% | 6.75% | run 015, `report-cells` |
-| static IR drop per rail | at most 2.5% at SS | not measured in run 015, whose workload fails on its netlist; run 013's routed database before the ECO: VDD 1.66%, VSS 1.79% | run 013, `signoff run --only routing,ir,power` |
-| utilization over the L | 52% +- 2 (final) | 52.21% | run 015, `report-cells` |
-| die area | 91,400 to 95,100 um2 | 93,257 um2 (363.96 x 256.23 um) | run 015, sign-off `goals` |
-| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7; routing and DRC checks pass | run 015, sign-off `routing`, `drc` |
-| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized | run 015, sign-off `size` |
-| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 015, sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109) | run 015, sign-off `mutants` |
-| scan shift, four-state reset | every chain flushes, no X after reset | pass, pass | run 015, `scan-test`, `xstate-test` |
+| function of the layout netlist | equal to the RTL | equal: 23,485 of 23,485 registers proved against the synthesized netlist with `scan_en` at 0, and against the RTL with 346 of 74,617 compare points by 20,000 random cycles; gate simulation passes | run 016, sign-off `equiv`, `rtl`, `gatesim` |
+| throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | run 016, sign-off `bench` |
+| setup at 941 ps, both modes | clean | `func` +1.5 ps at SS; `shift` +5.19 ns | run 016, sign-off `slack` |
+| hold, both modes, SS and FF | clean | `func` +7.3 ps at SS, +3.8 ps at FF; `shift` the same; output hold +12.7 ps at FF | run 016, sign-off `slack` |
+| max slew | 320 ps | 337.5 ps at FF on 19 AND3 inputs of one 103-load enable net in dir_a's aligner queue (306.9 ps at TT, within the limit at SS) | run 016, sign-off `electrical` |
+| `core_clk` skew, insertion | 80 ps, 350 ps | 82.7 ps, 363.4 ps (FF: 68.2 ps, 270.2 ps); missed after three attempts | run 016, `report-clocks` on the final database |
+| `cfg_clk` insertion | 420 ps | 335.4 ps | as above |
+| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 131.7 to 138.0 ps, 5.8 to 13.4 ps; sign-off's port skew 39.6 ps at most against 64 ps | run 016, `report-lanes`, sign-off `clocks` |
+| lane data pin-to-flop minus insertion spread | 150 ps | 10.9 to 30.5 ps | run 016, `report-lanes` |
+| SLVT share of cells | at most 35% | 7.31% | run 016, `report-cells` |
+| static IR drop per rail | at most 2.5% at SS | VDD 1.76%, VSS 1.96% (power 204.5 mW on the workload) | run 016, sign-off `ir`, `power` |
+| utilization over the L | 52% +- 2 (final) | 51.79% | run 016, `report-cells` |
+| die area | 91,400 to 95,100 um2 | 93,257 um2 (363.96 x 256.23 um) | run 016, sign-off `goals` |
+| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7; routing and DRC checks pass | run 016, sign-off `routing`, `drc` |
+| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized | run 016, sign-off `size` |
+| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 016, sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109) | run 016, sign-off `mutants` |
+| scan shift, four-state reset | every chain flushes, no X after reset | pass, pass | run 016, `scan-test`, `xstate-test` |
 
 What is closed: the specification, the protocol model check, the RTL with
 the reserved field counters and the AXI4-Lite reset fix, the testbench,
 coverage and mutants, the four-state reset simulation, the constraints of
-both modes, the flow to a routed, DRC-clean final database at the corrected
-outline, and the hand-off scripts with their own view check. What is open:
-the layout netlist's function (fixed, to be rebuilt), setup and hold in
-the table above, one slew miss, the `core_clk` insertion (pending after
-three attempts), the lane port skew that sign-off reads, IR drop on the
-final database, the timing models of the AXI4-Lite outputs and three
-`timebase` bits, and the weaknesses listed in `doc/verification.rst`.
+both modes, and the flow to a routed, DRC-clean final database at the
+corrected outline that meets setup, hold, port skew and IR drop at sign-off,
+with the hand-off scripts and their own view check. What is open: the slew
+of one enable net at FF, the `core_clk` insertion and skew (pending after
+three attempts), the timing models of the AXI4-Lite outputs, `scan_out[11]`,
+three `timebase` bits and `s_axi_araddr[2]`, and the weaknesses listed in
+`doc/verification.rst` and `runs/016-gated-registers.rst`.
 
 ## Using the repository
 
