@@ -8,11 +8,11 @@ place, route, time, power and test it. The ports and registers are in
 :doc:`interface`, the behaviour in :doc:`spec`, and the derivation of the
 floorplan in :doc:`floorplan`.
 
-Every figure below names the run that it comes from. Run 012 is the last
-run that wrote the hand-off views (:doc:`../runs/012-eco-guards`). Runs 013
-and 014 rebuilt the block at a larger outline, and their records end in the
-ECO stage, before any views were written (:doc:`../runs/013-new-outline`,
-:doc:`../runs/014-leaf-order`). The design is not signed off (see the
+Every figure below names the run that it comes from. Run 016 is the last
+run that wrote the hand-off views (:doc:`../runs/016-gated-registers`), at
+the outline of 363.96 x 256.23 um. Figures that name run 012 were taken at
+that run's smaller outline and have not been measured again, since runs 013
+and 014 ended before their views. The design is not signed off (see the
 README).
 
 
@@ -119,22 +119,16 @@ obstructions cover the L alone, so the notch is free for the PHY and its
 routes to the lane pins on every layer.
 
 ===============================  =====================  ======================================
-figure                           run 012                from
+figure                           run 016                from
 ===============================  =====================  ======================================
-bounding box (LEF ``SIZE``)      350.46 x 246.78 um     ``llrt.lef``
-notch at the lower left          140.13 x 98.82 um      the final database's die outline
-area of the L                    72,638.9 um2           the final database's die outline
+bounding box (LEF ``SIZE``)      363.96 x 256.23 um     ``llrt.lef``
+notch at the lower left          145.53 x 102.60 um     the final database's die outline
+area of the L                    78,326.1 um2           the final database's die outline
 ===============================  =====================  ======================================
 
-.. note::
-
-   Runs 013 and 014 were built at a bounding box of 363.96 x 256.23 um
-   with a notch of 145.53 x 102.6 um (``DIE_AREA`` in ``flow/layout.mk``),
-   but neither wrote a LEF. The figures of the first run at that outline
-   to write its views replace run 012's in the table above. ``make
-   view-figures`` prints them from the views as ``lef_width_um``,
-   ``lef_height_um``, ``notch_width_um``, ``notch_height_um`` and
-   ``outline_l_area_um2``.
+``make view-figures`` prints these from the views as ``lef_width_um``,
+``lef_height_um``, ``notch_width_um``, ``notch_height_um`` and
+``outline_l_area_um2``.
 
 No block metal lies above M7. The block routes its signals on M2 to M7
 (``MAX_ROUTING_LAYER``), and its supply pins are its M7 straps, so M8 and
@@ -429,8 +423,9 @@ and sign-off's ``ir`` check, then run at its typical corner with the
 workload's activity, passed. Run at SS with the workload's activity, the
 ``ir`` check gave 2.98% on VDD for run 012's final database, with the worst
 drop at a descriptor array. With the arrays on their own M5 straps, run
-013's routed database gave 1.66% on VDD and 1.79% on VSS before the ECO
-(:doc:`../runs/013-new-outline`).
+016's final database gave 1.76% on VDD and 1.96% on VSS at SS, with the
+worst drop beside the ``core_clk`` root driver at the right edge
+(:doc:`../runs/016-gated-registers`).
 
 
 Estimates

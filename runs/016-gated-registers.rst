@@ -295,3 +295,22 @@ skew or the clock slew. It found these weaknesses, which stand:
   insertion target of 180 ps is read at the capture flops, as
   ``report-lanes`` measures it. Read over every register of a lane clock it
   would be missed.
+* In test mode the lane registers still come well after the ``core_clk``
+  registers (the worst port register at 440 ps against a mean of 321 ps at
+  SS in ``shift``, within sign-off's 500 ps there). The tree stage's test-mode
+  balance reads a mean far above its target and adds nothing, without a
+  warning, and the wire from the side buffer into the test-mode gate is not
+  buffered. The ECO's shift sessions repair the hold that this costs.
+
+Not done
+--------
+
+* The slew of the one enable net at FF. Splitting it needs a route after
+  the repair, and a full ECO route and sign-off take over two hours here.
+* The global route's branch for an incremental route that ends on
+  congestion has not run, since the run that needed it came before it.
+* The balance buffer swaps stood in no run: the final plan needed none, and
+  in the probe on the ECO's database they were undone.
+* ``doc/integration.rst`` gives run 016's outline and IR drop, while its pin
+  tables, reference registers and scan lengths are still run 012's.
+* Release 1.0, which waits for a signed-off database.
