@@ -280,6 +280,9 @@ c23e636 gives them one, and the figures above are from ``make check-views``
 run again on the same views. ``016-worst-paths.txt`` holds the worst path
 of each mode.
 
+Weaknesses
+----------
+
 A read of the change from the requirements and the plan alone found no
 timing fault in the gate enables, the capture to entry paths, the capture
 skew or the clock slew. It found these weaknesses, which stand:
