@@ -223,7 +223,8 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        views from copies without the condition (``flow/liberty.tcl``) and
        the parasitics first. On run 015's database the session then gives
        sign-off's slacks exactly. Shift hold is also repaired at SS.
-     - :doc:`../runs/016-gated-registers`, its sign-off ``slack`` item
+     - :doc:`../runs/016-gated-registers`, whose sign-off ``slack`` item
+       passed (``shift`` hold +3.8 ps, output hold +12.7 ps at FF)
    * - C8
      - The tree builder hung each lane FIFO entry gate on a leaf of the
        lane tree, so the entry registers, four fifths of a lane clock's
@@ -236,4 +237,5 @@ of the testbench (:doc:`verification`) and of the flow records in ``runs/``.
        net that brings its registers' mean nearest the capture flops'. At
        the tree stage the gap fell from 113 to 127 ps to 47 to 53 ps, and
        the hold buffers of the stage from 12,298 to 7,083.
-     - :doc:`../runs/016-gated-registers`, its sign-off ``clocks`` item
+     - :doc:`../runs/016-gated-registers`, whose sign-off ``clocks`` item
+       passed (lane port skew at most 39.6 ps at SS)
