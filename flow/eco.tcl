@@ -201,6 +201,93 @@ proc split_clock_net { net_name } {
     utl::info FLW 979 [format "Clock net %s: %d of %d loads moved to %s." $net_name [llength $group] [llength $loads] $name]
   }
 }
+
+# Split a signal net whose loads see more slew than the limit allows
+# In run 016 a BUFx24 drove one enable across dir_a's aligner queue to 103
+# AND3 inputs, at up to 337.5 ps of slew at FF against Liberty's 320 ps, and
+# repair_design found the net and inserted nothing: with its parasitics from
+# the extraction, it reads every edited net on estimates, and these left the
+# net within the limit. The loads are therefore cut by position, along the
+# wider spread of the net, into groups of at most 32, and each group moves to
+# a BUFx12f of the driver's threshold at its middle, which the original
+# driver then feeds. The threshold keeps 30 ps below the limit for the
+# ECO's fresh route.
+set slew_split_limit 290.0
+set ::slew_splits 0
+proc split_slow_net { net_name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    utl::warn FLW 812 "Net $net_name has no driving cell; not split."
+    return
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] < 4 } {
+    utl::warn FLW 813 "Net $net_name has [llength $loads] loads; not split, its driver must be sized."
+    return
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set loads [lsort -real -index $index $loads]
+  set groups [expr { max(2, int(ceil([llength $loads] / 32.0))) }]
+  set size [expr { int(ceil([llength $loads] / double($groups))) }]
+  set driver_master [[$driver getInst] getMaster]
+  if { ![regexp {_ASAP7_75t_(SL|L|R)$} [$driver_master getName] -> flavor] } {
+    set flavor L
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
+  if { $master eq "NULL" } {
+    utl::error FLW 814 "No BUFx12f_ASAP7_75t_$flavor in the libraries."
+  }
+  for { set start 0 } { $start < [llength $loads] } { incr start $size } {
+    set group [lrange $loads $start [expr { $start + $size - 1 }]]
+    set name "slew_split_$::slew_splits"
+    incr ::slew_splits
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setSourceType TIMING
+    set output [odb::dbNet_create $block "${name}_net"]
+    set sx 0.0
+    set sy 0.0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr { int($sx / [llength $group]) }] [expr { int($sy / [llength $group]) }]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 815 [format "Net %s: %d loads of %s split over %d %s buffers." \
+    $net_name [llength $loads] [[$driver getInst] getName] $groups [$master getName]]
+}
+proc split_slow_nets { limit } {
+  set nets {}
+  set worst 0.0
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { [string is double -strict $slew] && $slew > $limit } {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  utl::info FLW 816 [format "%d nets have loads over %.0f ps of slew, the worst at %.1f ps." \
+    [dict size $nets] $limit $worst]
+  foreach net_name [dict keys $nets] {
+    split_slow_net $net_name
+  }
+}
 set step $::env(LLRT_ECO_STEP)
 set check [expr { $corner eq "fast" || $step eq "hold" ? "hold" : "setup" }]
 if { $step eq "clock" } {
@@ -276,8 +363,11 @@ if { $step eq "hold" } {
   # Slew at the fast corner
   # The 103 loads of one enable net, driven by a BUFx24 across dir_a's
   # aligner queue, reached up to 341 ps of slew at FF against 320 ps, while
-  # the slow corner's repair saw them within the limit (runs/015).
+  # the slow corner's repair saw them within the limit (runs/015). The nets
+  # over the split threshold are split first (runs/017), and repair_design
+  # then takes what else it finds.
   if { $corner eq "fast" && $mode eq "func" } {
+    split_slow_nets $slew_split_limit
     repair_design -verbose
   }
   set guarded [guard_critical_nets $critical_file $hold_margin]
