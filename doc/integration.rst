@@ -11,9 +11,8 @@ floorplan in :doc:`floorplan`.
 Every figure below names the run that it comes from. Run 016 is the last
 run that wrote the hand-off views (:doc:`../runs/016-gated-registers`), at
 the outline of 363.96 x 256.23 um. Figures that name run 012 were taken at
-that run's smaller outline and have not been measured again, since runs 013
-and 014 ended before their views. The design is not signed off (see the
-README).
+that run's smaller outline, in sessions that have not been run again since.
+The design is not signed off (see the README).
 
 
 Views
@@ -147,36 +146,36 @@ Pins
 ``flow/pins.tcl`` places every pin on an edge of the L, spread evenly in list
 order and moved to the nearest routing track of its layer: M5 on the
 horizontal edges and M4 on the vertical ones, 0.6 um deep and as wide as the
-layer's minimum width (0.024 um). The pins of run 012's LEF lie as follows:
+layer's minimum width (0.024 um). The pins of run 016's LEF lie as follows:
 
 ====================  ==========================================  =====  ======  ==================  ==============
-edge                  ports, in placed order                      layer  pins    span (run 012)      pitch
+edge                  ports, in placed order                      layer  pins    span (run 016)      pitch
 ====================  ==========================================  =====  ======  ==================  ==============
-notch, horizontal     lane a0, then lane a1, from left to right   M5     548     x 2.124 to 138.012  0.240 to
-(y 98.82)                                                                                            0.288 um
-notch, vertical       lane b0, then lane b1, upwards              M4     548     y 2.076 to 96.732   0.144 to
-(x 140.13)                                                                                           0.192 um
-top (y 246.78)        ``trc_a_data[0:511]``, 128 bits over each   M5     512     x 1.260 to 188.652  0.336 to
+notch, horizontal     lane a0, then lane a1, from left to right   M5     548     x 2.124 to 143.388  0.240 to
+(y 102.60)                                                                                           0.288 um
+notch, vertical       lane b0, then lane b1, upwards              M4     548     y 2.076 to 100.524  0.144 to
+(x 145.53)                                                                                           0.192 um
+top (y 256.23)        ``trc_a_data[0:511]``, 128 bits over each   M5     512     x 1.260 to 188.652  0.336 to
                       of A's four macro pairs                                                        0.384 um
 top                   ``trc_a_valid``, ``ready``, ``vl``,         M5     61      x 191.004 to        0.288 to
                       ``sof``, ``eof``, ``bytes``, ``timestamp``                 210.684             0.336 um
-top                   the same ports of direction B               M5     61      x 234.684 to        0.288 to
-                                                                                 254.316             0.336 um
-top                   ``trc_b_data``, bits 0 to 127 and 256 to    M5     512     x 256.572 to        0.144 to
-                      383 over B's left column, 128 to 255 and                   349.308             0.192 um
+top                   the same ports of direction B               M5     61      x 240.060 to        0.288 to
+                                                                                 259.740             0.336 um
+top                   ``trc_b_data``, bits 0 to 127 and 256 to    M5     512     x 261.996 to        0.144 to
+                      383 over B's left column, 128 to 255 and                   354.684             0.192 um
                       384 to 511 over its right column
-right (x 350.46)      ``test_mode``, ``scan_en``, ``scan_in``,    M4     191     y 2.172 to 58.332   0.288 to
-                      ``scan_out``, the AXI4-Lite ports,                                             0.336 um
-                      ``cfg_clk_out``, ``core_clk``,
-                      ``core_rst_n``, ``timebase``, upwards
+right (x 363.96)      ``test_mode``, ``scan_en``, ``scan_in``,    M4     190     y 2.172 to 67.740   0.336 to
+                      ``scan_out``, the AXI4-Lite ports,                                             0.384 um
+                      ``cfg_clk_out``, ``core_rst_n``,
+                      ``timebase``, upwards
+right                 ``core_clk``                                M4     1       y 169.980
 ====================  ==========================================  =====  ======  ==================  ==============
 
 The pitch varies along an edge because each pin is moved to its nearest
-track, and the gaps between macro pairs and columns are larger. The current
-``flow/pins.tcl`` places ``core_clk`` apart from the right edge's other
-pins, at y 170.0 um in the strip beside B's macros (``clock_pin_y`` in
-``flow/setup.tcl``). Runs 013 and 014 placed it there, but neither wrote a
-LEF.
+track, and the gaps between macro pairs and columns are larger.
+``core_clk`` is placed apart from the right edge's other pins, on the track
+nearest y 170.0 um in the strip beside B's macros (``clock_pin_y`` in
+``flow/setup.tcl``).
 
 Lane pin order
 ~~~~~~~~~~~~~~
@@ -186,15 +185,15 @@ Each lane's 274 pins run ``data[0]`` to ``data[127]``, ``ctrl[0]`` to
 ``data[255]``, so the clock pin sits in the middle of the lane's capture
 flops. Direction A's lanes lie on the notch's horizontal edge, with the
 position along x, and direction B's on its vertical edge, with the position
-along y. Positions are the pin centres in run 012's LEF, in um:
+along y. Positions are the pin centres in run 016's LEF, in um:
 
 ====  ===================  ===================  =========  =========  ===================  =============
 lane  ``data[0:127]``      ``ctrl[0:15]``       ``lclk``   ``rst_n``  ``data[128:255]``    edge
 ====  ===================  ===================  =========  =========  ===================  =============
-a0    2.124 to 33.660      33.900 to 37.644     37.884     38.124     38.412 to 69.948     horizontal, x
-a1    70.188 to 101.724    101.964 to 105.708   105.948    106.188    106.476 to 138.012   horizontal, x
-b0    2.076 to 24.060      24.252 to 26.844     26.988     27.180     27.372 to 49.308     vertical, y
-b1    49.500 to 71.484     71.628 to 74.220     74.412     74.604     74.748 to 96.732     vertical, y
+a0    2.124 to 34.908      35.196 to 39.084     39.324     39.564     39.852 to 72.636     horizontal, x
+a1    72.876 to 105.708    105.948 to 109.836   110.076    110.364    110.604 to 143.388   horizontal, x
+b0    2.076 to 24.924      25.116 to 27.804     27.996     28.188     28.380 to 51.228     vertical, y
+b1    51.372 to 74.220     74.412 to 77.100     77.292     77.484     77.676 to 100.524    vertical, y
 ====  ===================  ===================  =========  =========  ===================  =============
 
 ``make handoff`` writes the order for the PHY to
@@ -241,9 +240,9 @@ ordinary paths. It rests low while ``core_rst_n`` holds the core in reset,
 and restarts without a runt pulse.
 
 Clock your AXI4-Lite master from ``cfg_clk_out``, because every AXI4-Lite
-budget counts from the ``cfg_clk_out`` edge at the pin. In run 012 that edge
-leaves 491.4 ps after the ``core_clk`` edge at the ``core_clk`` pin at SS and
-302.4 ps at FF (``make report-clocks``, late arrivals). In your session,
+budget counts from the ``cfg_clk_out`` edge at the pin. In run 016 that edge
+leaves 352.0 ps after the ``core_clk`` edge at the ``core_clk`` pin at SS and
+221.5 ps at FF (``make report-clocks``, late arrivals). In your session,
 create ``cfg_clk_out`` as a clock generated from ``core_clk`` on the block's
 ``cfg_clk_out`` pin, divided by 2 in ``func`` and by 1 in ``shift``. The
 models' arcs from ``core_clk`` to ``cfg_clk_out`` then give its latency,
@@ -298,19 +297,28 @@ sign-off also holds ``scan_en`` at 0. What each budget leaves inside the
 block is derived in :doc:`constraints`.
 
 To turn a mean-arrival budget into a chip-level arrival, add the reference
-register's clock arrival to it. The view check's flat sessions on run 012's
+register's clock arrival to it. The view check's flat sessions on run 016's
 final database name these registers, with the arrival from the clock pin:
 
 ============  ======  ===========================================  ===============  ===============
-clock         mode    reference register, SS and FF (run 012)      SS late, early   FF late, early
+clock         mode    reference register, SS and FF (run 016)      SS late, early   FF late, early
 ============  ======  ===========================================  ===============  ===============
-``core_clk``  func    ``dir_a_release.trc_data[226]``,             381.6, 328.2 ps  260.6, 226.3 ps
-                      ``dir_a_buffer.word_data_q[308]``
-``cfg_clk``   func    ``u_regfile.s_axi_rdata[7]``,                507.7, 441.3 ps  317.0, 276.2 ps
-                      ``u_regfile.s_axi_rdata[6]``
-``core_clk``  shift   ``dir_a_tracker.floor_q[41]``,               371.3, 321.4 ps  252.8, 219.8 ps
-                      ``dir_a_aligner.g_queue[1].u_queue.entry``
-                      ``[736]``
+``core_clk``  func    ``dir_b_aligner.g_queue[0].u_queue.entry``   314.5, 270.6 ps  225.0, 194.3 ps
+                      ``[1012]``,
+                      ``dir_a_aligner.g_queue[0].u_queue.entry``
+                      ``[805]``
+``cfg_clk``   func    ``u_regfile.s_axi_rdata[16]``,               333.3, 288.3 ps  209.0, 182.0 ps
+                      ``u_regfile.s_axi_rdata[30]``
+``lclk_a0``   func    ``g_lane[0].u_fifo.g_entry[1].value[101]``   171.2, 145.5 ps  108.6, 93.3 ps
+                      at both corners
+``lclk_a1``   func    ``g_lane[1].u_fifo.g_entry[0].value[90]``,   167.4, 141.6 ps  106.6, 91.4 ps
+                      ``g_lane[1].u_fifo.g_entry[3].value[200]``
+``lclk_b0``   func    ``g_lane[2].u_fifo.g_entry[2].value[135]``   168.8, 142.9 ps  106.8, 91.4 ps
+                      at both corners
+``lclk_b1``   func    ``g_lane[3].u_fifo.g_entry[1].value[194]``   167.0, 141.6 ps  105.5, 90.4 ps
+                      at both corners
+``core_clk``  shift   ``dir_a_buffer.line[72]``,                   345.7, 295.9 ps  245.4, 211.0 ps
+                      ``dir_b_release.issue_timestamp_q[25]``
 ============  ======  ===========================================  ===============  ===============
 
 ``make check-views`` prints these as ``FIGURE reference_CLOCK_MODE_CORNER``
@@ -360,19 +368,19 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``, each
-within one functional clock domain. The lengths are those of run 012's final
+within one functional clock domain. The lengths are those of run 016's final
 netlist, traced by the scan shift simulation (:doc:`verification`):
 
 =========  ==============  =============  ===========================
 chains     domain          flops a chain  the chain inverts its data
 =========  ==============  =============  ===========================
-0 to 9     ``core_clk``    1,631          yes
-10         ``core_clk``    1,624          no
-11         ``cfg_clk``     42             no
-12         ``lclk_a0``     1,330          no
-13         ``lclk_a1``     1,322          no
-14         ``lclk_b0``     1,330          no
-15         ``lclk_b1``     1,322          no
+0 to 9     ``core_clk``    1,645          yes
+10         ``core_clk``    1,636          no
+11         ``cfg_clk``     38             no
+12         ``lclk_a0``     1,334          no
+13         ``lclk_a1``     1,334          no
+14         ``lclk_b0``     1,334          no
+15         ``lclk_b1``     1,334          no
 =========  ==============  =============  ===========================
 
 To test the block:
@@ -397,9 +405,10 @@ Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide with
-one strap of each net every 10.8 um (``flow/pdn.tcl``). Run 012's LEF has
-32 VDD and 33 VSS straps. Those right of the notch run the block's full
-height, and those above the notch start at the notch's top edge.
+one strap of each net every 10.8 um (``flow/pdn.tcl``). Run 016's LEF has
+34 VDD and 34 VSS straps. The 20 of each net right of the notch run the
+block's full height, and the 14 above the notch start at the notch's top
+edge.
 
 Connect the block where your M8 straps cross its M7 straps. The block's IR
 analysis takes your grid as a VDD and a VSS strap every 21.6 um in y, the
@@ -457,7 +466,7 @@ from ``VIEWS_DIR`` (default ``build/handoff``) and the database from
 ``VIEWS_RESULTS`` (default ``build/flow/results/asap7/llrt/base``), and
 writes its sessions' logs, constraints and slack tables to ``VIEWS_WORK``
 (default ``build/check_views``). It took about 7 minutes at two threads
-(``VIEWS_THREADS``) on run 012's views. ``make signoff`` runs it beside the sign-off command.
+(``VIEWS_THREADS``) on run 016's views. ``make signoff`` runs it beside the sign-off command.
 
 =====================================  ===================================================================
 item                                   fails when
@@ -501,11 +510,13 @@ moved to the clock pin by that register's arrival in the flat session, and
 ``cfg_clk``, which has no pin, becomes a virtual clock. Constraints on
 objects inside the block are left out, since the model holds their effect.
 The check compares ports only. It runs no DRC or LVS and judges no slack
-against a target, which sign-off does. Note that with ``scan_en`` held at 1
-OpenSTA leaves the registers behind the clock gates unclocked (see
-:doc:`constraints`), so in ``shift`` 1,132 of run 012's ports
-(``trc_D_data``, ``trc_D_timestamp``, four ``scan_in`` and eight
-``scan_out`` bits) are timed in neither session and are not compared.
+against a target, which sign-off does. Both sessions read the sequential
+views without their clock gate conditions (see :doc:`constraints`), so the
+registers behind the clock gates are clocked in ``shift`` too. A port that
+neither session times is not compared. On run 016 these are 41 ports in
+``func`` (``scan_en``, ``test_mode`` and 39 AXI4-Lite bits without a timed
+path, among them ``s_axi_wdata[31:2]``) and 50 in ``shift``, where the lane
+clock and reset pins are added.
 
 The tolerance of 10 ps covers the one difference that a faithful model
 still has: the driving cells see the model's input pin as one lumped
@@ -529,104 +540,78 @@ slacks to ``VIEWS_WORK/compare_MODE_CORNER.csv``.
 database (``FIGURE lef_width_um`` and the others above) without checking
 anything.
 
-Results on run 012
+Results on run 016
 ~~~~~~~~~~~~~~~~~~
 
-``make check-views`` was run on two sets of views of run 012's final
-database, each time with ``VIEWS_RESULTS`` pointing at a copy of its
-results. The first set is the one first handed off, written by the earlier
-``scripts/handoff.tcl``. The second was written again from the same
-database by the current script, with ``make handoff HANDOFF=DIR
-HANDOFF_RESULTS=DIR HANDOFF_THREADS=2``, in which each model took about
-4 minutes. The check took 7 minutes on each set, and fails on both:
+``make check-views`` was run on run 016's views and final database. It
+passes 13 items and fails the port slacks of three models:
 
-=====================================  ==================================  ==================================
-item                                   first views                         views written again
-=====================================  ==================================  ==================================
-netlist ports                          pass, 2,433 ports                   pass
-copies                                 pass                                pass
-LEF pins                               pass                                pass
-LEF size, notch, layers, supplies      fail, obstructions on M8, M9 and    pass
-                                       Pad (the notch too, under the
-                                       current rule)
-GDS pin labels                         pass, 2,435 labels                  pass
-lane pin order                         fail, the eight lane clock and      pass, 1,096 pins
-                                       reset pins are missing
-Liberty ports, four models             fail, VDD and VSS are signal        pass
-                                       inputs
-port slacks, ``func`` SS and FF        fail, 138 checks without an arc     fail, 40 setup and 39 hold checks
-                                       and the items below                 of the AXI4-Lite outputs and
-                                                                           ``scan_out[11]`` (see below)
-port slacks, ``shift`` SS and FF       fail                                pass
-SDC views                              pass, both modes                    pass
-=====================================  ==================================  ==================================
+=====================================  ======================================================
+item                                   run 016
+=====================================  ======================================================
+netlist ports                          pass, 2,433 ports
+copies                                 pass
+LEF pins                               pass
+LEF size, notch, layers, supplies      pass, 34 VDD and 34 VSS straps
+GDS pin labels                         pass, 2,435 labels
+lane pin order                         pass, 1,096 pins
+Liberty ports, four models             pass
+port slacks, ``func`` SS               fail, 40 setup and 39 hold checks of the AXI4-Lite
+                                       outputs and ``scan_out[11]``, three ``timebase`` bits
+                                       (setup and hold) and ``s_axi_araddr[2]`` (setup)
+port slacks, ``func`` FF               fail, 40 setup and 39 hold checks of the AXI4-Lite
+                                       outputs and ``scan_out[11]``
+port slacks, ``shift`` SS              fail, three ``timebase`` bits (setup and hold)
+port slacks, ``shift`` FF              pass
+SDC views                              pass, both modes
+=====================================  ======================================================
 
 The worst difference of a port's slack, model minus flat, in each mode and
-corner. A positive difference means that the model is optimistic. The
-column "others" leaves out the outputs on ``cfg_clk``:
+corner is given below, in ps. A positive difference means that the model is
+optimistic. The column "others" leaves out the outputs on ``cfg_clk``:
 
-======  ======  ==================================  ==================================  ============================
-mode    corner  first views, setup / hold           written again, setup / hold         written again, others
-======  ======  ==================================  ==================================  ============================
-func    SS      +154.4 (``lane_a0_rst_n``) /        -993.8 (``s_axi_rdata[4]``) /       +9.5 / -8.3
-                +37.1 (``scan_out[8]``)             -52.6 (``s_axi_rdata[6]``)          (``s_axi_araddr[4]``)
-func    FF      +98.6 (``lane_a0_rst_n``) /         -973.0 (``s_axi_rdata[30]``) /      +4.9 (``timebase[21]``) /
-                +23.0 (``trc_a_data[507]``)         -31.8 (``s_axi_rdata[9]``)          -4.9 (``scan_in[11]``)
-shift   SS      +59.6 (``s_axi_araddr[3]``) /       -9.3 / +7.7 (``timebase[9]``)       the same
-                +38.1 (``s_axi_wready``)
-shift   FF      +39.0 (``s_axi_araddr[3]``) /       +5.0 (``s_axi_araddr[3]``) /        the same
-                +23.2 (``s_axi_wready``)            -4.7 (``timebase[21]``)
-======  ======  ==================================  ==================================  ============================
+======  ======  ======================================  ======================================
+mode    corner  all ports, setup / hold                 others, setup / hold
+======  ======  ======================================  ======================================
+func    SS      -983.39 (``s_axi_arready``) /           -15.21 / +13.79 (``timebase[25]``)
+                -42.19 (``s_axi_bvalid``)
+func    FF      -966.65 (``s_axi_wready``) /            -7.35 / +7.49 (``timebase[25]``)
+                -25.45 (``s_axi_rvalid``)
+shift   SS      -15.21 / +13.79 (``timebase[25]``)      the same
+shift   FF      -7.35 / +7.49 (``timebase[25]``)        the same
+======  ======  ======================================  ======================================
 
-All figures are in ps. In the views written again every port that flat
-timing checks has an arc (``checks_without_model_arc`` is 0 in all four),
-and the models give ``cfg_clk_out`` its latency from ``core_clk``. The
-findings in the first views, and what became of each, are these:
+Every port that flat timing checks has an arc in the models
+(``checks_without_model_arc`` is 0 in all four), and ``cfg_clk_out`` has
+its arcs from ``core_clk``.
 
-=========================  ====================================  ====================================
-finding                    first views                           views written again
-=========================  ====================================  ====================================
-ports on ``cfg_clk``       No ``func`` arc for any AXI4-Lite     Fixed for the inputs and
-                           port, ``scan_in[11]`` or              ``scan_in[11]``, whose margins count
-                           ``scan_out[11]``, 138 checks a        from the ``core_clk`` edge before the
-                           corner untimed, because               capturing ``cfg_clk`` edge. The 39
-                           ``write_timing_model`` makes arcs     timed AXI4-Lite output bits and
-                           only to clocks on ports.              ``scan_out[11]`` have arcs from
-                                                                 ``core_clk``, and their setup slack
-                                                                 is one ``core_clk`` period
-                                                                 pessimistic (-939.9 ps on
-                                                                 ``scan_out[11]`` at SS), because a
-                                                                 model has no pin that carries
-                                                                 ``cfg_clk``. Set the multicycle
-                                                                 paths given in `Views`_.
-``cfg_clk_out`` latency    No arc from ``core_clk`` (491.4 ps    Fixed. The late and early arcs give
-                           at SS and 302.4 ps at FF flat,        464.4 and 404.7 ps at SS, to which
-                           late).                                the model session adds 23 to 26 ps
-                                                                 for its driver.
-input margins              Optimistic by 10 to 36 ps at SS in    Fixed, the margins hold the
-                           ``func`` and up to 60 ps in           derates.
-                           ``shift``, because
-                           ``write_timing_model`` sets the
-                           derates aside.
-output early and late      Hold optimistic by 15 to 37 ps,       Fixed by an early and a late arc,
-                           setup 8 to 14 ps pessimistic at SS.   except on the AXI4-Lite outputs,
-                           The tool wrote one table for both.    which stay pessimistic by 52.6 ps at
-                                                                 SS and 31.8 ps at FF, the clock
-                                                                 reconvergence credit against
-                                                                 ``cfg_clk_out`` in flat timing.
-reset pins                 Optimistic by 89 to 154 ps.           Fixed, the arcs hold the data delay
-                                                                 and the check alone.
-LEF layers                 M8, M9 and Pad obstructed by          Fixed (see `Outline and
-                           ``-bloat_occupied_layers``.           keep-outs`_).
-lane pin order             ``lclk_L`` and ``lane_L_rst_n``       Fixed.
-                           missing.
-supplies in the models     Signal inputs, as                     Fixed, ``pg_pin`` groups.
-                           ``write_timing_model`` writes them.
-=========================  ====================================  ====================================
+The AXI4-Lite outputs and ``scan_out[11]`` fail on the two limits given in
+`Views`_. In ``func`` their model setup slack is about one ``core_clk``
+period below flat timing (978.9 to 983.4 ps at SS, 963.4 to 966.6 ps at
+FF, and 936.3 and 939.4 ps on ``scan_out[11]``). The AXI4-Lite outputs' model hold
+slack is 37.7 to 42.2 ps below flat timing at SS and 22.2 to 25.4 ps at FF.
 
-Until a run's views pass, time the chip's paths to the AXI4-Lite outputs
-with the multicycle paths above, or with the block's netlist and parasitics
-(``llrt.v``, ``llrt.spef``) and the mode's SDC.
+Four ports also lie outside the tolerance at SS:
+
+* ``timebase[25]``, ``timebase[26]`` and ``timebase[44]``, in both modes.
+  The model's setup slack is 10.7 to 15.2 ps below flat timing and its hold
+  slack 10.2 to 13.8 ps above, so the model is optimistic for hold. On
+  ``timebase[25]`` in ``func`` the hold slack is 70.1 ps flat and 83.9 ps in
+  the model. These are three of the four inputs with the most wire between
+  the pin and the input buffer (22.6 to 26.9 fF of pin capacitance, against
+  a median of 0.9 fF over all inputs and 4.5 fF over ``timebase``). The
+  model's margins are measured with no driving cell, so they already hold
+  that wire's delay, and the model session's driver adds its own delay into
+  the same lumped capacitance. The data thus arrives later in the model
+  session by about the same amount for setup and for hold.
+* ``s_axi_araddr[2]`` in ``func``, whose model setup slack is 10.5 ps
+  optimistic (196.4 ps flat, 206.9 ps in the model). Its cause has not been
+  found.
+
+At FF every port but the outputs on ``cfg_clk`` is within 7.5 ps. Until a
+run's views pass, time the chip's paths to the AXI4-Lite outputs with the
+multicycle paths in `Views`_, or time the block's ports with its netlist
+and parasitics (``llrt.v``, ``llrt.spef``) and the mode's SDC.
 
 Seeing the check fail
 ~~~~~~~~~~~~~~~~~~~~~
@@ -649,4 +634,4 @@ damage fails with its own line. On run 012's views it printed:
    check-views-broken: failed as expected
 
 The LEF pins and GDS items, which pass on run 012's views, fail on the
-copy. The timing comparison is seen to fail on run 012's own models above.
+copy. The timing comparison is seen to fail on run 016's own models above.

@@ -201,3 +201,98 @@ Still open
   does not help much on these nets because their wires are long.
 * Hold is +2.2 ps at FF. The 10 ps margin of the ECO left 2.2 ps after
   the fresh route on the ``timebase`` port inputs.
+
+Views and their check
+---------------------
+
+``make check-views`` was run on two sets of views of run 012's final
+database, each time with ``VIEWS_RESULTS`` pointing at a copy of its
+results. The first set is the one first handed off, written by the earlier
+``scripts/handoff.tcl``. The second was written again from the same
+database by the rewritten script, with ``make handoff HANDOFF=DIR
+HANDOFF_RESULTS=DIR HANDOFF_THREADS=2``, in which each model took about
+4 minutes. The check took 7 minutes on each set, and fails on both:
+
+=====================================  ==================================  ==================================
+item                                   first views                         views written again
+=====================================  ==================================  ==================================
+netlist ports                          pass, 2,433 ports                   pass
+copies                                 pass                                pass
+LEF pins                               pass                                pass
+LEF size, notch, layers, supplies      fail, obstructions on M8, M9 and    pass
+                                       Pad (the notch too, under the
+                                       current rule)
+GDS pin labels                         pass, 2,435 labels                  pass
+lane pin order                         fail, the eight lane clock and      pass, 1,096 pins
+                                       reset pins are missing
+Liberty ports, four models             fail, VDD and VSS are signal        pass
+                                       inputs
+port slacks, ``func`` SS and FF        fail, 138 checks without an arc     fail, 40 setup and 39 hold checks
+                                       and the items below                 of the AXI4-Lite outputs and
+                                                                           ``scan_out[11]`` (see below)
+port slacks, ``shift`` SS and FF       fail                                pass
+SDC views                              pass, both modes                    pass
+=====================================  ==================================  ==================================
+
+The worst difference of a port's slack, model minus flat, in each mode and
+corner. A positive difference means that the model is optimistic. The
+column "others" leaves out the outputs on ``cfg_clk``:
+
+======  ======  ==================================  ==================================  ============================
+mode    corner  first views, setup / hold           written again, setup / hold         written again, others
+======  ======  ==================================  ==================================  ============================
+func    SS      +154.4 (``lane_a0_rst_n``) /        -993.8 (``s_axi_rdata[4]``) /       +9.5 / -8.3
+                +37.1 (``scan_out[8]``)             -52.6 (``s_axi_rdata[6]``)          (``s_axi_araddr[4]``)
+func    FF      +98.6 (``lane_a0_rst_n``) /         -973.0 (``s_axi_rdata[30]``) /      +4.9 (``timebase[21]``) /
+                +23.0 (``trc_a_data[507]``)         -31.8 (``s_axi_rdata[9]``)          -4.9 (``scan_in[11]``)
+shift   SS      +59.6 (``s_axi_araddr[3]``) /       -9.3 / +7.7 (``timebase[9]``)       the same
+                +38.1 (``s_axi_wready``)
+shift   FF      +39.0 (``s_axi_araddr[3]``) /       +5.0 (``s_axi_araddr[3]``) /        the same
+                +23.2 (``s_axi_wready``)            -4.7 (``timebase[21]``)
+======  ======  ==================================  ==================================  ============================
+
+All figures are in ps. In the views written again every port that flat
+timing checks has an arc (``checks_without_model_arc`` is 0 in all four),
+and the models give ``cfg_clk_out`` its latency from ``core_clk``. The
+findings in the first views, and what became of each, are these:
+
+=========================  ====================================  ====================================
+finding                    first views                           views written again
+=========================  ====================================  ====================================
+ports on ``cfg_clk``       No ``func`` arc for any AXI4-Lite     Fixed for the inputs and
+                           port, ``scan_in[11]`` or              ``scan_in[11]``, whose margins count
+                           ``scan_out[11]``, 138 checks a        from the ``core_clk`` edge before the
+                           corner untimed, because               capturing ``cfg_clk`` edge. The 39
+                           ``write_timing_model`` makes arcs     timed AXI4-Lite output bits and
+                           only to clocks on ports.              ``scan_out[11]`` have arcs from
+                                                                 ``core_clk``, and their setup slack
+                                                                 is one ``core_clk`` period
+                                                                 pessimistic (-939.9 ps on
+                                                                 ``scan_out[11]`` at SS), because a
+                                                                 model has no pin that carries
+                                                                 ``cfg_clk``. Set the multicycle
+                                                                 paths of the integration guide.
+``cfg_clk_out`` latency    No arc from ``core_clk`` (491.4 ps    Fixed. The late and early arcs give
+                           at SS and 302.4 ps at FF flat,        464.4 and 404.7 ps at SS, to which
+                           late).                                the model session adds 23 to 26 ps
+                                                                 for its driver.
+input margins              Optimistic by 10 to 36 ps at SS in    Fixed, the margins hold the
+                           ``func`` and up to 60 ps in           derates.
+                           ``shift``, because
+                           ``write_timing_model`` sets the
+                           derates aside.
+output early and late      Hold optimistic by 15 to 37 ps,       Fixed by an early and a late arc,
+                           setup 8 to 14 ps pessimistic at SS.   except on the AXI4-Lite outputs,
+                           The tool wrote one table for both.    which stay pessimistic by 52.6 ps at
+                                                                 SS and 31.8 ps at FF, the clock
+                                                                 reconvergence credit against
+                                                                 ``cfg_clk_out`` in flat timing.
+reset pins                 Optimistic by 89 to 154 ps.           Fixed, the arcs hold the data delay
+                                                                 and the check alone.
+LEF layers                 M8, M9 and Pad obstructed by          Fixed (see the integration
+                           ``-bloat_occupied_layers``.           guide).
+lane pin order             ``lclk_L`` and ``lane_L_rst_n``       Fixed.
+                           missing.
+supplies in the models     Signal inputs, as                     Fixed, ``pg_pin`` groups.
+                           ``write_timing_model`` writes them.
+=========================  ====================================  ====================================

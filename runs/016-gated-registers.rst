@@ -314,6 +314,7 @@ Not done
   congestion has not run, since the run that needed it came before it.
 * The balance buffer swaps stood in no run: the final plan needed none, and
   in the probe on the ECO's database they were undone.
-* ``doc/integration.rst`` gives run 016's outline and IR drop, while its pin
-  tables, reference registers and scan lengths are still run 012's.
+* ``doc/integration.rst`` gave run 016's outline and IR drop, while its pin
+  tables, reference registers and scan lengths were still run 012's. They
+  were measured from this run's views afterwards.
 * Release 1.0, which waits for a signed-off database.
