@@ -175,10 +175,10 @@ $(FLOW_BUILD)/route.done: $(STAMPS)/route.hash
 # ECO on the routed database for the last violations, in two stages. The
 # repair: the routed parasitics extracted in a session of their own, then
 # setup repaired in func at the slow corner, clock leaf slew at the typical
-# corner, hold in func and in shift at the fast corner, hold in shift at the
-# slow corner, the test_mode nets and setup again at the slow corner, each in
-# a session of its own. Each
-# session routes its changed nets globally. The route: the nets that the
+# corner, the nets over the slew limit split and hold repaired in func and in
+# shift at the fast corner, hold in shift at the slow corner, the test_mode
+# nets, hold in func and setup again at the slow corner, each in a session of
+# its own. Each session routes its changed nets globally. The route: the nets that the
 # repair opened routed in detail, clean-up and fill. LLRT_ECO=0 passes the
 # filled routed database on unchanged.
 LLRT_ECO ?= 1

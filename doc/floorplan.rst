@@ -374,13 +374,16 @@ loaded: ``flow/eco_extract.tcl`` extracts the routed parasitics, and
    more than 55 ps at the typical corner, against the limit of 60 ps, and
    splits a net that stays over it into a far and a near group, each behind
    a BUFx12f that is marked as a tree buffer as the builder's are;
-#. repairs hold in ``func`` and then in ``shift`` at the fast corner (10 ps
-   of margin, at most 10% more cells), keeping the buffers off the nets of
-   listed pins that also miss hold, since a session at the fast corner
-   judges setup at that corner only;
+#. splits each net with a load over 290 ps of slew at the fast corner
+   (limit 320 ps) into groups of at most 32 loads by position, each behind
+   a BUFx12f at its middle, and runs ``repair_design`` there;
+#. repairs hold in ``func`` at the fast corner and in ``shift`` at the fast
+   and the slow corner (10 ps of margin, at most 10% more cells), keeping
+   the buffers off the nets of listed pins that also miss hold, since a
+   session at the fast corner judges setup at that corner only;
 #. frees ``test_mode`` from its case analysis, runs ``repair_design`` on
-   its nets, and repairs setup at the slow corner again after the hold
-   buffers.
+   its nets, repairs hold in ``func`` at the slow corner, and repairs setup
+   there again after the hold buffers.
 
 Each session routes the nets that it changed globally. Its legalization
 moves only the new and resized cells, and every other cell is locked, so

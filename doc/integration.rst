@@ -8,11 +8,12 @@ place, route, time, power and test it. The ports and registers are in
 :doc:`interface`, the behaviour in :doc:`spec`, and the derivation of the
 floorplan in :doc:`floorplan`.
 
-Every figure below names the run that it comes from. Run 016 is the last
-run that wrote the hand-off views (:doc:`../runs/016-gated-registers`), at
-the outline of 363.96 x 256.23 um. Figures that name run 012 were taken at
-that run's smaller outline, in sessions that have not been run again since.
-The design is not signed off (see the README).
+Every figure below names the run that it comes from. The views of release
+1.0 come from run 017 (:doc:`../runs/017-slew-split`), the signed-off run,
+at the outline of 363.96 x 256.23 um. Its LEF and lane pin order are the
+same, line for line, as run 016's, whose figures are given for the pins.
+Figures that name run 012 were taken at that run's smaller outline, in
+sessions that have not been run again since.
 
 
 Views
@@ -240,7 +241,7 @@ ordinary paths. It rests low while ``core_rst_n`` holds the core in reset,
 and restarts without a runt pulse.
 
 Clock your AXI4-Lite master from ``cfg_clk_out``, because every AXI4-Lite
-budget counts from the ``cfg_clk_out`` edge at the pin. In run 016 that edge
+budget counts from the ``cfg_clk_out`` edge at the pin. In run 017 that edge
 leaves 352.0 ps after the ``core_clk`` edge at the ``core_clk`` pin at SS and
 221.5 ps at FF (``make report-clocks``, late arrivals). In your session,
 create ``cfg_clk_out`` as a clock generated from ``core_clk`` on the block's
@@ -297,28 +298,26 @@ sign-off also holds ``scan_en`` at 0. What each budget leaves inside the
 block is derived in :doc:`constraints`.
 
 To turn a mean-arrival budget into a chip-level arrival, add the reference
-register's clock arrival to it. The view check's flat sessions on run 016's
+register's clock arrival to it. The view check's flat sessions on run 017's
 final database name these registers, with the arrival from the clock pin:
 
 ============  ======  ===========================================  ===============  ===============
-clock         mode    reference register, SS and FF (run 016)      SS late, early   FF late, early
+clock         mode    reference register, SS and FF (run 017)      SS late, early   FF late, early
 ============  ======  ===========================================  ===============  ===============
-``core_clk``  func    ``dir_b_aligner.g_queue[0].u_queue.entry``   314.5, 270.6 ps  225.0, 194.3 ps
-                      ``[1012]``,
-                      ``dir_a_aligner.g_queue[0].u_queue.entry``
-                      ``[805]``
-``cfg_clk``   func    ``u_regfile.s_axi_rdata[16]``,               333.3, 288.3 ps  209.0, 182.0 ps
-                      ``u_regfile.s_axi_rdata[30]``
-``lclk_a0``   func    ``g_lane[0].u_fifo.g_entry[1].value[101]``   171.2, 145.5 ps  108.6, 93.3 ps
+``core_clk``  func    ``dir_a_aligner.w_data[255]``,               314.6, 270.7 ps  224.8, 194.5 ps
+                      ``dir_b_buffer.word_data_q[245]``
+``cfg_clk``   func    ``u_regfile.s_axi_rdata[17]``,               333.3, 288.3 ps  209.0, 182.0 ps
+                      ``u_regfile.s_axi_rdata[28]``
+``lclk_a0``   func    ``g_lane[0].u_fifo.g_entry[1].value[101]``   170.7, 145.3 ps  108.4, 93.3 ps
                       at both corners
-``lclk_a1``   func    ``g_lane[1].u_fifo.g_entry[0].value[90]``,   167.4, 141.6 ps  106.6, 91.4 ps
-                      ``g_lane[1].u_fifo.g_entry[3].value[200]``
-``lclk_b0``   func    ``g_lane[2].u_fifo.g_entry[2].value[135]``   168.8, 142.9 ps  106.8, 91.4 ps
+``lclk_a1``   func    ``g_lane[1].u_fifo.g_entry[0].value[90]``    166.5, 141.0 ps  106.3, 91.2 ps
                       at both corners
-``lclk_b1``   func    ``g_lane[3].u_fifo.g_entry[1].value[194]``   167.0, 141.6 ps  105.5, 90.4 ps
+``lclk_b0``   func    ``g_lane[2].u_fifo.g_entry[2].value[135]``   168.7, 142.9 ps  106.9, 91.5 ps
                       at both corners
-``core_clk``  shift   ``dir_a_buffer.line[72]``,                   345.7, 295.9 ps  245.4, 211.0 ps
-                      ``dir_b_release.issue_timestamp_q[25]``
+``lclk_b1``   func    ``g_lane[3].u_fifo.g_entry[1].value[194]``   166.7, 141.4 ps  105.3, 90.3 ps
+                      at both corners
+``core_clk``  shift   ``dir_b_release.trc_data[509]``,             345.4, 296.3 ps  244.8, 211.7 ps
+                      ``dir_b_buffer.word_data_q[445]``
 ============  ======  ===========================================  ===============  ===============
 
 ``make check-views`` prints these as ``FIGURE reference_CLOCK_MODE_CORNER``
@@ -368,7 +367,7 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``, each
-within one functional clock domain. The lengths are those of run 016's final
+within one functional clock domain. The lengths are those of run 017's final
 netlist, traced by the scan shift simulation (:doc:`verification`):
 
 =========  ==============  =============  ===========================
@@ -432,9 +431,9 @@ and sign-off's ``ir`` check, then run at its typical corner with the
 workload's activity, passed. Run at SS with the workload's activity, the
 ``ir`` check gave 2.98% on VDD for run 012's final database, with the worst
 drop at a descriptor array. With the arrays on their own M5 straps, run
-016's final database gave 1.76% on VDD and 1.96% on VSS at SS, with the
-worst drop beside the ``core_clk`` root driver at the right edge
-(:doc:`../runs/016-gated-registers`).
+016's final database gave 1.76% on VDD and 1.96% on VSS at SS, and run
+017's the same, with the worst drop beside the ``core_clk`` root driver at
+the right edge (:doc:`../runs/017-slew-split`).
 
 
 Estimates
@@ -466,7 +465,7 @@ from ``VIEWS_DIR`` (default ``build/handoff``) and the database from
 ``VIEWS_RESULTS`` (default ``build/flow/results/asap7/llrt/base``), and
 writes its sessions' logs, constraints and slack tables to ``VIEWS_WORK``
 (default ``build/check_views``). It took about 7 minutes at two threads
-(``VIEWS_THREADS``) on run 016's views. ``make signoff`` runs it beside the sign-off command.
+(``VIEWS_THREADS``) on run 016's views, and 11 minutes beside sign-off on run 017's. ``make signoff`` runs it beside the sign-off command.
 
 =====================================  ===================================================================
 item                                   fails when
@@ -513,7 +512,7 @@ The check compares ports only. It runs no DRC or LVS and judges no slack
 against a target, which sign-off does. Both sessions read the sequential
 views without their clock gate conditions (see :doc:`constraints`), so the
 registers behind the clock gates are clocked in ``shift`` too. A port that
-neither session times is not compared. On run 016 these are 41 ports in
+neither session times is not compared. On run 016 these were 41 ports in
 ``func`` (``scan_en``, ``test_mode`` and 39 AXI4-Lite bits without a timed
 path, among them ``s_axi_wdata[31:2]``) and 50 in ``shift``, where the lane
 clock and reset pins are added.
@@ -540,14 +539,14 @@ slacks to ``VIEWS_WORK/compare_MODE_CORNER.csv``.
 database (``FIGURE lef_width_um`` and the others above) without checking
 anything.
 
-Results on run 016
+Results on run 017
 ~~~~~~~~~~~~~~~~~~
 
-``make check-views`` was run on run 016's views and final database. It
-passes 13 items and fails the port slacks of three models:
+``make check-views`` was run on run 017's views and final database, beside
+its sign-off. It passes 13 items and fails the port slacks of three models:
 
 =====================================  ======================================================
-item                                   run 016
+item                                   run 017
 =====================================  ======================================================
 netlist ports                          pass, 2,433 ports
 copies                                 pass
@@ -573,12 +572,13 @@ optimistic. The column "others" leaves out the outputs on ``cfg_clk``:
 ======  ======  ======================================  ======================================
 mode    corner  all ports, setup / hold                 others, setup / hold
 ======  ======  ======================================  ======================================
-func    SS      -983.39 (``s_axi_arready``) /           -15.21 / +13.79 (``timebase[25]``)
-                -42.19 (``s_axi_bvalid``)
-func    FF      -966.65 (``s_axi_wready``) /            -7.35 / +7.49 (``timebase[25]``)
-                -25.45 (``s_axi_rvalid``)
-shift   SS      -15.21 / +13.79 (``timebase[25]``)      the same
-shift   FF      -7.35 / +7.49 (``timebase[25]``)        the same
+func    SS      -983.41 (``s_axi_arready``) /           -15.11 (``timebase[26]``) /
+                -42.21 (``s_axi_arready``)              +13.69 (``timebase[25]``)
+func    FF      -966.63 (``s_axi_awready``) /           -7.30 / +7.45 (``timebase[25]``)
+                -25.43 (``s_axi_awready``)
+shift   SS      -15.11 (``timebase[26]``) /             the same
+                +13.69 (``timebase[25]``)
+shift   FF      -7.30 / +7.45 (``timebase[25]``)        the same
 ======  ======  ======================================  ======================================
 
 Every port that flat timing checks has an arc in the models
@@ -594,9 +594,9 @@ slack is 37.7 to 42.2 ps below flat timing at SS and 22.2 to 25.4 ps at FF.
 Four ports also lie outside the tolerance at SS:
 
 * ``timebase[25]``, ``timebase[26]`` and ``timebase[44]``, in both modes.
-  The model's setup slack is 10.7 to 15.2 ps below flat timing and its hold
-  slack 10.2 to 13.8 ps above, so the model is optimistic for hold. On
-  ``timebase[25]`` in ``func`` the hold slack is 70.1 ps flat and 83.9 ps in
+  The model's setup slack is 10.8 to 15.1 ps below flat timing and its hold
+  slack 10.4 to 13.7 ps above, so the model is optimistic for hold. On
+  ``timebase[25]`` in ``func`` the hold slack is 71.2 ps flat and 84.9 ps in
   the model. These are three of the four inputs with the most wire between
   the pin and the input buffer (22.6 to 26.9 fF of pin capacitance, against
   a median of 0.9 fF over all inputs and 4.5 fF over ``timebase``). The
@@ -605,7 +605,7 @@ Four ports also lie outside the tolerance at SS:
   the same lumped capacitance. The data thus arrives later in the model
   session by about the same amount for setup and for hold.
 * ``s_axi_araddr[2]`` in ``func``, whose model setup slack is 10.5 ps
-  optimistic (196.4 ps flat, 206.9 ps in the model). Its cause has not been
+  optimistic (199.9 ps flat, 210.4 ps in the model). Its cause has not been
   found.
 
 At FF every port but the outputs on ``cfg_clk`` is within 7.5 ps. Until a
@@ -634,4 +634,4 @@ damage fails with its own line. On run 012's views it printed:
    check-views-broken: failed as expected
 
 The LEF pins and GDS items, which pass on run 012's views, fail on the
-copy. The timing comparison is seen to fail on run 016's own models above.
+copy. The timing comparison is seen to fail on run 017's own models above.

@@ -25,6 +25,7 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 014  :doc:`014-leaf-order`           ECO repair    -4.4    n/a     +10   0         0    n/a
 015  :doc:`015-full-signoff`         sign-off      -5.0    -0.02   -81   0         0    16,825 um2
 016  :doc:`016-gated-registers`      sign-off      +1.5    0.0     +3.8  0         0    16,501 um2
+017  :doc:`017-slew-split`           sign-off      +1.8    0.0     +7.1  0         0    16,504 um2
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
@@ -58,5 +59,7 @@ DRC count is the detailed router's on the main route. Run 015's figures
 are from its full ``signoff run``: setup in ``func`` at SS (TNS -15.8 ps
 over 9 endpoints), hold the worst of both modes and every corner
 (``scan_in[15]`` in ``shift`` at SS), and its DRC count is sign-off's
-routing and DRC checks. Overflow from run 006 on is the global router's,
+routing and DRC checks. Runs 016 and 017 are full sign-off runs in the
+same way, with hold the worst of both modes and every corner (``func`` at
+FF). Overflow from run 006 on is the global router's,
 before that the global placer's.
