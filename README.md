@@ -9,58 +9,66 @@ failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
 `fakeregfile_128x64` window descriptor arrays, in an L-shaped outline around
 the PHY.
 
-![final placement of run 016, cells coloured by unit, macros outlined](runs/016-placement.png)
+![final placement of run 017, cells coloured by unit, macros outlined](runs/017-placement.png)
 
-The design is not signed off. Run 016 (`runs/016-gated-registers.rst`)
-rebuilt the block from run 015's placement with the fixes of that run and
-took it through the ECO, the final database and `make signoff RECORD=1`:
-`SIGNOFF FAIL`, 27 checks passed, with `electrical` the only failure. Setup
-and hold pass in both modes at every corner, and so do the lane and port
-clock skews, equivalence, gate simulation, power and IR drop at SS, routing,
-DRC and LVS. The failure is 19 pins at FF on one enable net of 103 loads,
-at up to 337.5 ps of slew against 320 ps, which the ECO's repair found and
-did not split. Release 1.0 has not been made, because it waits for a
-signed-off database. The routed view is `runs/016-routed.png`.
+The design is signed off. Run 017 (`runs/017-slew-split.rst`) took run
+016's routed database through the ECO again, with the nets over the slew
+limit at FF split, and `make signoff RECORD=1` gave `SIGNOFF PASS`: 28
+checks passed, and the rest do not apply. Release 1.0 is that database
+(see below). Two of the project's own targets stay open: `core_clk`
+insertion and skew at SS, missed after three attempts, and the timing
+models of the AXI4-Lite outputs, `scan_out[11]`, three `timebase` bits and
+`s_axi_araddr[2]`, which the view check fails. The routed view is `runs/017-routed.png`.
+
+Release 1.0 is run 017's final database and hand-off views at commit
+9613e96. `signoff run signoff/llrt.toml --release` gave `SIGNOFF PASS` with
+29 checks passed, its figures within the recorded ones
+(`runs/release-1.0.txt`). `make handoff` builds the views from that
+database (`doc/integration.rst`). Because the view check fails on the
+models named above, time the AXI4-Lite outputs with the multicycle paths
+that the integration guide gives, and note that three `timebase` inputs
+have models up to 13.7 ps optimistic for hold at SS.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
 views, and the specification's uncertainty; hold also at FF. Every figure
 that rests on the SRAM views is an estimate. Sign-off figures are from run
-016's `signoff run` at commit 05af476, on the database built from the stage
-inputs of commit c7d8705.
+017's `signoff run` at commit da1dff0, on the database built from the stage
+inputs of commit 9290a06.
 
 | target | required | measured | run |
 |---|---|---|---|
-| function of the layout netlist | equal to the RTL | equal: 23,485 of 23,485 registers proved against the synthesized netlist with `scan_en` at 0, and against the RTL with 346 of 74,617 compare points by 20,000 random cycles; gate simulation passes | run 016, sign-off `equiv`, `rtl`, `gatesim` |
-| throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | run 016, sign-off `bench` |
-| setup at 941 ps, both modes | clean | `func` +1.5 ps at SS; `shift` +5.19 ns | run 016, sign-off `slack` |
-| hold, both modes, SS and FF | clean | `func` +7.3 ps at SS, +3.8 ps at FF; `shift` the same; output hold +12.7 ps at FF | run 016, sign-off `slack` |
-| max slew | 320 ps | 337.5 ps at FF on 19 AND3 inputs of one 103-load enable net in dir_a's aligner queue (306.9 ps at TT, within the limit at SS) | run 016, sign-off `electrical` |
-| `core_clk` skew, insertion | 80 ps, 350 ps | 82.7 ps, 363.4 ps (FF: 68.2 ps, 270.2 ps); missed after three attempts | run 016, `report-clocks` on the final database |
-| `cfg_clk` insertion | 420 ps | 335.4 ps | as above |
-| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 131.7 to 138.0 ps, 5.8 to 13.4 ps; sign-off's port skew 39.6 ps at most against 64 ps | run 016, `report-lanes`, sign-off `clocks` |
-| lane data pin-to-flop minus insertion spread | 150 ps | 10.9 to 30.5 ps | run 016, `report-lanes` |
-| SLVT share of cells | at most 35% | 7.31% | run 016, `report-cells` |
-| static IR drop per rail | at most 2.5% at SS | VDD 1.76%, VSS 1.96% (power 204.5 mW on the workload) | run 016, sign-off `ir`, `power` |
-| utilization over the L | 52% +- 2 (final) | 51.79% | run 016, `report-cells` |
-| die area | 91,400 to 95,100 um2 | 93,257 um2 (363.96 x 256.23 um) | run 016, sign-off `goals` |
-| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7; routing and DRC checks pass | run 016, sign-off `routing`, `drc` |
-| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized | run 016, sign-off `size` |
-| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 016, sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109) | run 016, sign-off `mutants` |
-| scan shift, four-state reset | every chain flushes, no X after reset | pass, pass | run 016, `scan-test`, `xstate-test` |
+| function of the layout netlist | equal to the RTL | equal: 23,485 of 23,485 registers proved against the synthesized netlist with `scan_en` at 0; against the RTL 23,491 of 23,837 registers proved and no difference in 64 random runs of 20,000 cycles; gate simulation passes | run 017, sign-off `equiv`, `rtl`, `gatesim` |
+| throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | run 017, sign-off `bench` |
+| setup at 941 ps, both modes | clean | `func` +1.8 ps at SS; `shift` +5.19 ns | run 017, sign-off `slack` |
+| hold, both modes, SS and FF | clean | `func` +8.0 ps at SS, +7.1 ps at FF; `shift` the same; output hold +12.2 ps at FF | run 017, sign-off `slack` |
+| max slew | 320 ps | 278.4 ps at FF | run 017, sign-off `electrical` |
+| `core_clk` skew, insertion | 80 ps, 350 ps | 85.5 ps, 365.6 ps (FF: 69.6 ps, 271.8 ps); missed after three attempts | run 017, `report-clocks` on the final database |
+| `cfg_clk` insertion | 420 ps | 335.3 ps | as above |
+| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 131.4 to 137.6 ps, 6.4 to 13.1 ps; sign-off's port skew 39.5 ps at most against 64 ps | run 017, `report-lanes`, sign-off `clocks` |
+| lane data pin-to-flop minus insertion spread | 150 ps | 17.0 to 30.6 ps | run 017, `report-lanes` |
+| SLVT share of cells | at most 35% | 7.27% | run 017, `report-cells` |
+| static IR drop per rail | at most 2.5% at SS | VDD 1.76%, VSS 1.96% (power 204.5 mW on the workload) | run 017, sign-off `ir`, `power` |
+| utilization over the L | 52% +- 2 (final) | 51.79% | run 017, `report-cells` |
+| die area | 91,400 to 95,100 um2 | 93,257 um2 (363.96 x 256.23 um) | run 017, sign-off `goals` |
+| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7; routing and DRC checks pass | run 017, sign-off `routing`, `drc` |
+| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized | run 017, sign-off `size` |
+| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 017, sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109) | run 017, sign-off `mutants` |
+| scan shift, four-state reset | every chain flushes, no X after reset | pass, pass | run 017, `scan-test`, `xstate-test` |
+| hand-off views | agree with each other and with flat timing | 13 items pass; the port slacks of three models miss (see above) | run 017, `check-views` |
 
 What is closed: the specification, the protocol model check, the RTL with
 the reserved field counters and the AXI4-Lite reset fix, the testbench,
 coverage and mutants, the four-state reset simulation, the constraints of
-both modes, and the flow to a routed, DRC-clean final database at the
-corrected outline that meets setup, hold, port skew and IR drop at sign-off,
-with the hand-off scripts and their own view check. What is open: the slew
-of one enable net at FF, the `core_clk` insertion and skew (pending after
-three attempts), the timing models of the AXI4-Lite outputs, `scan_out[11]`,
-three `timebase` bits and `s_axi_araddr[2]`, and the weaknesses listed in
-`doc/verification.rst` and `runs/016-gated-registers.rst`.
+both modes, the flow to a routed, DRC-clean final database that passes
+sign-off, and the hand-off views with their own check. What is open: the
+`core_clk` insertion and skew, the timing models named above, and the
+weaknesses listed in `doc/verification.rst` and the run records. Sign-off
+ran on a build folder whose earlier stages were kept by their content
+stamps; no rebuild from an empty build folder has been run since run 016's
+stages were made.
 
 ## Using the repository
 
