@@ -111,7 +111,9 @@ is on the same tracker sequence update as in run 016, from
 Own checks on the final database
 --------------------------------
 
-The lines are in ``017-own-checks.txt``, the per-lane report at SS and FF among them.
+Their lines are in ``017-own-checks.txt``, the per-lane report at SS and
+FF among them.
+
 ``report-lanes``, ``report-cells`` (51.79% over the L, 7.27% SLVT),
 ``scan-test`` (every chain flushes, lengths 1,645 for chains 0 to 9,
 1,636, 38 and 1,334) and ``xstate-test`` pass. Two stay on the pending
