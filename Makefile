@@ -321,10 +321,12 @@ define handoff_mode
 $(HANDOFF)/llrt_$(1).sdc: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl constraints/llrt_$(1).sdc
 	$$(call handoff_view,sdc,$(1),slow)
 
-$(HANDOFF)/llrt_$(1)_slow.lib: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl constraints/llrt_$(1).sdc
+$(HANDOFF)/llrt_$(1)_slow.lib: $(HANDOFF_INPUT) scripts/handoff.tcl scripts/handoff_drivers.tcl flow/liberty.tcl \
+	constraints/llrt_$(1).sdc
 	$$(call handoff_view,lib,$(1),slow)
 
-$(HANDOFF)/llrt_$(1)_fast.lib: $(HANDOFF_INPUT) scripts/handoff.tcl flow/liberty.tcl constraints/llrt_$(1).sdc
+$(HANDOFF)/llrt_$(1)_fast.lib: $(HANDOFF_INPUT) scripts/handoff.tcl scripts/handoff_drivers.tcl flow/liberty.tcl \
+	constraints/llrt_$(1).sdc
 	$$(call handoff_view,lib,$(1),fast)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
@@ -366,6 +368,14 @@ check-views-broken:
 	  grep -q "^$$line" $(VIEWS_WORK)/broken/check_views.log || { \
 	    echo "$@: no line '$$line' in $(VIEWS_WORK)/broken/check_views.log"; exit 1; }; \
 	  grep -m 1 "^$$line" $(VIEWS_WORK)/broken/check_views.log; done
+	@if VIEWS_ITEMS=timing VIEWS_MODES=shift VIEWS_CORNERS=slow \
+	  $(call check_views,$(VIEWS_WORK)/broken/views,$(VIEWS_WORK)/broken/timing) \
+	  > $(VIEWS_WORK)/broken/check_timing.log 2>&1; then \
+	  echo "$@: the timing check passed on a damaged model"; exit 1; fi
+	@line='FAIL port slacks of llrt_shift_slow.lib against flat timing, within 2 ps: timebase setup: 1 of 48 bits beyond 2 ps'; \
+	  grep -q "^$$line" $(VIEWS_WORK)/broken/check_timing.log || { \
+	    echo "$@: no line '$$line' in $(VIEWS_WORK)/broken/check_timing.log"; exit 1; }; \
+	  grep -m 1 "^$$line" $(VIEWS_WORK)/broken/check_timing.log
 	@echo "$@: failed as expected"
 
 # Full sign-off from the routed database and GDS, with the hand-off views

@@ -9,8 +9,10 @@ place, route, time, power and test it. The ports and registers are in
 floorplan in :doc:`floorplan`.
 
 Every figure below names the run that it comes from. The views of release
-1.0 come from run 017 (:doc:`../runs/017-slew-split`), the signed-off run,
-at the outline of 363.96 x 256.23 um. Its LEF and lane pin order are the
+1.0 come from run 017's final database (:doc:`../runs/017-slew-split`), the
+signed-off run, with the timing models measured as
+:doc:`../runs/017-calibrated-views` describes, at the outline of
+363.96 x 256.23 um. Its LEF and lane pin order are the
 same, line for line, as run 016's, whose figures are given for the pins.
 Figures that name run 012 were taken at that run's smaller outline, in
 sessions that have not been run again since.
@@ -40,10 +42,12 @@ parasitics                    ``llrt.spef``                    copy of ``6_final
 constraints, one per mode     ``llrt_func.sdc``,               ``write_sdc`` of ``constraints/llrt_MODE.sdc`` as
                               ``llrt_shift.sdc``               read on the final database with the trees built
 timing model, one per mode    ``llrt_MODE_CORNER.lib``,        ports and clock tree arcs from
-and corner                    ``MODE`` func or shift,          ``write_timing_model``, every other arc from the
-                              ``CORNER`` slow or fast          derated timing of the final database, one corner
-                                                               a session, with the mode's constraints without
-                                                               ``set_driving_cell``
+and corner                    ``MODE`` func or shift,          ``write_timing_model`` on the mode's constraints
+                              ``CORNER`` slow or fast          without ``set_driving_cell``, every other arc
+                                                               from the derated timing of the final database
+                                                               with the drivers, one corner a session, less
+                                                               your session's driver delay at each pin
+                                                               (``scripts/handoff_drivers.tcl``)
 lane pin order                ``llrt_lane_pins.csv``           the final database's lane pins, by edge and
                                                                position
 ============================  ===============================  =====================================================
@@ -54,26 +58,39 @@ The modes are ``func`` (normal operation) and ``shift`` (scan shift at
 flat timing of the final database (see `Checking the views`_). Check them
 before you use a new set.
 
-The timing models were characterised without driving cells, because
-``write_timing_model`` would count the clock port's driver into every arc.
-Apply your own drivers and loads at the chip level. The models are made as
-follows:
+The timing models count each driving cell once, in your session. The tool's
+own model is written from the constraints without ``set_driving_cell``,
+because ``write_timing_model`` would count the clock port's driver into
+every arc, and only its ports, pin capacitances and clock tree arcs are
+kept. Every other arc is measured on the final database with the SDC's
+drivers (``BUFx4_ASAP7_75t_R`` on every input), so that it holds what the
+driver's slew and the routed port net do inside the block. The delay that
+your session's driver adds ahead of the model, into the pin's lumped
+capacitance, is then taken out: a second session (OpenSTA, with the tool's
+model in a wrapper and the mode's driving cells and derates) finds it at
+each input pin, and the arcs and margins are written less that delay. With
+the SDC's driver at the top, your session thus gives the block's own
+slacks. A different driver moves them by a few ps (see `Checking the
+views`_). Apply your own drivers and loads at the chip level. The models are
+made as follows:
 
 * Each input's setup and hold margins are taken from the block's derated
   timing, with the 5% OCV derate, the SRAMs' 10% and the clock
   reconvergence credit inside them, so that a check against the clock pin
-  gives the block's own slack. ``write_timing_model`` alone sets the
-  derates aside, and its margins were 10 to 60 ps optimistic in run 012's
-  first views.
+  gives the block's own slack. The capture counts from your session's
+  arrival at the clock pin, and the data from its arrival at the input pin.
+  ``write_timing_model`` alone sets the derates aside, and its margins were
+  10 to 60 ps optimistic in run 012's first views.
 * Each clock-to-output arc comes twice, a late arc from the max arrival and
   an early one from the min arrival, and its tables give the arrival at the
-  pin over your load, from 1.25 to 80 fF. The values are divided by the
-  block's derates (1.05 late, 0.95 early), so apply your OCV derate of 5% to
-  the block's instance as to any cell. An output pin's capacitance is 0,
-  because the tables already hold the block's own net.
-  ``write_timing_model`` alone writes one table for early and late. OpenSTA
-  keeps only one of two timing groups that differ in their tables alone, so
-  the early arc carries ``sdf_cond : "early"``, which has no other use.
+  pin over your load, from 1.25 to 80 fF, less your session's arrival at
+  the clock pin. The values are divided by the block's derates (1.05 late,
+  0.95 early), so apply your OCV derate of 5% to the block's instance as to
+  any cell. An output pin's capacitance is 0, because the tables already
+  hold the block's own net. ``write_timing_model`` alone writes one table
+  for early and late. OpenSTA keeps only one of two timing groups that
+  differ in their tables alone, so the early arc carries ``sdf_cond :
+  "early"``, which has no other use.
 * ``cfg_clk_out`` has arcs from ``core_clk``: an edge-triggered arc in
   ``func``, where ``cfg_clk`` is divided on the block, and a combinational
   one in ``shift``. They give its latency in your session.
@@ -93,17 +110,34 @@ follows:
 * VDD and VSS are ``pg_pin`` groups with a ``voltage_map``.
   ``write_timing_model`` alone gives them as signal inputs.
 
-Two limits remain, both pessimistic. Your session launches the outputs on
-``cfg_clk`` (the ``s_axi_*`` outputs and ``scan_out[11]``) on every
-``core_clk`` edge, and for setup it takes the launch one ``core_clk`` period
-after the ``cfg_clk`` edge, which costs them a period of setup slack. Set
-``set_multicycle_path 2 -setup -start`` and ``set_multicycle_path 1 -hold
--start`` from ``core_clk`` to ``cfg_clk_out`` through the AXI4-Lite outputs
-(and to the clock of ``scan_out[11]``, if you time it in ``func``) to move
-the launch back. The clock reconvergence credit between ``cfg_clk_out`` and
-the ``cfg_clk`` registers (50.2 ps at SS in run 012) cannot be put into
-their arcs without an early arc above the late one, so the AXI4-Lite
-outputs are that much pessimistic for setup and hold.
+Set two constraints in your session for the outputs on ``cfg_clk``, the
+``s_axi_*`` outputs and ``scan_out[11]``. Your session launches them on
+every ``core_clk`` edge, and for setup it would take the launch one
+``core_clk`` period after the ``cfg_clk`` edge. In ``func``, move the launch
+back with a multicycle path from ``core_clk`` to those outputs, two periods
+for setup and one for hold, counted at the start (``u_llrt`` is the block's
+instance)::
+
+   set llrt_cfg_outputs [concat [get_pins -filter "direction == output" u_llrt/s_axi_*] \
+     [get_pins {u_llrt/scan_out[11]}]]
+   set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -through $llrt_cfg_outputs
+   set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -through $llrt_cfg_outputs
+
+The reason is the divider: ``cfg_clk`` rises only on every second
+``core_clk`` edge, so two ``core_clk`` periods lie between a launch and the
+capture at ``cfg_clk_out``, and the hold check stays on the edge of the
+launch. The view check sets the same two multicycle paths through the
+instance's pins of the 40 outputs that flat timing launches on ``cfg_clk``
+alone, and holds the result to flat timing. Set nothing in ``shift``, where ``cfg_clk`` is ``core_clk``.
+
+One limit remains, and it is pessimistic. The AXI4-Lite outputs' launch
+registers and ``cfg_clk_out`` share the block's clock path from the
+``core_clk`` pin to the ``cfg_clk`` tree, and flat timing gives their paths
+that shared path's clock reconvergence credit (44.1 ps at SS in the views of
+run 017's database, see `Checking the views`_). Your session cannot share
+a path between two of the model's arcs, and the credit cannot go into the
+arcs without an early arc above the late one, so these outputs are that
+much pessimistic for setup and hold.
 
 
 Outline and keep-outs
@@ -464,8 +498,9 @@ module reads the GDS), and OpenROAD and OpenSTA sessions of
 from ``VIEWS_DIR`` (default ``build/handoff``) and the database from
 ``VIEWS_RESULTS`` (default ``build/flow/results/asap7/llrt/base``), and
 writes its sessions' logs, constraints and slack tables to ``VIEWS_WORK``
-(default ``build/check_views``). It took about 7 minutes at two threads
-(``VIEWS_THREADS``) on run 016's views, and 11 minutes beside sign-off on run 017's. ``make signoff`` runs it beside the sign-off command.
+(default ``build/check_views``). It took about 11 minutes at two threads
+(``VIEWS_THREADS``) on the views of run 017's database. ``make signoff``
+runs it beside the sign-off command.
 
 =====================================  ===================================================================
 item                                   fails when
@@ -489,8 +524,10 @@ lane pin order                         a lane pin of the LEF is not in ``llrt_la
 Liberty ports                          a model lacks a port or adds one, gives another direction, or has
                                        a supply as a signal pin
 port slacks                            a port's worst setup or hold slack in a model differs from flat
-                                       timing by more than 10 ps, one of them times a port that the other
-                                       does not, or a forwarded clock has no arc from its source
+                                       timing by more than 2 ps, one of them times a port that the other
+                                       does not, or a forwarded clock has no arc from its source; an
+                                       output whose flat slack holds clock reconvergence credit may lie
+                                       below flat timing by that credit and 2 ps, never above
 SDC views                              ``llrt_MODE.sdc`` differs from the constraints as read on the final
                                        database
 =====================================  ===================================================================
@@ -501,35 +538,45 @@ map from the platform's KLayout technology file.
 
 For the port slacks, an OpenROAD session reads the final database and its
 SPEF at one corner and the mode's SDC as sign-off reads it, and writes each
-port's worst setup and hold slack. A second, OpenSTA session links a wrapper
-that holds one instance of the model, with the same constraints at the
-block's boundary: the clocks on their pins, the drivers, loads and derates,
-and every port delay. A delay that counts from a reference register is
-moved to the clock pin by that register's arrival in the flat session, and
+port's worst setup and hold slack, and each output's launch clocks and the
+clock reconvergence credit in its worst slacks (the slack with the credit
+less the slack without). A second, OpenSTA session links a wrapper that
+holds one instance of the model, with the same constraints at the block's
+boundary: the clocks on their pins, the drivers, loads and derates, and
+every port delay. A delay that counts from a reference register is moved to
+the clock pin by that register's arrival in the flat session, and
 ``cfg_clk``, which has no pin, becomes a virtual clock. Constraints on
 objects inside the block are left out, since the model holds their effect.
-The check compares ports only. It runs no DRC or LVS and judges no slack
-against a target, which sign-off does. Both sessions read the sequential
-views without their clock gate conditions (see :doc:`constraints`), so the
-registers behind the clock gates are clocked in ``shift`` too. A port that
-neither session times is not compared. On run 016 these were 41 ports in
-``func`` (``scan_en``, ``test_mode`` and 39 AXI4-Lite bits without a timed
-path, among them ``s_axi_wdata[31:2]``) and 50 in ``shift``, where the lane
-clock and reset pins are added.
+The outputs whose every launch clock in the flat session is one divided
+clock get the multicycle paths of `Views`_ from its root clock, through the
+instance's pins, as your session would. The check compares ports only. It
+runs no DRC or LVS and judges no slack against a target, which sign-off
+does. Both sessions read the sequential views without their clock gate
+conditions (see :doc:`constraints`), so the registers behind the clock
+gates are clocked in ``shift`` too. A port that neither session times is
+not compared. On run 016 these were 41 ports in ``func`` (``scan_en``,
+``test_mode`` and 39 AXI4-Lite bits without a timed path, among them
+``s_axi_wdata[31:2]``) and 50 in ``shift``, where the lane clock and reset
+pins are added.
 
-The tolerance of 10 ps covers the one difference that a faithful model
-still has: the driving cells see the model's input pin as one lumped
-capacitance, where flat timing sees the routed port net, and the model's
-clock pin was characterised with an ideal edge. To measure it, the flat and
-model sessions were run on run 012 a second time with the constraints from
-which the models were written, which have no ``set_driving_cell``. The
-drivers then moved a port's model slack against its flat slack by at most
-9.3 ps (``timebase[9]`` at SS, in both modes). The next largest were 9.2 ps
-on ``lane_a0_rst_n`` in ``func`` at SS and 8.6 ps on ``s_axi_araddr[4]`` in
-``shift`` at SS, and no port moved by more than 5.1 ps at FF. The load
-tables of the clock-to-output arcs have a point at 5 fF, the load that the
-SDCs set, so the model session reads its output arrivals without
-interpolation.
+The tolerance is 2 ps. The check's model session drives every input with
+the SDC's driving cell, which the models were written for, so the only
+difference left is the model session's own clock reconvergence credit on
+the ``core_clk`` driver, shared by the ``cfg_clk_out`` launch and the
+``core_clk`` capture of the AXI4-Lite inputs: 0.53 ps at SS and 0.28 ps at
+FF. The outputs on ``cfg_clk`` may lie below flat timing by their lost
+credit as well (`Views`_), and never above it. The load tables of the
+clock-to-output arcs have a point at 5 fF, the load that the SDCs set, so
+the model session reads its output arrivals without interpolation.
+
+Your own drivers move the slacks a little. The check was run on the same
+views with ``BUFx2_ASAP7_75t_R`` and then ``BUFx12f_ASAP7_75t_R`` in place of
+``BUFx4_ASAP7_75t_R`` in both the flat and the model sessions (the SDC's
+driving cell changed, nothing else). The worst difference then was +6.95 ps
+(setup, ``s_axi_araddr[2]``) with ``BUFx2`` and -6.83 ps (hold,
+``timebase[25]``) with ``BUFx12f``, both in ``func`` at SS
+(:doc:`../runs/017-calibrated-views`). Allow 7 ps on the ports for a driver
+in that range.
 
 The check prints each mode and corner's worst difference as
 ``FIGURE slack_difference_MODE_CORNER_SIDE`` and writes every port's pair of
@@ -539,14 +586,15 @@ slacks to ``VIEWS_WORK/compare_MODE_CORNER.csv``.
 database (``FIGURE lef_width_um`` and the others above) without checking
 anything.
 
-Results on run 017
-~~~~~~~~~~~~~~~~~~
+Results on run 017's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` was run on run 017's views and final database, beside
-its sign-off. It passes 13 items and fails the port slacks of three models:
+``make check-views`` was run on the views that ``make handoff`` writes from
+run 017's final database with the models measured with the drivers
+(:doc:`../runs/017-calibrated-views`). It passes all 16 items:
 
 =====================================  ======================================================
-item                                   run 017
+item                                   result
 =====================================  ======================================================
 netlist ports                          pass, 2,433 ports
 copies                                 pass
@@ -555,83 +603,66 @@ LEF size, notch, layers, supplies      pass, 34 VDD and 34 VSS straps
 GDS pin labels                         pass, 2,435 labels
 lane pin order                         pass, 1,096 pins
 Liberty ports, four models             pass
-port slacks, ``func`` SS               fail, 40 setup and 39 hold checks of the AXI4-Lite
-                                       outputs and ``scan_out[11]``, three ``timebase`` bits
-                                       (setup and hold) and ``s_axi_araddr[2]`` (setup)
-port slacks, ``func`` FF               fail, 40 setup and 39 hold checks of the AXI4-Lite
-                                       outputs and ``scan_out[11]``
-port slacks, ``shift`` SS              fail, three ``timebase`` bits (setup and hold)
-port slacks, ``shift`` FF              pass
+port slacks, four models               pass
 SDC views                              pass, both modes
 =====================================  ======================================================
 
 The worst difference of a port's slack, model minus flat, in each mode and
 corner is given below, in ps. A positive difference means that the model is
-optimistic. The column "others" leaves out the outputs on ``cfg_clk``:
+optimistic. The outputs on ``cfg_clk`` are counted apart, with the clock
+reconvergence credit that flat timing gives them:
 
-======  ======  ======================================  ======================================
-mode    corner  all ports, setup / hold                 others, setup / hold
-======  ======  ======================================  ======================================
-func    SS      -983.41 (``s_axi_arready``) /           -15.11 (``timebase[26]``) /
-                -42.21 (``s_axi_arready``)              +13.69 (``timebase[25]``)
-func    FF      -966.63 (``s_axi_awready``) /           -7.30 / +7.45 (``timebase[25]``)
-                -25.43 (``s_axi_awready``)
-shift   SS      -15.11 (``timebase[26]``) /             the same
-                +13.69 (``timebase[25]``)
-shift   FF      -7.30 / +7.45 (``timebase[25]``)        the same
-======  ======  ======================================  ======================================
+======  ======  =============================  ==============================================
+mode    corner  every other port, setup /      outputs on ``cfg_clk`` (39 of 40 with a
+                hold                           credit), model minus flat
+======  ======  =============================  ==============================================
+func    SS      +0.53 / +0.53                  -44.1 ps at most, against a credit of 44.1 ps
+func    FF      +0.28 / +0.28                  -26.2 ps at most, against a credit of 26.2 ps
+shift   SS      0.00 / 0.00                    none on ``cfg_clk`` (it is ``core_clk``)
+shift   FF      0.00 / 0.00                    as above
+======  ======  =============================  ==============================================
 
-Every port that flat timing checks has an arc in the models
-(``checks_without_model_arc`` is 0 in all four), and ``cfg_clk_out`` has
-its arcs from ``core_clk``.
+The +0.53 ps is the model session's own clock reconvergence credit on the
+``core_clk`` driver, on the AXI4-Lite inputs. ``scan_out[11]``, the 40th
+output on ``cfg_clk``, is timed against a virtual ``cfg_clk`` and has no
+credit; it is within the 2 ps. Every port that flat timing checks has an
+arc in the models (``checks_without_model_arc`` is 0 in all four), and
+``cfg_clk_out`` has its arcs from ``core_clk``.
 
-The AXI4-Lite outputs and ``scan_out[11]`` fail on the two limits given in
-`Views`_. In ``func`` their model setup slack is about one ``core_clk``
-period below flat timing (978.9 to 983.4 ps at SS, 963.4 to 966.6 ps at
-FF, and 936.3 and 939.4 ps on ``scan_out[11]``). The AXI4-Lite outputs' model hold
-slack is 37.7 to 42.2 ps below flat timing at SS and 22.2 to 25.4 ps at FF.
-
-Four ports also lie outside the tolerance at SS:
-
-* ``timebase[25]``, ``timebase[26]`` and ``timebase[44]``, in both modes.
-  The model's setup slack is 10.8 to 15.1 ps below flat timing and its hold
-  slack 10.4 to 13.7 ps above, so the model is optimistic for hold. On
-  ``timebase[25]`` in ``func`` the hold slack is 71.2 ps flat and 84.9 ps in
-  the model. These are three of the four inputs with the most wire between
-  the pin and the input buffer (22.6 to 26.9 fF of pin capacitance, against
-  a median of 0.9 fF over all inputs and 4.5 fF over ``timebase``). The
-  model's margins are measured with no driving cell, so they already hold
-  that wire's delay, and the model session's driver adds its own delay into
-  the same lumped capacitance. The data thus arrives later in the model
-  session by about the same amount for setup and for hold.
-* ``s_axi_araddr[2]`` in ``func``, whose model setup slack is 10.5 ps
-  optimistic (199.9 ps flat, 210.4 ps in the model). Its cause has not been
-  found.
-
-At FF every port but the outputs on ``cfg_clk`` is within 7.5 ps. Until a
-run's views pass, time the chip's paths to the AXI4-Lite outputs with the
-multicycle paths in `Views`_, or time the block's ports with its netlist
-and parasitics (``llrt.v``, ``llrt.spef``) and the mode's SDC.
+The views of run 017's database as first written (at commit 9613e96),
+whose margins were measured with no driving cell and whose outputs
+on ``cfg_clk`` were compared without the multicycle paths, failed three of
+the models. The ``timebase`` inputs with the most wire ahead of their input
+buffer (22.6 to 26.9 fF) were up to 15.1 ps pessimistic for setup and
+13.7 ps optimistic for hold at SS, because the driver's delay into that
+wire, as a lumped capacitance in the model session, came on top of the
+wire's delay inside the margins, and ``s_axi_araddr[2]`` was 10.5 ps
+optimistic for setup, because the ``core_clk`` driver's slew moves the
+``cfg_clk_out`` latency inside the block by about 5 ps, which a model
+measured with an ideal clock edge does not see. The record of run 017
+gives those figures.
 
 Seeing the check fail
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-views-broken`` makes a copy of the views in
 ``VIEWS_WORK/broken/views`` with ``trc_a_valid`` removed from the LEF,
-``lane_a0_data[5]`` moved 1 um along its edge in the LEF and
-``s_axi_awvalid`` removed from ``llrt_func_slow.lib``. It runs the check's
-LEF, GDS, lane and Liberty items on the copy and passes only when each
-damage fails with its own line. On run 012's views it printed:
+``lane_a0_data[5]`` moved 1 um along its edge in the LEF,
+``s_axi_awvalid`` removed from ``llrt_func_slow.lib`` and the setup margin
+of ``timebase[0]`` in ``llrt_shift_slow.lib`` made 20 ps larger. It runs the
+check's LEF, GDS, lane and Liberty items on the copy, then its port slacks
+in ``shift`` at SS, and passes only when each damage fails with its own
+line. On the views of run 017's database it printed:
 
 .. code-block:: text
 
-   check_views: damaged copy in .../broken/views: trc_a_valid removed from llrt.lef, lane_a0_data[5] moved from x 3.36 to 4.360 um, s_axi_awvalid removed from llrt_func_slow.lib
+   check_views: damaged copy in .../broken/views: trc_a_valid removed from llrt.lef, lane_a0_data[5] moved from x 3.408 to 4.408 um, s_axi_awvalid removed from llrt_func_slow.lib, the setup margin of timebase[0] in llrt_shift_slow.lib moved from -52.74693 to -32.74693 ps
    FAIL LEF pins against the netlist: trc_a_valid (output) is missing from the LEF
-   FAIL GDS pin labels against the LEF: pin lane_a0_data[5]: label on M5 at 3.372, 99.120, outside its LEF shapes M5 (4.36, 98.82, 4.384, 99.42)
+   FAIL GDS pin labels against the LEF: pin lane_a0_data[5]: label on M5 at 3.420, 102.900, outside its LEF shapes M5 (4.408, 102.6, 4.432, 103.2)
    FAIL GDS pin labels against the LEF: the GDS has a label trc_a_valid, which is no LEF pin
-   FAIL lane pin order against the LEF: lane_a0_data[5] is at 3.372, 99.12 in the lane pin order, at 4.372, 99.12 in the LEF
+   FAIL lane pin order against the LEF: lane_a0_data[5] is at 3.42, 102.9 in the lane pin order, at 4.42, 102.9 in the LEF
    FAIL Liberty ports of llrt_func_slow.lib: s_axi_awvalid (input) is missing from llrt_func_slow.lib
+   FAIL port slacks of llrt_shift_slow.lib against flat timing, within 2 ps: timebase setup: 1 of 48 bits beyond 2 ps, model minus flat -20.0 to -20.0 ps (worst timebase[0]: 5673.3 ps flat, 5653.3 ps model)
    check-views-broken: failed as expected
 
-The LEF pins and GDS items, which pass on run 012's views, fail on the
-copy. The timing comparison is seen to fail on run 017's own models above.
+Each item above passes on the undamaged views and fails on the copy.

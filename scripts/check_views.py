@@ -12,9 +12,11 @@ import time
 import klayout.db as kdb
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
-# Allow the driving cells' different effect on a lumped model pin and on the
-# routed port net, up to 9.3 ps on timebase in run 012 (doc/integration.rst)
-TOLERANCE_PS = 10.0
+# The models are written less the parent's driver delay at each pin, so with
+# the SDC's drivers they give flat timing's slacks but for the parent's own
+# clock reconvergence credit on the core_clk driver, 0.53 ps at SS on run
+# 017's database (doc/integration.rst)
+TOLERANCE_PS = 2.0
 STARTED = time.time()
 
 
@@ -653,6 +655,28 @@ def model_constraints(context, mode, corner):
         else:
             raise ViewError(f"line {number} of the flat constraints not understood: {line[:120]}")
 
+    # Launch the outputs of a divided clock on its edges alone
+    # The model's arcs to such an output start at the root clock's pin, which
+    # a parent session takes on every edge of the root clock. The outputs
+    # whose every launch clock in the flat timing is one divided clock get a
+    # multicycle path from the root clock, of the division for setup and one
+    # less for hold, as doc/integration.rst gives the integrator.
+    divided = {}
+    for name, (launches, _, _) in read_outputs(context, mode, corner).items():
+        found = [clocks.get(clock) for clock in launches]
+        if not all(info and info.get("divide", 1) > 1 for info in found):
+            continue
+        roots = {(info["origin"], info["divide"]) for info in found}
+        if len(roots) == 1:
+            divided.setdefault(roots.pop(), []).append(name)
+    for (origin, divide), names in sorted(divided.items()):
+        pins = " ".join(f"u_block/{name}" for name in sorted(names, key=port_order))
+        kept.append(f"set_multicycle_path -setup -start {divide} -from [get_clocks {{{origin}}}] "
+                    f"-through [get_pins {{{pins}}}]")
+        kept.append(f"set_multicycle_path -hold -start {divide - 1} -from [get_clocks {{{origin}}}] "
+                    f"-through [get_pins {{{pins}}}]")
+        figure(f"multicycle_outputs_{mode}_{corner}", len(names), f"outputs launched by {origin} divided by {divide}")
+
     path = os.path.join(context["work"], f"model_{mode}_{corner}.sdc")
     with open(path, "w") as stream:
         stream.write("\n".join(kept) + "\n")
@@ -664,6 +688,21 @@ def model_constraints(context, mode, corner):
     progress(f"wrote {path}: {len(kept)} lines, {left} on objects inside the block left out, "
              f"virtual clocks {', '.join(virtual) or 'none'}")
     return path, clock_ports, clock_outputs
+
+
+def read_outputs(context, mode, corner):
+    """Read each timed output's launch clocks and clock reconvergence credits from the flat session."""
+    path = os.path.join(context["work"], f"outputs_flat_{mode}_{corner}.txt")
+    outputs = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                raise ViewError(f"{path}: line {number} not understood: {line.strip()}")
+            outputs[fields[0]] = (fields[1].split(","), float(fields[2]), float(fields[3]))
+    if not outputs:
+        raise ViewError(f"no timed output in {path}")
+    return outputs
 
 
 def wrapper(context):
@@ -729,9 +768,11 @@ def check_timing(context, mode, corner):
 
     # Compare each port's worst setup and hold slack
     tolerance = context["tolerance"]
+    outputs = read_outputs(context, mode, corner)
     worst = {"setup": (0.0, None), "hold": (0.0, None)}
     rows = []
     groups = {}
+    credited = []
     for name in sorted(context["netlist"], key=port_order):
         if name in clock_ports:
             continue
@@ -751,6 +792,13 @@ def check_timing(context, mode, corner):
                 groups.setdefault((base, side, "model only"), []).append((name, reference, found))
                 continue
             difference = found - reference
+            credit = outputs[name][index] if name in outputs else 0.0
+            if credit > 0 and -(credit + tolerance) <= difference < -tolerance:
+                # A parent session cannot share the block's clock path between
+                # two of the model's arcs, so it loses this output's clock
+                # reconvergence credit, on the pessimistic side alone.
+                credited.append((name, side, difference, credit))
+                continue
             if abs(difference) > abs(worst[side][0]):
                 worst[side] = (difference, name)
             if abs(difference) > tolerance:
@@ -775,6 +823,13 @@ def check_timing(context, mode, corner):
                             f"(worst {name}: {reference:.1f} ps flat, {found:.1f} ps model)")
     for side, (difference, name) in worst.items():
         figure(f"slack_difference_{mode}_{corner}_{side}", f"{difference:+.2f}", f"ps ({name})")
+    for side in ("setup", "hold"):
+        found = [entry for entry in credited if entry[1] == side]
+        if found:
+            name, _, difference, credit = min(found, key=lambda entry: entry[2])
+            figure(f"credit_lost_{mode}_{corner}_{side}", f"{len(found)}",
+                   f"outputs pessimistic by their clock reconvergence credit, worst {name} {difference:+.1f} ps "
+                   f"against a credit of {credit:.1f} ps")
     figure(f"checks_without_model_arc_{mode}_{corner}",
            sum(len(ports) for (_, _, kind), ports in groups.items() if kind == "flat only"), "checks")
     return problems
@@ -838,8 +893,21 @@ def damage(views, target):
     os.remove(os.path.join(target, "llrt_func_slow.lib"))
     with open(os.path.join(target, "llrt_func_slow.lib"), "w") as stream:
         stream.write(text[:start] + text[end + 1:])
+
+    # Make the slow shift model's setup margin of timebase[0] 20 ps larger
+    with open(os.path.join(views, "llrt_shift_slow.lib")) as stream:
+        text = stream.read()
+    match = re.search(r'pin\("timebase\[0\]"\) \{.*?timing_type : setup_rising;.*?values\("(\S+)"\)', text, flags=re.S)
+    if not match:
+        raise ViewError("the slow shift model has no setup margin of timebase[0] to damage")
+    margin = float(match.group(1))
+    text = text[:match.start(1)] + f"{margin + 20:.5f}" + text[match.end(1):]
+    os.remove(os.path.join(target, "llrt_shift_slow.lib"))
+    with open(os.path.join(target, "llrt_shift_slow.lib"), "w") as stream:
+        stream.write(text)
     print(f"check_views: damaged copy in {target}: trc_a_valid removed from llrt.lef, lane_a0_data[5] "
-          f"moved from x {x1} to {x1 + 1:.3f} um, s_axi_awvalid removed from llrt_func_slow.lib")
+          f"moved from x {x1} to {x1 + 1:.3f} um, s_axi_awvalid removed from llrt_func_slow.lib, "
+          f"the setup margin of timebase[0] in llrt_shift_slow.lib moved from {margin} to {margin + 20:.5f} ps")
 
 
 def main():

@@ -70,6 +70,50 @@ proc write_slacks { file_name } {
   progress "wrote the slacks of [llength $rows] ports to $file_name, $sampled of them held to their paths"
 }
 
+# Write each timed output's launch clocks and the clock reconvergence
+# credit of its worst setup and hold slack, in ps: the slack with the credit
+# less the slack without it
+proc write_outputs { file_name } {
+  set rows {}
+  foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set clocks {}
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        set paths [$vertex path_iterator $rf $side]
+        while { [$paths has_next] } {
+          set path [$paths next]
+          if { ![regexp {^\S+ \S+ [v^](?:max|min) (\S+)( [v^])?( \(clock)?} [$path tag] -> clock edge clock_path] } {
+            error "check_views: tag of $name not understood: [$path tag]"
+          }
+          if { $clock_path eq "" && $clock ne "unclocked" } {
+            lappend clocks $clock
+          }
+        }
+        $paths finish
+      }
+    }
+    if { $clocks ne "" } {
+      dict set rows $name [list [join [lsort -unique $clocks] ,] [get_property $port slack_max] [get_property $port slack_min]]
+    }
+  }
+  sta::set_crpr_enabled 0
+  set stream [open $file_name w]
+  dict for {name row} $rows {
+    lassign $row clocks setup hold
+    set port [get_ports $name]
+    set credits {}
+    foreach with [list $setup $hold] without [list [get_property $port slack_max] [get_property $port slack_min]] {
+      lappend credits [expr { $with eq "INF" || $without eq "INF" ? 0.0 : $with - $without }]
+    }
+    puts $stream [format "%s %s %.4f %.4f" $name $clocks {*}$credits]
+  }
+  close $stream
+  sta::set_crpr_enabled 1
+  progress "wrote the launch clocks and clock reconvergence credits of [dict size $rows] outputs to $file_name"
+}
+
 # Write the database's outline and ports
 if { $step eq "outline" } {
   read_db $::env(VIEWS_DB)
@@ -153,6 +197,7 @@ if { $step eq "flat" } {
   }
   close $stream
   write_slacks $work/slacks_flat_${mode}_${corner}.txt
+  write_outputs $work/outputs_flat_${mode}_${corner}.txt
   exit
 }
 

@@ -135,15 +135,22 @@ if { $view eq "sdc" } {
   exit
 }
 
-# Drop the driving cells, which the timing model would fold into every arc.
-# The integrator's own drivers apply at the top.
+# Read the constraints without the driving cells for the tool's model,
+# which would fold them into every arc. They are set again further down,
+# where the arcs and margins are measured as the flat timing sees them.
 set stem llrt_${mode}_${corner}
 set source [open $::env(HANDOFF_SDC) r]
 set text [read $source]
 close $source
 set stripped [open $work/${stem}_nodrive.sdc w]
+set drive_lines {}
 foreach line [split $text \n] {
-  if { ![string match "set_driving_cell*" [string trim $line]] } {
+  if { [string match "set_driving_cell*" [string trim $line]] } {
+    if { [string index [string trim $line] end] eq "\\" || [catch { llength [string trim $line] }] } {
+      error "handoff: driving cell line not understood: $line"
+    }
+    lappend drive_lines [string trim $line]
+  } else {
     puts $stripped $line
   }
 }
@@ -168,7 +175,11 @@ close $stream
 set uncertainty {}
 set generated {}
 set derate {early 1.0 late 1.0}
+set derate_lines {}
 foreach line [split $text \n] {
+  if { [string match "set_timing_derate *" $line] && ![regexp {\[get_} $line] } {
+    lappend derate_lines $line
+  }
   if { [regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock] } {
     dict set uncertainty $clock $side $value
   } elseif { [string match "set_clock_uncertainty*" $line] } {
@@ -309,12 +320,146 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Find the parent's driver delay at each input pin
+# A parent session drives each pin of the model through its driving cell
+# into the pin's lumped capacitance, and starts the model's arcs and checks
+# from there. A session of its own (scripts/handoff_drivers.tcl) finds that
+# delay with the mode's driving cells and derates, for the arcs and margins
+# below to leave out.
+set groups {}
+set group_direction {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [dict exists $supplies $name] } {
+    continue
+  }
+  if { [regexp {^(\w+)\[(\d+)\]$} $name -> base bit] } {
+    dict lappend groups $base $bit
+  } else {
+    dict set groups $name {}
+  }
+  dict set group_direction [lindex [regexp -inline {^\w+} $name] 0] [string tolower [$bterm getIoType]]
+}
+set lines [list "module llrt_drivers ([join [dict keys $groups] {, }]);"]
+dict for {base bits} $groups {
+  set width [expr { [llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : "" }]
+  lappend lines "  [dict get $group_direction $base] $width$base;"
+}
+lappend lines "  llrt u_block ([join [lmap base [dict keys $groups] { format .%s(%s) $base $base }] {, }]);" "endmodule"
+set stream [open $work/${stem}_wrapper.v w]
+puts $stream [join $lines \n]
+close $stream
+set stream [open $work/${stem}_drivers.sdc w]
+puts $stream "create_clock -name probe -period 10000"
+puts $stream "set_input_delay 0 -clock probe \[all_inputs\]"
+puts $stream [join [concat $drive_lines $derate_lines] \n]
+close $stream
+set sta_command [auto_execok sta]
+if { $sta_command eq "" } {
+  error "handoff: no sta on the PATH for the driver session"
+}
+set ::env(DRIVERS_LIBS) $::env(HANDOFF_LIBS)
+set ::env(DRIVERS_WORK) $work
+set ::env(DRIVERS_MODEL) $work/${stem}_tool.lib
+set ::env(DRIVERS_WRAPPER) $work/${stem}_wrapper.v
+set ::env(DRIVERS_SDC) $work/${stem}_drivers.sdc
+set ::env(DRIVERS_OUT) $work/${stem}_drivers.txt
+file delete $work/${stem}_drivers.txt
+if { [catch { exec {*}$sta_command -threads 1 -no_init -exit [file join [file dirname [info script]] handoff_drivers.tcl] \
+        > $work/${stem}_drivers.log 2>@1 } message] } {
+  error "handoff: the driver session failed ($message), see $work/${stem}_drivers.log"
+}
+set parent_drive {}
+set stream [open $work/${stem}_drivers.txt r]
+while { [gets $stream line] >= 0 } {
+  if { [llength $line] != 5 } {
+    error "handoff: driver delay line not understood: $line"
+  }
+  lassign $line name rise_max rise_min fall_max fall_min
+  dict set parent_drive $name [dict create rise [dict create max $rise_max min $rise_min] \
+    fall [dict create max $fall_max min $fall_min]]
+}
+close $stream
+foreach port [get_ports -filter "direction == input" *] {
+  set name [get_full_name $port]
+  if { ![dict exists $supplies $name] && ![dict exists $parent_drive $name] } {
+    error "handoff: no parent driver delay for $name"
+  }
+}
+puts "handoff: parent driver delays of [dict size $parent_drive] input pins, core_clk rise\
+  [dict get $parent_drive core_clk rise max]/[dict get $parent_drive core_clk rise min] ps late/early"
+
+# Return the parent's arrival at a clock pin, for a rise or fall, max or min
+proc clock_pin_arrival { pin rf side } {
+  upvar #0 parent_drive parent_drive
+  return [dict get $parent_drive $pin $rf $side]
+}
+
+# Set the driving cells again, first on the clock inputs alone and then on
+# every input. Each data input's own driver delay as the flat timing sees it,
+# into the routed net, is the change of its arrivals between the two, since
+# the clocks' latencies are the same in both.
+set clock_inputs [lmap name [lsort -unique $clock_sources] {
+  set port [get_ports -quiet $name]
+  expr { $port ne "" && [get_property $port direction] eq "input" ? $port : [continue] }
+}]
+foreach line $drive_lines {
+  set targets [subst [lindex $line end]]
+  set chosen [lmap port $targets { expr { $port in $clock_inputs ? $port : [continue] } }]
+  if { [llength $chosen] } {
+    {*}[lrange $line 0 end-1] $chosen
+  }
+}
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  set name [get_full_name $port]
+  if { $name ni $clock_sources && ![dict exists $supplies $name] } {
+    lappend data_inputs $name
+  }
+}
+sta::arrivals_invalid
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+foreach name $data_inputs {
+  set undriven($name) [data_arrivals $name]
+}
+foreach line $drive_lines {
+  eval $line
+}
+sta::arrivals_invalid
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set flat_drive {}
+foreach name $data_inputs {
+  dict for {key time} [data_arrivals $name] {
+    lassign $key rf side
+    if { ![dict exists $undriven($name) $key] } {
+      error "handoff: $name has an arrival $key with its driver and none without"
+    }
+    set change [expr { $time - [dict get $undriven($name) $key] }]
+    if { [dict exists $flat_drive $name $rf $side] && abs($change - [dict get $flat_drive $name $rf $side]) > 1e-3 } {
+      error "handoff: $name has $rf $side driver delays [dict get $flat_drive $name $rf $side] and $change ps"
+    }
+    dict set flat_drive $name $rf $side $change
+  }
+}
+
+# Return the arrival at an input pin that the parent will find, from this
+# session's arrival at the port
+proc parent_arrival { name rf side arrival } {
+  upvar #0 parent_drive parent_drive flat_drive flat_drive
+  return [expr { $arrival - [dict get $flat_drive $name $rf $side] + [dict get $parent_drive $name $rf $side] }]
+}
+
 # Find each input's setup and hold margins against the clock pins
 # A margin is what the check in a parent session needs to give this
 # session's slack: the capture time less the uncertainty, less the arrival
 # at the pin and the slack for setup, the arrival less the capture time,
-# the uncertainty and the slack for hold. The slack holds the derates and
-# the clock reconvergence credit. An input whose paths end at one clock
+# the uncertainty and the slack for hold. The capture time counts from the
+# parent's arrival at the clock pin, and the arrival at the input pin is
+# this session's, less the flat driver delay and plus the parent's. The
+# slack holds the derates, the clock reconvergence credit and the effect
+# of the driving cells' slews inside the block. An input whose paths end at one clock
 # pin's registers takes its worst slack by rise and fall. Every other
 # input is searched path by path: the resets, bounded by set_max_delay
 # -ignore_clock_latency, get the data delay and the check alone, and the
@@ -361,11 +506,13 @@ foreach port [get_ports *] {
         if { ![finite $value] } {
           continue
         }
-        set arrival [dict get $arrivals [list $rf $side $launch rise]]
+        set arrival [parent_arrival $name $rf $side [dict get $arrivals [list $rf $side $launch rise]]]
         if { $side eq "max" } {
-          set margin [expr { $edge + $relation - [dict get $uncertainty $capture setup] - $arrival - $value }]
+          set margin [expr { $edge + $relation + [clock_pin_arrival $related rise min] \
+            - [dict get $uncertainty $capture setup] - $arrival - $value }]
         } else {
-          set capture_time [expr { $edge + $relation - [get_property [get_clocks $capture] period] }]
+          set capture_time [expr { $edge + $relation - [get_property [get_clocks $capture] period] \
+            + [clock_pin_arrival $related rise max] }]
           set margin [expr { $arrival - $capture_time - [dict get $uncertainty $capture hold] - $value }]
         }
         # Stop where the margin moved further from the tool's than the
@@ -398,7 +545,7 @@ foreach port [get_ports *] {
         lassign [root_clock [get_name $capture]] root divide
         set pin [clock_port $root]
         set start [[$end path] start_path]
-        set arrival [sta::time_sta_ui [$start arrival]]
+        set arrival [parent_arrival $name $rf $side [sta::time_sta_ui [$start arrival]]]
         if { [$end is_path_delay] } {
           if { $side eq "min" } {
             error "handoff: $name has a min path delay, which the model cannot hold"
@@ -412,9 +559,11 @@ foreach port [get_ports *] {
           set relation [setup_relation $launch $root]
           set value [sta::time_sta_ui [$end slack]]
           if { $side eq "max" } {
-            set margin [expr { $edge + $relation - [dict get $uncertainty $root setup] - $arrival - $value }]
+            set margin [expr { $edge + $relation + [clock_pin_arrival $pin rise min] \
+              - [dict get $uncertainty $root setup] - $arrival - $value }]
           } else {
-            set capture_time [expr { $edge + $relation - [get_property [get_clocks $root] period] }]
+            set capture_time [expr { $edge + $relation - [get_property [get_clocks $root] period] \
+              + [clock_pin_arrival $pin rise max] }]
             set margin [expr { $arrival - $capture_time - [dict get $uncertainty $root hold] - $value }]
           }
         }
@@ -455,7 +604,7 @@ proc credit { name side rf } {
 
 # Time every output at each load of the model's tables
 # A table gives the arrival at the pin from the clock pin's edge over the
-# parent's load. The arrivals are found again from scratch at each load,
+# parent's load, less the parent's arrival at the clock pin. The arrivals are found again from scratch at each load,
 # because a load change leaves a generated clock's latency at its port
 # stale. A forwarded clock gets its latency from its own edges, as a
 # combinational arc from its root clock pin, or an edge-triggered one where
@@ -493,7 +642,9 @@ foreach load $loads {
           if { $latency eq "" } {
             error "handoff: no $side $rf latency of $clock at $name"
           }
-          lappend output_time($name,[clock_port $root],$type,$side,$rf) $latency
+          set from [expr { $type eq "combinational" ? $rf : "rise" }]
+          lappend output_time($name,[clock_port $root],$type,$side,$rf) \
+            [expr { $latency - [clock_pin_arrival [clock_port $root] $from $side] }]
         }
       }
       continue
@@ -514,7 +665,8 @@ foreach load $loads {
         error "handoff: $name is launched on a falling edge of the divided clock $clock"
       }
       lappend output_time($name,[clock_port $root],$type,$side,$rf) \
-        [expr { $arrival - [sta::time_sta_ui [[sta::find_clock $clock] time $edge]] }]
+        [expr { $arrival - [sta::time_sta_ui [[sta::find_clock $clock] time $edge]] \
+          - [clock_pin_arrival [clock_port $root] $edge $side] }]
     }
   }
   puts "handoff: timed the outputs at $load fF"
