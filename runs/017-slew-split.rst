@@ -133,6 +133,8 @@ list:
   slew over 26.0 fF. The model's margins are measured without a driving
   cell, so they already hold that wire's delay, and the parent's driver adds
   it again. The cause for ``s_axi_araddr[2]`` has not been found.
+  :doc:`017-calibrated-views` later found both causes, rewrote the models
+  of this database with the drivers and passes the check.
 
 Not done
 --------

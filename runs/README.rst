@@ -63,3 +63,7 @@ routing and DRC checks. Runs 016 and 017 are full sign-off runs in the
 same way, with hold the worst of both modes and every corner (``func`` at
 FF). Overflow from run 006 on is the global router's,
 before that the global placer's.
+
+:doc:`017-calibrated-views` is no layout run: it rewrites the timing
+models of run 017's final database, measured with the drivers, and holds
+them to flat timing again.
