@@ -589,9 +589,10 @@ anything.
 Results on run 017's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` was run on the views that ``make handoff`` writes from
-run 017's final database with the models measured with the drivers
-(:doc:`../runs/017-calibrated-views`). It passes all 16 items:
+``make signoff RECORD=1`` from a clean checkout of commit fe6a3af built the
+views from run 017's final database, with the models measured with the
+drivers (:doc:`../runs/017-calibrated-views`), and ran ``make check-views``
+on them. It passes all 16 items:
 
 =====================================  ======================================================
 item                                   result
@@ -652,7 +653,8 @@ Seeing the check fail
 of ``timebase[0]`` in ``llrt_shift_slow.lib`` made 20 ps larger. It runs the
 check's LEF, GDS, lane and Liberty items on the copy, then its port slacks
 in ``shift`` at SS, and passes only when each damage fails with its own
-line. On the views of run 017's database it printed:
+line. On the views that commit fe6a3af writes from run 017's database it
+printed:
 
 .. code-block:: text
 

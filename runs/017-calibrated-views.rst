@@ -61,11 +61,15 @@ check to fail on it.
 Results
 -------
 
-The models were written with the commit's ``scripts/handoff.tcl``, one mode
-and corner a session at two threads (about 5 minutes each), from
-``build/flow/results/asap7/llrt/base/6_final.odb`` and its SPEF, and the
-check was run on them with the other views of run 017's database at two
-threads. Every item passes, 16 of 16. Worst difference of a port's slack,
+The models were first written with ``scripts/handoff.tcl`` as committed in
+8f81082, one mode and corner a session at two threads (about 5 minutes
+each), from ``build/flow/results/asap7/llrt/base/6_final.odb`` and its SPEF,
+and the check was run on them with the other views of run 017's database at
+two threads. ``make signoff RECORD=1`` from a clean checkout of commit
+fe6a3af then built the views again (the four models came out byte for byte
+the same), gave ``SIGNOFF PASS`` with 28 checks passed and figures equal to
+``signoff.csv``, and ran the check beside it: every item passes, 16 of 16
+(``017-calibrated-views-check.txt``). Worst difference of a port's slack,
 model minus flat, in ps:
 
 ======  ======  =========================  ===========================================
@@ -102,8 +106,8 @@ So a driver from ``BUFx2`` to ``BUFx12f`` moves a port's model slack by
 7 ps at most against flat timing, on the inputs with the longest nets
 ahead of their buffers. The integration guide asks for that allowance.
 
-``make check-views-broken`` on these views failed each damage with its own
-line, the port slacks of ``llrt_shift_slow.lib`` with ``timebase setup:
+``make check-views-broken`` on the views of fe6a3af failed each damage with
+its own line, the port slacks of ``llrt_shift_slow.lib`` with ``timebase setup:
 1 of 48 bits beyond 2 ps, model minus flat -20.0 to -20.0 ps``.
 
 Left as they are

@@ -13,29 +13,33 @@ the PHY.
 
 The design is signed off. Run 017 (`runs/017-slew-split.rst`) took run
 016's routed database through the ECO again, with the nets over the slew
-limit at FF split, and `make signoff RECORD=1` gave `SIGNOFF PASS`: 28
-checks passed, and the rest do not apply. Release 1.0 is that database
-(see below). Two of the project's own targets stay open: `core_clk`
-insertion and skew at SS, missed after three attempts, and the timing
-models of the AXI4-Lite outputs, `scan_out[11]`, three `timebase` bits and
-`s_axi_araddr[2]`, which the view check fails. The routed view is `runs/017-routed.png`.
+limit at FF split, and `make signoff RECORD=1` from a clean checkout of
+commit fe6a3af gave `SIGNOFF PASS`: 28 checks passed, and the rest do not
+apply. One of the project's own targets stays open: `core_clk` insertion
+and skew at SS, missed after three attempts. The routed view is
+`runs/017-routed.png`.
 
-Release 1.0 is run 017's final database and hand-off views at commit
-9613e96. `signoff run signoff/llrt.toml --release` gave `SIGNOFF PASS` with
-29 checks passed, its figures within the recorded ones
-(`runs/release-1.0.txt`). `make handoff` builds the views from that
-database (`doc/integration.rst`). Because the view check fails on the
-models named above, time the AXI4-Lite outputs with the multicycle paths
-that the integration guide gives, and note that three `timebase` inputs
-have models up to 13.7 ps optimistic for hold at SS.
+Release 1.0 is run 017's final database with the hand-off views that commit
+fe6a3af writes from it (`make handoff`, `doc/integration.rst`). Its timing
+models are measured with the constraints' drivers, less the delay that your
+session's driver adds at each pin (`runs/017-calibrated-views.rst`), and the
+view check passes all 16 items: every port's slack within 0.53 ps of flat
+timing, but for the outputs on `cfg_clk`, which lose their clock
+reconvergence credit in any parent session (44.1 ps at SS, pessimistic).
+Another driver, from BUFx2 to BUFx12f, moves a port by up to 7 ps.
+`signoff run signoff/llrt.toml --release` at that commit gave `SIGNOFF
+PASS` with 29 checks passed, its figures within the recorded ones
+(`runs/release-1.0.txt`). An earlier release run, at commit 9613e96, carried
+models that failed the view check; it is replaced.
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
 views, and the specification's uncertainty; hold also at FF. Every figure
 that rests on the SRAM views is an estimate. Sign-off figures are from run
-017's `signoff run` at commit da1dff0, on the database built from the stage
-inputs of commit 9290a06.
+017's `make signoff RECORD=1` at commit fe6a3af, the same as its first
+sign-off's at commit da1dff0, on the database built from the stage inputs
+of commit 9290a06.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -57,14 +61,14 @@ inputs of commit 9290a06.
 | coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 017, sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109) | run 017, sign-off `mutants` |
 | scan shift, four-state reset | every chain flushes, no X after reset | pass, pass | run 017, `scan-test`, `xstate-test` |
-| hand-off views | agree with each other and with flat timing | 13 items pass; the port slacks of three models miss (see above) | run 017, `check-views` |
+| hand-off views | agree with each other and with flat timing | 16 of 16 items pass; every port within 0.53 ps of flat timing, the outputs on `cfg_clk` within their lost clock reconvergence credit | views of run 017's database at fe6a3af, `check-views` |
 
 What is closed: the specification, the protocol model check, the RTL with
 the reserved field counters and the AXI4-Lite reset fix, the testbench,
 coverage and mutants, the four-state reset simulation, the constraints of
 both modes, the flow to a routed, DRC-clean final database that passes
 sign-off, and the hand-off views with their own check. What is open: the
-`core_clk` insertion and skew, the timing models named above, and the
+`core_clk` insertion and skew, and the
 weaknesses listed in `doc/verification.rst` and the run records. Sign-off
 ran on a build folder whose earlier stages were kept by their content
 stamps; no rebuild from an empty build folder has been run since run 016's
