@@ -10,7 +10,8 @@ floorplan in :doc:`floorplan`.
 
 Every figure below names the run that it comes from. The views of release
 1.0 come from run 017's final database (:doc:`../runs/017-slew-split`), the
-signed-off run, with the timing models measured as
+run that passes the sign-off command and the best routed database, with the
+timing models measured as
 :doc:`../runs/017-calibrated-views` describes, at the outline of
 363.96 x 256.23 um. Its LEF and lane pin order are the
 same, line for line, as run 016's, whose figures are given for the pins.

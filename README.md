@@ -11,13 +11,19 @@ the PHY.
 
 ![final placement of run 017, cells coloured by unit, macros outlined](runs/017-placement.png)
 
-The design is signed off. Run 017 (`runs/017-slew-split.rst`) took run
-016's routed database through the ECO again, with the nets over the slew
-limit at FF split, and `make signoff RECORD=1` from a clean checkout of
-commit fe6a3af gave `SIGNOFF PASS`: 28 checks passed, and the rest do not
-apply. One of the project's own targets stays open: `core_clk` insertion
-and skew at SS, missed after three attempts. The routed view is
-`runs/017-routed.png`.
+The design is not signed off, because one target is missed. The sign-off
+command passes: run 017 (`runs/017-slew-split.rst`) took run 016's routed
+database through the ECO again, with the nets over the slew limit at FF
+split, and `make signoff RECORD=1` from a clean checkout of commit fe6a3af
+gave `SIGNOFF PASS`, 28 checks passed and the rest not applicable. But the
+project's own clock report misses the `core_clk` targets at SS: 365.6 ps of
+insertion and 85.5 ps of skew, against 350 and 80 ps (FF passes with 271.8
+and 69.6 ps). Three attempts missed it (`signoff/pending`): the registers
+farthest from the clock pin lie about 390 um away, a repeated clock run
+costs about 0.48 ps/um on M5, so 350 ps needs the trunk on M7, and its
+double-width rule broke the router's Rect Only rule on M5
+(`runs/014-leaf-order.rst`). Run 017 is the best routed database, and the
+release goes on from it. The routed view is `runs/017-routed.png`.
 
 Release 1.0 is run 017's final database with the hand-off views that commit
 fe6a3af writes from it (`make handoff`, `doc/integration.rst`). Its timing
@@ -67,7 +73,7 @@ What is closed: the specification, the protocol model check, the RTL with
 the reserved field counters and the AXI4-Lite reset fix, the testbench,
 coverage and mutants, the four-state reset simulation, the constraints of
 both modes, the flow to a routed, DRC-clean final database that passes
-sign-off, and the hand-off views with their own check. What is open: the
+the sign-off command, and the hand-off views with their own check. What is open: the
 `core_clk` insertion and skew, and the
 weaknesses listed in `doc/verification.rst` and the run records. Sign-off
 ran on a build folder whose earlier stages were kept by their content
