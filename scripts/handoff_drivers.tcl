@@ -1,14 +1,8 @@
-# LLRT hand-off: the parent's driver delays at the model's input pins
-#
-# Runs in OpenSTA, from scripts/handoff.tcl. A parent session that holds the
-# timing model drives each input pin through the mode's driving cell into the
-# pin's lumped capacitance. This session does just that, with one instance of
-# the tool's model in a wrapper, every input delayed by zero from an ideal
-# clock and the mode's driving cells and global derates, and writes the
-# arrival at each input pin: the delay that the parent adds ahead of the
-# model's arcs. handoff.tcl takes it out of the model's arcs and margins.
+# LLRT hand-off driver delays
 
 set started [clock seconds]
+
+# Message commands for the flow's Liberty reader
 namespace eval utl {
   proc info { tool id message } {
     puts "\[INFO $tool-[format %04d $id]\] $message"
@@ -22,6 +16,12 @@ llrt_read_liberty $::env(DRIVERS_LIBS) $::env(DRIVERS_WORK)/liberty
 read_liberty $::env(DRIVERS_MODEL)
 read_verilog $::env(DRIVERS_WRAPPER)
 link_design llrt_drivers
+
+# Drive every pin of the tool's model as a parent session would
+# Each input is delayed by zero from an ideal clock, through the mode's
+# driving cell into the pin's lumped capacitance, with the mode's derates.
+# The arrival at the pin is the delay that the parent adds ahead of the
+# model's arcs, which scripts/handoff.tcl takes out of them.
 read_sdc $::env(DRIVERS_SDC)
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
