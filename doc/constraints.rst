@@ -8,7 +8,8 @@ mode        file                        use
 ==========  ==========================  ==================================================
 ``func``    ``llrt_func.sdc``           normal operation, read at every stage of the flow
 ``shift``   ``llrt_shift.sdc``          scan shift at 100 MHz, read by sign-off, the
-                                        flow's checks and the ECO's shift hold session
+                                        flow's checks, the ECO's two shift hold
+                                        sessions, the hand-off views and their check
 ==========  ==========================  ==================================================
 
 Both files are in ps and fF, the units of the ASAP7 Liberty. The sign-off

@@ -68,7 +68,7 @@ the placement grid.
 ==============================  ==============================
 figure                          value
 ==============================  ==============================
-bounding box                    363.96 x 256.23 um (93,258 um2)
+bounding box                    363.96 x 256.23 um (93,257 um2)
 notch                           145.53 x 102.6 um (40.0% x 40.0%)
 L core                          76,991 um2
 utilization, placed             49.8% (run 013 trial placement)
@@ -129,8 +129,8 @@ Pins
 list order and evenly spaced, on M5 on horizontal edges and M4 on vertical
 ones, and moves each to the nearest track of its layer. Pins off the tracks
 left the detailed router unable to reach some of the M5 pins that abut the
-notch's obstruction (``runs/007-first-full-pass.rst``). The order along
-each edge is written to ``build/handoff/llrt_lane_pins.csv`` by
+notch's obstruction (``runs/007-first-full-pass.rst``). The lane pins'
+order is written to ``build/handoff/llrt_lane_pins.csv`` by
 ``make handoff`` for the PHY.
 
 =========================================  ============================  ===========
@@ -228,13 +228,13 @@ was moved, and two registers took another flop's data
 drives each functional load through buffers before it stitches a chain, and
 stops if any load has another driver after.
 
-==========  ===========  ===============
-chains      domain       flops a chain
-==========  ===========  ===============
-0 to 10     core_clk     1,624 to 1,631
-11          cfg_clk      42
-12 to 15    lclk_a0..b1  1,322 to 1,330
-==========  ===========  ===============
+==========  ===========  =============================
+chains      domain       flops a chain (run 017)
+==========  ===========  =============================
+0 to 10     core_clk     1,645 (0 to 9), 1,636 (10)
+11          cfg_clk      38
+12 to 15    lclk_a0..b1  1,334
+==========  ===========  =============================
 
 
 Clock trees
@@ -336,12 +336,16 @@ total          335 ps    420.3 ps      latest register, after balancing
 On M5 a trunk row allows about 300 um of run within the budget, so the
 390 um to A's far corner meets the specification's 350 ps only with the
 trunk on M7, where the same run costs about 145 ps. The latest register
-today is behind a hub 60 um from the pin that the trunk reaches over a
+in run 013's tree stage is behind a hub 60 um from the pin that the trunk reaches over a
 386 um run, because nearer hubs branch off the runs to the farthest ones.
 At the tree stage the trunk gave ``core_clk`` 420.3 ps of insertion and
 77.7 ps of skew and ``cfg_clk`` 391.5 ps, against 465.9, 95.5 and 582.8 ps
 for the stock tree on the same placement. On run 014's placement it gave
-396.7 ps, 78.1 ps and 366.4 ps (:doc:`../runs/014-leaf-order`).
+396.7 ps, 78.1 ps and 366.4 ps (:doc:`../runs/014-leaf-order`). The
+trunk stays on M5, because its double-width rule on M7 broke the router's
+Rect Only rule on M5 in run 014. Run 017's final database has 365.6 ps of
+insertion and 85.5 ps of skew at SS against 350 and 80 ps, a miss that
+stands in ``signoff/pending`` after three attempts.
 
 
 Routing and ECO
@@ -393,6 +397,8 @@ guides that the sessions left (``flow/eco_route.tcl``): the main global
 route's for the unchanged nets and the sessions' own for the rest, so that
 the route follows the paths that the repair judged. Only a net without
 guides would send the script back to a global route of the whole design.
+``LLRT_ECO=0`` leaves out the repair and its route, and passes the filled
+routed database on unchanged.
 The route is bounded at 20 iterations, as the main route is, and then
 cleaned up and filled. ``ECO_ROUTE=incremental`` instead routes only the
 nets that the repair left without a wire (``flow/eco_route_incremental.tcl``)
@@ -414,12 +420,14 @@ the slow corner. ``flow/eco_vt.tcl`` finds the swaps with
 ``repair_timing`` in one session and makes them with ``swapMaster`` in a
 second, since the repair's own edits drop the wires of the nets on each
 swapped cell. The repair never swaps a scan flop, because every ``SDF*``
-cell is on the do-not-use list, so the script then swaps the launching flop
-of each path that still fails to SLVT. A third session checks hold from
-every swapped cell at the fast corner and fails below zero. A swap keeps
-the footprint and the pins, so no net is routed again, and the script fails
-if any wire is lost. ``LLRT_ECO=0`` passes the filled routed database on
-unchanged.
+cell is on the do-not-use list, so the script then swaps to SLVT the
+launching flop of each path still within 5 ps, and the balance buffers
+(``clock_balance_*``) ahead of launching flops that still fail, which stand
+only if the worst setup slack improves. A third session checks hold at the
+fast corner from every swapped cell and from the registers below swapped
+balance buffers, and fails below zero. A swap keeps the footprint and the
+pins, so no net is routed again, and the script fails if any wire is
+lost.
 
 The recheck session at the slow corner also repairs hold there, with the
 same 10 ps margin. The SRAM read paths carry the views' 10% derate, and in

@@ -8,7 +8,10 @@ place, route, time, power and test it. The ports and registers are in
 :doc:`interface`, the behaviour in :doc:`spec`, and the derivation of the
 floorplan in :doc:`floorplan`.
 
-Every figure below names the run that it comes from. The views of release
+The block is not signed off. ``core_clk`` has 365.6 ps of insertion and
+85.5 ps of skew at SS in run 017, against the specification's 350 and
+80 ps (see the README). Every figure below names the run that it comes
+from. The views of release
 1.0 come from run 017's final database (:doc:`../runs/017-slew-split`), the
 run that passes the sign-off command and the best routed database, with the
 timing models measured as
@@ -102,8 +105,8 @@ made as follows:
   the ``core_clk`` edge one period before the ``cfg_clk`` edge that
   captures, which is the edge your session takes for a launch on
   ``cfg_clk_out`` or ``cfg_clk``. Launch these inputs on ``cfg_clk_out``
-  (``scan_in[11]`` on ``cfg_clk``) alone, and set no multicycle path on
-  them.
+  (``scan_in[11]`` on a virtual ``cfg_clk`` of 1,882.4 ps, as the view
+  check does) alone, and set no multicycle path on them.
 * The reset pins' setup arcs hold the data delay and the recovery check
   without the clock latency, so that your ``set_max_delay
   -ignore_clock_latency`` gives the block's bound. ``write_timing_model``
@@ -154,7 +157,7 @@ obstructions cover the L alone, so the notch is free for the PHY and its
 routes to the lane pins on every layer.
 
 ===============================  =====================  ======================================
-figure                           run 016                from
+figure                           run 017                from
 ===============================  =====================  ======================================
 bounding box (LEF ``SIZE``)      363.96 x 256.23 um     ``llrt.lef``
 notch at the lower left          145.53 x 102.60 um     the final database's die outline
@@ -439,7 +442,7 @@ Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide with
-one strap of each net every 10.8 um (``flow/pdn.tcl``). Run 016's LEF has
+one strap of each net every 10.8 um (``flow/pdn.tcl``). Run 017's LEF has
 34 VDD and 34 VSS straps. The 20 of each net right of the notch run the
 block's full height, and the 14 above the notch start at the notch's top
 edge.
@@ -450,8 +453,8 @@ first VDD strap 10.8 um above the core's bottom edge and each VSS strap
 2.0 um above its VDD strap, and places one feed point at each crossing with
 an M7 strap of the same net (``scripts/reports/feed_points.tcl``). The
 points are the ``[power]`` sources of sign-off in ``signoff/llrt.power.toml``
-(338 on each rail for the 363.96 x 256.23 um outline's placement, see
-:doc:`reports`). If your grid differs, tell the block's team your pitch and
+(338 on each rail, written at commit 20e3605 from run 013's placement of
+the 363.96 x 256.23 um outline, see :doc:`reports`). If your grid differs, tell the block's team your pitch and
 offset, so that the points can be written again with ``REPORT_M8_PITCH``,
 ``REPORT_M8_OFFSET`` and ``REPORT_M8_VSS_OFFSET`` set, and the drop judged
 again.
@@ -565,7 +568,7 @@ the SDC's driving cell, which the models were written for, so the only
 difference left is the model session's own clock reconvergence credit on
 the ``core_clk`` driver, shared by the ``cfg_clk_out`` launch and the
 ``core_clk`` capture of the AXI4-Lite inputs: 0.53 ps at SS and 0.28 ps at
-FF. The outputs on ``cfg_clk`` may lie below flat timing by their lost
+FF on the views of run 017's database. The outputs on ``cfg_clk`` may lie below flat timing by their lost
 credit as well (`Views`_), and never above it. The load tables of the
 clock-to-output arcs have a point at 5 fF, the load that the SDCs set, so
 the model session reads its output arrivals without interpolation.
@@ -582,10 +585,6 @@ in that range.
 The check prints each mode and corner's worst difference as
 ``FIGURE slack_difference_MODE_CORNER_SIDE`` and writes every port's pair of
 slacks to ``VIEWS_WORK/compare_MODE_CORNER.csv``.
-
-``make view-figures`` prints the outline figures of the LEF and the
-database (``FIGURE lef_width_um`` and the others above) without checking
-anything.
 
 Results on run 017's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

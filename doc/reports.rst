@@ -201,8 +201,8 @@ database, and each crossing gives one feed point on the strap's centre line.
 sign-off to ``signoff/llrt.power.toml``, which names the script and the
 database that it came from and is included by ``signoff/llrt.toml``. Run it
 again when the grid or the outline changes, and commit the file with the
-change. The current file was written from the placement of the 363.96 x
-256.23 um outline (338 points on each rail).
+change. The current file was written at commit 20e3605 from run 013's
+placement of the 363.96 x 256.23 um outline (338 points on each rail).
 
 ``make power-sources-check`` copies ``signoff/llrt.toml`` to
 ``build/reports/signoff/`` with the feed point file that

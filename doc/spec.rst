@@ -607,7 +607,7 @@ taps of 292.3 um2 and macros of 23,033.5 um2, 40,008.6 um2 in all. At 52%
 that needs an L core of about 76,940 um2, so with the same aspect ratio and
 notch proportion the outline grows from 350.46 x 246.78 um (notch 140.13 x
 98.82 um) to 363.96 x 256.23 um (notch 145.53 x 102.6 um), whose bounding
-box of 93,258 um2 is the die area that the limits hold to 91,400 to 95,100
+box of 93,257 um2 is the die area that the limits hold to 91,400 to 95,100
 um2. Its L core is 76,991 um2.
 
 

@@ -69,8 +69,9 @@ two threads. ``make signoff RECORD=1`` from a clean checkout of commit
 fe6a3af then built the views again (the four models came out byte for byte
 the same), gave ``SIGNOFF PASS`` with 28 checks passed and figures equal to
 ``signoff.csv``, and ran the check beside it: every item passes, 16 of 16
-(``017-calibrated-views-check.txt``). Worst difference of a port's slack,
-model minus flat, in ps:
+(``017-calibrated-views-check.txt``). A later commit, 89d62d8, changed only the comments of
+``scripts/handoff_drivers.tcl``, and its driver delays came out the same.
+Worst difference of a port's slack, model minus flat, in ps:
 
 ======  ======  =========================  ===========================================
 mode    corner  other ports, setup / hold  outputs on ``cfg_clk``, within the credit

@@ -64,6 +64,9 @@ same way, with hold the worst of both modes and every corner (``func`` at
 FF). Overflow from run 006 on is the global router's,
 before that the global placer's.
 
-:doc:`017-calibrated-views` is no layout run: it rewrites the timing
-models of run 017's final database, measured with the drivers, and holds
-them to flat timing again.
+:doc:`017-calibrated-views` is no layout run. It rewrites the timing models
+of run 017's final database with the drivers, and the view check passes 16
+of 16 items (``017-calibrated-views-check.txt``). ``release-1.0.txt`` holds
+the release run at commit fe6a3af on that database (``SIGNOFF PASS``, 29
+checks), and ``017-own-checks.txt`` the project's own checks on it, with
+the check of the first views.

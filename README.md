@@ -1,7 +1,7 @@
 # Dockage-LLRT
 
 `llrt` is the link-level retry trace reconstruction unit of the fabric
-analyzer: it watches both directions of one 400G scale-up link at the capture
+analyzer. It watches both directions of one 400G scale-up link at the capture
 PHY and hands the trace storage controller each virtual lane's data frames in
 the order in which the far receiver accepted them, without replays, FCS
 failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
@@ -11,26 +11,27 @@ the PHY.
 
 ![final placement of run 017, cells coloured by unit, macros outlined](runs/017-placement.png)
 
-The design is not signed off, because one target is missed. The sign-off
-command passes: run 017 (`runs/017-slew-split.rst`) took run 016's routed
-database through the ECO again, with the nets over the slew limit at FF
-split, and `make signoff RECORD=1` from a clean checkout of commit fe6a3af
-gave `SIGNOFF PASS`, 28 checks passed and the rest not applicable. But the
-project's own clock report misses the `core_clk` targets at SS: 365.6 ps of
-insertion and 85.5 ps of skew, against 350 and 80 ps (FF passes with 271.8
-and 69.6 ps). Three attempts missed it (`signoff/pending`): the registers
-farthest from the clock pin lie about 390 um away, a repeated clock run
-costs about 0.48 ps/um on M5, so 350 ps needs the trunk on M7, and its
-double-width rule broke the router's Rect Only rule on M5
-(`runs/014-leaf-order.rst`). Run 017 is the best routed database, and the
-release goes on from it. The routed view is `runs/017-routed.png`.
+The design is not signed off, because the `core_clk` insertion and skew
+targets are missed at SS. The sign-off command passes. Run 017
+(`runs/017-slew-split.rst`) took run 016's routed database through the ECO
+again, with the nets over the slew limit at FF split, and `make signoff
+RECORD=1` from a clean checkout of commit fe6a3af, on a build folder that
+kept run 017's stages, gave `SIGNOFF PASS` with 28 checks passed and the
+rest not applicable. The project's own clock report gives `core_clk`
+365.6 ps of insertion and 85.5 ps of skew at SS, against 350 and 80 ps (FF
+passes with 271.8 and 69.6 ps). Three attempts missed it, and the miss
+stands in `signoff/pending`. The farthest registers lie about 390 um from
+the clock pin, and a repeated clock run costs about 0.48 ps/um on M5, so
+350 ps needs the trunk on M7. The trunk's double-width rule there broke the
+router's Rect Only rule on M5 (`runs/014-leaf-order.rst`). Run 017 is the
+best routed database, and the release goes on from it. The routed view is `runs/017-routed.png`.
 
 Release 1.0 is run 017's final database with the hand-off views that commit
 fe6a3af writes from it (`make handoff`, `doc/integration.rst`). Its timing
 models are measured with the constraints' drivers, less the delay that your
 session's driver adds at each pin (`runs/017-calibrated-views.rst`), and the
-view check passes all 16 items: every port's slack within 0.53 ps of flat
-timing, but for the outputs on `cfg_clk`, which lose their clock
+view check passes all 16 items. Every port's slack lies within 0.53 ps of
+flat timing, but for the outputs on `cfg_clk`, which lose their clock
 reconvergence credit in any parent session (44.1 ps at SS, pessimistic).
 Another driver, from BUFx2 to BUFx12f, moves a port by up to 7 ps.
 `signoff run signoff/llrt.toml --release` at that commit gave `SIGNOFF
@@ -89,7 +90,7 @@ KLayout, and `rumur` for the Murphi models (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, which `.ci/run` calls: the lock, design and bench checks and mutants of `signoff`, the unit benches, the flow through global placement with its checks, the floorplan check and `signoff --early` |
+| `make ci` | the landing checks, which `.ci/run` calls: `signoff lock`, the lock, design, bench, coverage and mutants checks of `signoff run`, the unit benches, the flow through global placement with its checks, placement, the floorplan check and `make early` |
 | `make unit` | unit benches: the lane FIFO at every depth from 3 to 6, CRC-32 and aligner, tracker group |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
