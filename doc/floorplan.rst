@@ -383,7 +383,12 @@ buffers (:doc:`../runs/013-new-outline`). The trunk is built instead:
   M7 strap fills a 0.57 um gcell. ``flow/trunk_guides.tcl`` then lifts every
   trunk guide below M6 that is not at a pin to M6 or M7 by its direction,
   widens the trunk's M6 and M7 guides by one gcell so that the detailed
-  router can step off a strap, and stacks each pin's gcell up to M7.
+  router can step off a strap, and gives each pin's gcell a guide on every
+  layer from M1 to M7. A pin's gcell is the one at its centre and the one
+  of any guide that reaches it, since a wide buffer output's access guide
+  can lie in the gcell beside its centre's. The script then checks that
+  each trunk net's guides join all its pins, and stops with FLW-0871 if
+  not: the detailed router stops with DRT-0218 on a guide island.
   ``make check-trunk`` holds the trunk nets to M6 and M7 outside 1 um of
   their pins, and both roots within 10 um of the pin, on the guides of the
   global route or on the routed wires. ``make check-trunk-broken`` shows it
