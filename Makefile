@@ -203,7 +203,8 @@ $(FLOW_BUILD)/route.done: $(STAMPS)/route.hash
 # ECO on the routed database for the last violations, in two stages. The
 # repair: the routed parasitics extracted in a session of their own, then
 # setup repaired in func at the slow corner, clock leaf slew at the typical
-# corner, the nets over the slew limit split and hold repaired in func and in
+# corner, the clock net loads over the slew limit fed over repeaters at the
+# fast corner, the nets over the slew limit split and hold repaired in func and in
 # shift at the fast corner, hold in shift at the slow corner, the test_mode
 # nets, hold in func and setup again at the slow corner, each in a session of
 # its own. Each session routes its changed nets globally. The route: the nets that the
@@ -231,7 +232,8 @@ else
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call eco_step,setup,func,slow,5_2_route.odb,5_4_eco_setup.odb)
 	$(call eco_step,clock,func,typical,5_4_eco_setup.odb,5_4_eco_clock.odb)
-	$(call eco_step,hold,func,fast,5_4_eco_clock.odb,5_4_eco_hold.odb)
+	$(call eco_step,feed,func,fast,5_4_eco_clock.odb,5_4_eco_feed.odb)
+	$(call eco_step,hold,func,fast,5_4_eco_feed.odb,5_4_eco_hold.odb)
 	$(call eco_step,hold,shift,fast,5_4_eco_hold.odb,5_4_eco_shift.odb)
 	$(call eco_step,hold,shift,slow,5_4_eco_shift.odb,5_4_eco_shift_slow.odb)
 	$(call eco_step,recheck,func,slow,5_4_eco_shift_slow.odb,5_4_eco_recheck.odb)

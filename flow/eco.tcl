@@ -286,7 +286,70 @@ proc split_slow_nets { limit } {
   utl::info FLW 816 [format "%d nets have loads over %.0f ps of slew, the worst at %.1f ps." \
     [dict size $nets] $limit $worst]
   foreach net_name [dict keys $nets] {
+    # A clock net is left to the feed step, since a split would move its
+    # balanced loads behind a new stage
+    if { [[[ord::get_db_block] findNet $net_name] getSigType] eq "CLOCK" } {
+      utl::warn FLW 721 "Clock net $net_name has loads over [format %.0f $limit] ps of slew; not split."
+      continue
+    }
     split_slow_net $net_name
+  }
+}
+
+# Feed each far load of a clock net over a chain of repeaters
+# In run 019 the test-mode clock gate stood 270 um from the core_clk side
+# buffer that feeds it, at 341.6 ps of slew at FF against Liberty's 320 ps.
+# The clock stage shortens a feed only when it moves a gate to another net.
+# Each clock net load over the slew threshold gets BUFx12f repeaters every
+# 50 um on the line from its driver, as the clock stage lays its feeds, and
+# the net's other loads stay where they are. Splitting such a net with
+# odb edits in the hold session stopped OpenSTA in its required times, so
+# this step edits alone and leaves the timing to the next session.
+proc feed_far_clock_loads { limit } {
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set loads {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { ![string is double -strict $slew] || $slew <= $limit } {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      lappend loads [list [get_full_name $pin] $net $slew]
+    }
+  }
+  utl::info FLW 720 [format "%d clock net loads over %.0f ps of slew." [llength $loads] $limit]
+  set count 0
+  foreach load $loads {
+    lassign $load pin_name net slew
+    set iterm [$block findITerm $pin_name]
+    set driver [$net getFirstOutput]
+    if { $iterm eq "NULL" || $driver eq "NULL" } {
+      utl::error FLW 722 "Clock load $pin_name has no driver or no instance pin."
+    }
+    lassign [$driver getAvgXY] ok from_x from_y
+    lassign [$iterm getAvgXY] ok to_x to_y
+    set distance [expr { (abs($to_x - $from_x) + abs($to_y - $from_y)) / double($um) }]
+    set parts [expr { max(2, int(ceil($distance / 50.0))) }]
+    set feed $net
+    for { set k 1 } { $k < $parts } { incr k } {
+      set buffer [odb::dbInst_create $block $master "clock_far_feed_$count"]
+      set feed_net [odb::dbNet_create $block "clock_far_feed_net_$count"]
+      $feed_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $feed_net
+      $buffer setLocation [expr { int($from_x + ($to_x - $from_x) * $k / double($parts)) }] \
+        [expr { int($from_y + ($to_y - $from_y) * $k / double($parts)) }]
+      $buffer setPlacementStatus PLACED
+      set feed $feed_net
+      incr count
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    utl::info FLW 723 [format "%s: %.1f ps of slew, %.1f um from %s, fed over %d repeaters." \
+      $pin_name $slew $distance [[$driver getInst] getName] [expr { $parts - 1 }]]
   }
 }
 set step $::env(LLRT_ECO_STEP)
@@ -381,6 +444,8 @@ if { $step eq "hold" } {
   foreach net $guarded {
     unset_dont_touch $net
   }
+} elseif { $step eq "feed" } {
+  feed_far_clock_loads $slew_split_limit
 } elseif { $step eq "setup" } {
   repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap sizeup" -skip_last_gasp -verbose
   write_critical_pins $critical_file [expr { $setup_margin + $hold_guard }]
@@ -436,6 +501,10 @@ llrt_fix_port_buffers $port_buffers
 check_placement
 global_route -end_incremental
 global_connect
-utl::info FLW 701 [format "ECO step %s in %s mode at the %s corner: worst %s slack %.1f ps after, on the old parasitics." \
-  $step $mode $corner $check [worst]]
+if { $step eq "feed" } {
+  utl::info FLW 724 "ECO step feed in $mode mode at the $corner corner: not timed after its edits."
+} else {
+  utl::info FLW 701 [format "ECO step %s in %s mode at the %s corner: worst %s slack %.1f ps after, on the old parasitics." \
+    $step $mode $corner $check [worst]]
+}
 write_db $::env(RESULTS_DIR)/$::env(LLRT_ECO_OUT)
