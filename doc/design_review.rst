@@ -420,3 +420,27 @@ of the flow records in ``runs/``.
      - low
      - The floorplan guide describes both roots and the branch-free runs.
      - :doc:`floorplan`
+   * - D20
+     - The trunk's guide lift moved a pin's run off M4 or M5 and left the
+       pin's stack without that layer, so the detailed router found guides
+       that joined no pin and stopped (DRT-0218 on two trunk nets).
+     - high
+     - Each pin's gcell, and the gcell of each guide that reaches a pin, gets
+       a guide on every layer from M1 to M7, and the global route stage
+       stops with FLW-0871 when a trunk net's guides do not join all its
+       pins.
+     - the check run alone on run 018C's global route (10 of 17 nets fail)
+       and in run 019's global route stage (17 of 17 join), and run 019's
+       detailed route, in :doc:`../runs/019-release-1-1`
+   * - D21
+     - The test-mode clock gate that feeds the lane clock muxes stood 270 um
+       from the ``core_clk`` side buffer with no repeater, at 341.6 ps of
+       slew at FF against 320 ps, because the clock stage shortens a feed
+       only when it moves a gate to another net; and the ECO's slew split,
+       applied to that clock net, stopped OpenSTA.
+     - high
+     - The ECO's feed step gives each clock net load over 290 ps of slew at
+       FF a chain of BUFx12f repeaters every 50 um from its driver, and the
+       slew split leaves clock nets alone.
+     - run 019's ECO (FLW-0723: six repeaters) and sign-off's
+       ``electrical``, in :doc:`../runs/019-release-1-1`
