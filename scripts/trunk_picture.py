@@ -78,14 +78,22 @@ for net in trunk:
     boxes = []
     wire = net.getWire()
     if wire is not None:
-        decoder = odb.dbWireShapeItr()
+        # Each path's points run along one layer; paths, junctions and vias break it
+        decoder = odb.dbWireDecoder()
         decoder.begin(wire)
-        shape = odb.dbShape()
-        while decoder.next(shape):
-            if shape.isVia():
+        previous = None
+        while True:
+            op = decoder.next()
+            if op == odb.dbWireDecoder.END_DECODE:
+                break
+            if op not in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                previous = None
                 continue
-            box = shape.getBox()
-            boxes.append((shape.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            name = decoder.getLayer().getName()
+            x, y = decoder.getPoint()[:2]
+            if previous is not None and previous[0] == name:
+                boxes.append((name, min(previous[1], x), min(previous[2], y), max(previous[1], x), max(previous[2], y)))
+            previous = (name, x, y)
     else:
         for guide in net.getGuides():
             box = guide.getBox()
