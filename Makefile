@@ -274,7 +274,7 @@ endif
 # is routed again.
 VT_INPUTS = $(RESULTS)/5_4_eco_routed.odb $(SDC_INPUT) flow/config.mk flow/eco_extract.tcl flow/eco_vt.tcl \
 	flow/liberty.tcl
-$(eval $(call stamp,vt,$(VT_INPUTS),$(FLOW_BUILD)/eco.done))
+$(eval $(call stamp,vt,$(VT_INPUTS),$(FLOW_BUILD)/eco.done, out=5_5_vt.odb))
 
 vt: $(FLOW_BUILD)/vt.done
 $(FLOW_BUILD)/vt.done: $(STAMPS)/vt.hash
@@ -283,15 +283,53 @@ $(FLOW_BUILD)/vt.done: $(STAMPS)/vt.hash
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_vt_extract
 	LLRT_VT_STEP=plan LLRT_ECO_IN=5_4_eco_routed.odb LLRT_ECO_SPEF=5_5_vt.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_plan
-	LLRT_VT_STEP=apply LLRT_ECO_IN=5_4_eco_routed.odb LLRT_ECO_OUT=5_route.odb \
+	LLRT_VT_STEP=apply LLRT_ECO_IN=5_4_eco_routed.odb LLRT_ECO_OUT=5_5_vt.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_apply
-	LLRT_VT_STEP=hold LLRT_ECO_OUT=5_route.odb LLRT_ECO_SPEF=5_5_vt.spef \
+	LLRT_VT_STEP=hold LLRT_ECO_OUT=5_5_vt.odb LLRT_ECO_SPEF=5_5_vt.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt_hold
+	touch $@
+
+# Hold closed again on the swapped database's own parasitics. The ECO's
+# sessions time every net on the extraction of the main route, so a net that
+# an earlier session changed keeps its old wire there: after the feed step
+# in run 019 the side net still carried its 270 um branch and the new
+# repeaters had none, and sign-off then found hold misses at SS behind the
+# SRAMs and in shift behind the lane muxes that the ECO had not seen. The
+# stage extracts the swapped database, repairs setup at SS, hold in shift at
+# SS and FF and in func at FF, then the test_mode nets, hold in func and
+# setup at SS, each in a session of its own, and routes every net again as
+# the ECO's route does.
+RECLOSE_INPUTS = $(RESULTS)/5_5_vt.odb $(SDC_INPUT) constraints/llrt_shift.sdc flow/config.mk flow/setup.tcl \
+	flow/port_release.tcl flow/eco_extract.tcl flow/eco.tcl flow/liberty.tcl flow/eco_route.tcl flow/drc_cleanup.tcl
+$(eval $(call stamp,reclose,$(RECLOSE_INPUTS),$(FLOW_BUILD)/vt.done, eco=$(LLRT_ECO)))
+RECLOSE_RUN = LLRT_ECO_SPEF=5_6_reclose.spef LLRT_SHIFT_SDC=$(CURDIR)/constraints/llrt_shift.sdc \
+	LLRT_ECO_CRITICAL=5_6_reclose_critical.txt
+reclose_step = $(RECLOSE_RUN) LLRT_ECO_STEP=$(1) LLRT_ECO_MODE=$(2) LLRT_ECO_CORNER=$(3) LLRT_ECO_IN=$(4) \
+	LLRT_ECO_OUT=$(5) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(basename $(5))
+
+.PHONY: reclose
+reclose: $(FLOW_BUILD)/reclose.done
+$(FLOW_BUILD)/reclose.done: $(STAMPS)/reclose.hash
+	rm -f $(RESULTS)/5_6_* $(RESULTS)/5_route.odb
+ifeq ($(LLRT_ECO),0)
+	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
+else
+	LLRT_ECO_IN=5_5_vt.odb LLRT_ECO_SPEF=5_6_reclose.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_reclose_extract
+	$(call reclose_step,setup,func,slow,5_5_vt.odb,5_6_reclose_setup.odb)
+	$(call reclose_step,hold,shift,slow,5_6_reclose_setup.odb,5_6_reclose_shift_slow.odb)
+	$(call reclose_step,hold,shift,fast,5_6_reclose_shift_slow.odb,5_6_reclose_shift.odb)
+	$(call reclose_step,hold,func,fast,5_6_reclose_shift.odb,5_6_reclose_hold.odb)
+	$(call reclose_step,recheck,func,slow,5_6_reclose_hold.odb,5_6_reclose_recheck.odb)
+	$(RECLOSE_RUN) LLRT_ECO_IN=5_6_reclose_recheck.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_reclose_route \
+	  DETAILED_ROUTE_END_ITERATION=20
+endif
 	touch $@
 
 # Final database, netlist, parasitics and GDS
 FINISH_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/final.tcl
-$(eval $(call stamp,finish,$(FINISH_INPUTS),$(FLOW_BUILD)/vt.done))
+$(eval $(call stamp,finish,$(FINISH_INPUTS),$(FLOW_BUILD)/reclose.done))
 
 finish: $(FLOW_BUILD)/finish.done
 $(FLOW_BUILD)/finish.done: $(STAMPS)/finish.hash
