@@ -506,9 +506,14 @@ loaded: ``flow/eco_extract.tcl`` extracts the routed parasitics, and
    more than 55 ps at the typical corner, against the limit of 60 ps, and
    splits a net that stays over it into a far and a near group, each behind
    a BUFx12f that is marked as a tree buffer as the builder's are;
-#. splits each net with a load over 290 ps of slew at the fast corner
-   (limit 320 ps) into groups of at most 32 loads by position, each behind
-   a BUFx12f at its middle, and runs ``repair_design`` there;
+#. feeds each clock net load over 290 ps of slew at the fast corner
+   (limit 320 ps) over BUFx12f repeaters every 50 um on the line from its
+   driver, in a session that edits and does not time, since OpenSTA
+   stopped in its required times after such an edit of a clock net
+   (:doc:`../runs/019-release-1-1`);
+#. splits each other net with a load over 290 ps of slew at the fast
+   corner into groups of at most 32 loads by position, each behind a
+   BUFx12f at its middle, and runs ``repair_design`` there;
 #. repairs hold in ``func`` at the fast corner and in ``shift`` at the fast
    and the slow corner (10 ps of margin, at most 10% more cells), keeping
    the buffers off the nets of listed pins that also miss hold, since a
@@ -556,6 +561,17 @@ fast corner from every swapped cell and from the registers below swapped
 balance buffers, and fails below zero. A swap keeps the footprint and the
 pins, so no net is routed again, and the script fails if any wire is
 lost.
+
+Every session times the nets on the extraction of the main route, so a
+net that an earlier session changed keeps its old wire there, and a new net
+has none. After the feed step of run 019 the side net still carried its
+270 um branch in the later sessions and the repeaters had no wire, and
+sign-off found hold misses at SS behind the SRAMs (-12.3 ps) and in
+``shift`` behind the lane clock muxes (-42.6 ps) that the ECO had not seen.
+``make reclose`` therefore extracts the swapped database, repeats the
+sessions without the clock and feed steps (setup at SS, hold in ``shift``
+at SS and FF and in ``func`` at FF, then the recheck), and routes every
+net again as ``make eco`` does.
 
 The recheck session at the slow corner also repairs hold there, with the
 same 10 ps margin. The SRAM read paths carry the views' 10% derate, and in

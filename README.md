@@ -115,7 +115,7 @@ KLayout, and `rumur` for the Murphi models (Debian package `rumur`).
 | `make synth`, `make floorplan`, `make place` | the flow stages; each reruns only when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan, the port buffers at their pins, the scan plan and the spare cells |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make grt`, `make route`, `make eco-repair`, `make eco`, `make vt`, `make finish` | clock trees, global and detailed routing with DRC and antenna clean-up, the ECO's repair sessions and its route (`LLRT_ECO=0` leaves both out), threshold swaps on the routed result, and the final database, netlist, parasitics and GDS |
+| `make cts`, `make grt`, `make route`, `make eco-repair`, `make eco`, `make vt`, `make reclose`, `make finish` | clock trees, global and detailed routing with DRC and antenna clean-up, the ECO's repair sessions and its route (`LLRT_ECO=0` leaves them out), threshold swaps on the routed result, the repair sessions again on the swapped result's own parasitics with a second route, and the final database, netlist, parasitics and GDS |
 | `make handoff` | GDS, LEF, a timing model per mode and corner, netlist, SPEF, SDC and the lane pin order, in `build/handoff` |
 | `make check-views` | holds the hand-off views to each other and to flat timing of the final database (`doc/integration.rst`); `make check-views-broken` shows it failing on damaged views |
 | `make check-trunk` | holds the `core_clk` trunk nets to M6 and M7 outside their pins and both roots within 10 um of the clock pin, on the global route's guides or the routed wires; `make check-trunk-broken` shows it failing on a damaged copy |
