@@ -6,7 +6,8 @@ concrete cases through it. A second review added the cases S1 to S4, and
 the cases C1 to C8 were found in later work on the RTL, bench and flow. The
 cases D1 to D8 come from the read of release 1.0 and the review of its
 layout re-spin, and D9 to D19 from the review of the re-spin's second root
-and branch-free runs. Each row gives the failing case, its severity, the fix now
+and branch-free runs, and D20 and D21 were found in the re-spin's route
+and ECO. Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that
 covers it. Run names are those of the testbench (:doc:`verification`) and
 of the flow records in ``runs/``.
@@ -253,7 +254,8 @@ of the flow records in ``runs/``.
        width, estimated on M6's RC in every step before extraction, and
        judged on the global route's parasitics before the detailed route.
      - tree-stage and global-route clock reports of :doc:`../runs/018-m6-trunk`,
-       and ``report-clocks`` on the final database
+       and ``report-clocks`` on run 019's first final database (321.4 ps
+       and 57.8 ps at SS, :doc:`../runs/019-release-1-1`)
    * - D2
      - Global placement carried some input buffers far from their pins
        (``timebase[25]``'s 113.7 um in a straight line, 26.2 fF of wire
@@ -342,7 +344,7 @@ of the flow records in ``runs/``.
      - high
      - The second root stands one M5 strap pitch (5.4 um) above the first,
        in rows that share no rail with it.
-     - sign-off's ``ir`` at SS on the re-spin's final database, not yet run
+     - sign-off's ``ir`` at SS on run 019's final database, not yet run
    * - D10
      - The trunk check accepted one root buffer only, and nothing held the
        roots at the pin once the tree stage frees them from FIRM.
@@ -361,7 +363,7 @@ of the flow records in ``runs/``.
        route see the loss, since they time with reconvergence credit.
      - setup at the global route (-3.6 ps after its repair, against -28.0 ps
        with one root on run 017's placement) and sign-off's ``slack`` on
-       the final database, not yet run
+       run 019's final database, not yet run
    * - D12
      - Near hubs fed straight from a root come early, so the balance adds
        delay buffers ahead of them, which shrink more from SS to FF than the
@@ -370,8 +372,9 @@ of the flow records in ``runs/``.
      - The balance holds every tree within 65 ps of the latest register at
        SS, rounded up. Hold at FF is repaired in the ECO.
      - the FLW-0952 and balance lines and the FF clock figures of
-       :doc:`../runs/018-m6-trunk`, and sign-off's ``slack`` at FF, not yet
-       run
+       :doc:`../runs/018-m6-trunk`, and sign-off's ``slack`` at FF on run
+       019's final database, not yet run (its first final database passed
+       ``func`` hold at FF)
    * - D13
      - Port registers near the pin sit on hubs fed straight from a root, and
        the balance band of 65 ps is wider than sign-off's 47.06 ps bound on
@@ -379,7 +382,9 @@ of the flow records in ``runs/``.
      - medium
      - None yet. On the global route the port registers lie 24.2 ps from
        the mean at SS (25.3 ps at FF) in the clock report.
-     - sign-off's ``clocks`` and ``slack`` on the final database, not yet run
+     - sign-off's ``clocks`` and ``slack`` on run 019's final database, not
+       yet run (32.5 ps from the mean in the clock report on its detailed
+       route, against 47.06 ps)
    * - D14
      - The budget table is taken on run 017's placement, the two
        branch-free runs are a fixed count, and the root row no longer fits
@@ -393,21 +398,24 @@ of the flow records in ``runs/``.
        that the hand-off models give the parent.
      - low
      - The views are rebuilt from the final database and checked.
-     - ``make handoff`` and ``make check-views``, not yet run
+     - ``make handoff`` and ``make check-views`` on run 019's final database,
+       not yet run
    * - D16
      - ``cfg_clk`` and ``cfg_clk_out`` still hang on the first root's side
        buffer, and their paths to registers under the second root lose that
        root's credit.
      - low
      - As for D11.
-     - ``report-clocks`` (``cfg_clk`` 372.9 ps at SS on the global route) and
-       sign-off's ``slack``
+     - ``report-clocks`` (``cfg_clk`` 372.9 ps at SS on the global route,
+       335.1 ps on run 019's first final database) and sign-off's ``slack``
    * - D17
      - Scan chains that pass between the two roots' subtrees lose about
        2.8 ps of hold credit at FF in ``shift``.
      - low
      - As for D11. The ECO repairs hold in ``shift`` at FF and SS.
-     - sign-off's ``slack`` in ``shift`` at FF, not yet run
+     - sign-off's ``slack`` in ``shift`` at FF on run 019's final database,
+       not yet run (its first final database missed by 29.8 ps on two
+       scan inputs, which the reclose stage repairs)
    * - D18
      - The rail that the roots share carries both cells' current, and the
        requirements set no current density limit.

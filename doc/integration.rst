@@ -8,16 +8,19 @@ place, route, time, power and test it. The ports and registers are in
 :doc:`interface`, the behaviour in :doc:`spec`, and the derivation of the
 floorplan in :doc:`floorplan`.
 
-The block is not signed off. ``core_clk`` has 365.6 ps of insertion and
-85.5 ps of skew at SS in run 017, against the specification's 350 and
-80 ps (see the README). Every figure below names the run that it comes
-from. The views of release
-1.0 come from run 017's final database (:doc:`../runs/017-slew-split`), the
-run that passes the sign-off command and the best routed database, with the
-timing models measured as
-:doc:`../runs/017-calibrated-views` describes, at the outline of
-363.96 x 256.23 um. Its LEF and lane pin order are the
-same, line for line, as run 016's, whose figures are given for the pins.
+The block is not signed off. Release 1.0, the current release, misses the
+``core_clk`` targets (365.6 ps of insertion and 85.5 ps of skew at SS in
+run 017, against the specification's 350 and 80 ps). Release 1.1 is run
+019 (:doc:`../runs/019-release-1-1`), a layout re-spin in the same outline
+of 363.96 x 256.23 um with the ``core_clk`` trunk on M6 and M7, a fixed
+buffer at every data pin and spare cells; its first final database gives
+321.4 ps and 57.8 ps, but its sign-off fails ``electrical`` and its views
+have not been written. Every figure below names the run that it comes
+from. Release 1.0 comes from run 017's final database (:doc:`../runs/017-slew-split`), with the timing models measured
+as :doc:`../runs/017-calibrated-views` describes, and many figures of this
+guide are still run 017's; the views of both releases are written by the
+same scripts. The LEF and lane pin order of run 017 are the same, line for
+line, as run 016's, whose figures are given for the pins.
 Figures that name run 012 were taken at that run's smaller outline, in
 sessions that have not been run again since.
 

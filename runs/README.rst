@@ -26,7 +26,8 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 015  :doc:`015-full-signoff`         sign-off      -5.0    -0.02   -81   0         0    16,825 um2
 016  :doc:`016-gated-registers`      sign-off      +1.5    0.0     +3.8  0         0    16,501 um2
 017  :doc:`017-slew-split`           sign-off      +1.8    0.0     +7.1  0         0    16,504 um2
-018  :doc:`018-m6-trunk`            global route  -3.6    n/a     n/a   0         n/a  16,254 um2
+018  :doc:`018-m6-trunk`             global route  -3.6    n/a     n/a   0         n/a  16,254 um2
+019  :doc:`019-release-1-1`          sign-off      +12.5   n/a     pass  0         0    16,425 um2
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
@@ -66,6 +67,14 @@ FF). Run 018's figures are its global route's own, after the stage's
 setup repair, with cell area from ``make report-cells`` on that database;
 it has no detailed route yet. Overflow from run 006 on is the global
 router's, before that the global placer's.
+
+Run 019 is the clean rebuild of run 018C with the trunk guides' pin stacks
+fixed. Its WNS is the threshold swaps' own figure at SS, its hold column
+the second sign-off's ``slack`` check (passed, 48 of 48 items, after the
+reclose stage; the first sign-off missed by -42.6 ps), its DRC count the
+detailed router's, and its cell area ``make report-cells`` on its first
+final database. Its second sign-off fails ``electrical`` and had not
+finished when the record was written.
 
 :doc:`017-calibrated-views` is no layout run. It rewrites the timing models
 of run 017's final database with the drivers, and the view check passes 16

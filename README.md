@@ -9,33 +9,34 @@ failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
 `fakeregfile_128x64` window descriptor arrays, in an L-shaped outline around
 the PHY.
 
-![final placement of run 017, cells coloured by unit, macros outlined](runs/017-placement.png)
+![final placement of run 019, cells coloured by unit, spare groups marked, macros outlined](runs/019-placement.png)
 
-The design is not signed off, because the `core_clk` insertion and skew
-targets are missed at SS in release 1.0, the current release. The sign-off
-command passes on it. Run 017 (`runs/017-slew-split.rst`) took run 016's
-routed database through the ECO again, with the nets over the slew limit at
-FF split, and `make signoff RECORD=1` from a clean checkout of commit
-fe6a3af, on a build folder that kept run 017's stages, gave `SIGNOFF PASS`
-with 28 checks passed and the rest not applicable. The project's own clock
-report gives `core_clk` 365.6 ps of insertion and 85.5 ps of skew at SS,
-against 350 and 80 ps (FF passes with 271.8 and 69.6 ps), and the miss
-stands in `signoff/pending`. Release 1.0's trunk was balanced on M5
-estimates and routed mostly on M4 and M5. The routed view is
-`runs/017-routed.png`.
+The design is not signed off yet. Release 1.0 (commit fe6a3af, run 017)
+is the current release; it passes the sign-off command but misses the
+`core_clk` targets at SS (365.6 ps of insertion and 85.5 ps of skew),
+because its trunk was balanced on M5 estimates and routed mostly on M4 and
+M5 (`runs/017-slew-split.rst`, `runs/release-1.0.txt`).
 
-Release 1.1 is a layout re-spin of release 1.0 in the same outline, with no
-RTL change, and it is in progress as run 018 (`runs/018-m6-trunk.rst`).
-Every clock net above the leaves is routed on M6 and M7 at the default
-width and estimated there, the trunk has a second root at the pin and
-branch-free runs to its two farthest hubs, every data port has a fixed
-buffer within 2 um of its pin, and 56 groups of spare cells stand over both
-arms. On run 018's global route `core_clk` times at 337.5 ps of insertion
-and 58.4 ps of skew at SS (243.2 and 50.1 ps at FF), with no overflow, the
-lane trees within their targets and setup at -3.6 ps after the global
-route's repair, so it meets the 345 ps and 70 ps that the detailed route
-waits for. Run 018 has no routed database yet, and none of its figures has
-been through sign-off.
+Release 1.1 is run 019 (`runs/019-release-1-1.rst`), a layout re-spin of
+release 1.0 in the same outline with no RTL change: every clock net above
+the leaves is routed on M6 and M7 at the default width and estimated
+there, the trunk has a second root at the pin and branch-free runs to its
+two farthest hubs, every data port has a fixed buffer within 2 um of its
+pin, and 56 groups of spare cells stand over both arms. It was rebuilt in a
+fresh clone whose build folder was empty when synthesis began, and is
+routed clean. On its first final database the project's clock report gives
+`core_clk` 321.4 ps of insertion and 57.8 ps of skew at SS against 350 and
+80 ps (230.0 and 52.4 ps at FF), `cfg_clk` 335.1 ps, the lane trees within
+their targets, 51.69% utilization and 7.36% SLVT. Its first `make signoff
+RECORD=1` failed hold at SS behind the SRAMs (-12.3 ps) and in `shift`
+behind the lane clock muxes (-42.6 ps), which the ECO had timed on stale
+parasitics; the reclose stage (`make reclose`) now repairs hold again on
+the final route's own extraction and routes again. The second `make signoff
+RECORD=1`, on the reclosed database at commit 5c45cc8, had not finished
+when these documents were written, so release 1.1 has no sign-off figure
+and no release run yet. The trunk's routed wires are
+`runs/019-trunk-routed.png`; 4.6 um of them lie on M5 away from the pins,
+and `check-trunk` stands in `signoff/pending`.
 
 The RTL was frozen at commit 67c83f7 (`doc/spec.rst`). Two changes
 followed, each for a review finding (`doc/design_review.rst`): 693532a
@@ -67,7 +68,8 @@ sign-off's at commit da1dff0, on the database built from the stage inputs
 of commit 9290a06, in a build folder that kept earlier stages by their
 content stamps. No rebuild from an empty build folder is recorded here, so
 the table is not yet what the committed files rebuild; release 1.1's table
-is to come from such a rebuild alone.
+is to come from such a rebuild alone. Release 1.1's figures so far are in
+`runs/019-release-1-1.rst`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -96,9 +98,10 @@ the reserved field counters and the AXI4-Lite reset fix, the testbench,
 coverage and mutants, the four-state reset simulation, the constraints of
 both modes, the flow to a routed, DRC-clean final database that passes the
 sign-off command, and the hand-off views with their own check. What is
-open: the `core_clk` insertion and skew, release 1.1's detailed route,
-sign-off and views, and the weaknesses listed in `doc/verification.rst`
-and the run records.
+open: release 1.1's second sign-off, own checks, views and release run;
+the `core_clk` insertion and skew, until that sign-off; the trunk's 4.6 um
+of M5; and the weaknesses listed in `doc/verification.rst` and the run
+records.
 
 ## Using the repository
 
