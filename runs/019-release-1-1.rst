@@ -275,8 +275,13 @@ neither run had finished.
 Own checks
 ----------
 
-The own checks of the second sign-off had not finished either. On the
-first final database, before the reclose stage, ``make report-clocks``,
+The own checks of the second sign-off, on the reclosed final database,
+had reached the scan shift simulation when this record was written.
+``report-clocks`` passes its three targets at SS and at FF (``core_clk``
+322.0 ps of insertion and 58.4 ps of skew at SS, 230.7 and 54.7 ps at FF,
+``cfg_clk`` 335.4 ps), ``report-lanes`` passes its 12 targets at each
+corner, ``report-cells`` passes (7.33% SLVT), and ``check-trunk`` fails as
+on the routed databases (4 of 17 trunk nets). On the first final database, before the reclose stage, ``make report-clocks``,
 ``make report-lanes`` and ``make report-cells`` were run from the main
 checkout on copies of its database and parasitics. ``report-clocks``
 passes every target:
@@ -389,9 +394,9 @@ Not run or not checked
   ``electrical`` on ``net14325`` (above), so release 1.1 is not signed off
   and has no release run; ``runs/signoff.csv`` still holds release 1.0's
   figures.
-* The own checks, the hand-off views, the view check and the driver
-  sensitivity were not run on a final database of this run; the clock,
-  lane and cell reports ran on the first final database only.
+* The scan shift and four-state reset simulations, the hand-off views,
+  their check and the driver sensitivity had not run when this record was
+  written.
 * The trunk check fails on 4.6 um of M5 in four nets; it stands in
   ``signoff/pending`` with its cause.
 * The ``func`` hold session at FF is not in the reclose stage, after its
