@@ -260,6 +260,7 @@ module llrt #(
   logic         dir_a_res_good;
   logic [63:0]  dir_a_res_header;
   logic         dir_a_res_four;
+  logic         dir_a_frame_abort;
 
   llrt_frame_aligner dir_a_aligner (
     .clk            (core_clk),
@@ -281,6 +282,7 @@ module llrt #(
     .res_good       (dir_a_res_good),
     .res_header     (dir_a_res_header),
     .res_four       (dir_a_res_four),
+    .frame_abort    (dir_a_frame_abort),
     .ev_fcs_error   (a_fcs_error),
     .ev_control     (a_control),
     .ev_lane_break0 (a_lane_break0),
@@ -301,6 +303,7 @@ module llrt #(
   logic         dir_b_res_good;
   logic [63:0]  dir_b_res_header;
   logic         dir_b_res_four;
+  logic         dir_b_frame_abort;
 
   llrt_frame_aligner dir_b_aligner (
     .clk            (core_clk),
@@ -322,6 +325,7 @@ module llrt #(
     .res_good       (dir_b_res_good),
     .res_header     (dir_b_res_header),
     .res_four       (dir_b_res_four),
+    .frame_abort    (dir_b_frame_abort),
     .ev_fcs_error   (b_fcs_error),
     .ev_control     (b_control),
     .ev_lane_break0 (b_lane_break0),
@@ -363,6 +367,7 @@ module llrt #(
     .res_valid     (dir_a_res_valid),
     .res_good      (dir_a_res_good),
     .res_four      (dir_a_res_four),
+    .frame_abort   (dir_a_frame_abort),
     .peer_valid    (dir_b_res_valid),
     .peer_good     (dir_b_res_good),
     .peer_retry    (dir_b_res_header[39:24]),
@@ -464,6 +469,7 @@ module llrt #(
     .res_valid     (dir_b_res_valid),
     .res_good      (dir_b_res_good),
     .res_four      (dir_b_res_four),
+    .frame_abort   (dir_b_frame_abort),
     .peer_valid    (dir_a_res_valid),
     .peer_good     (dir_a_res_good),
     .peer_retry    (dir_a_res_header[39:24]),

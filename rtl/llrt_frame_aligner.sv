@@ -29,6 +29,7 @@ module llrt_frame_aligner (
   output logic         res_good,
   output logic [63:0]  res_header,
   output logic         res_four,
+  output logic         frame_abort,
 
   // events and status
   output logic         ev_fcs_error,
@@ -88,7 +89,7 @@ module llrt_frame_aligner (
   end
 
   // Deskew queues
-  logic                   queue_clear;
+  logic [1:0]             queue_clear;
   logic [1:0]             queue_push;
   logic [1:0]             queue_pop;
   logic [2:0]             queue_count [2];
@@ -100,7 +101,7 @@ module llrt_frame_aligner (
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
-      .clear     (queue_clear),
+      .clear     (queue_clear[n]),
       .push      (queue_push[n]),
       .push_data (arrival_word[n]),
       .pop       (queue_pop[n]),
@@ -132,9 +133,12 @@ module llrt_frame_aligner (
 
   assign lane_reset_any = |lane_rst;
 
-  // Restart pairing at a lane reset or a lane break
+  // Restart pairing at a lane reset or a lane break. A break empties only its
+  // own lane's queue, because the partner's queue can already hold its half of
+  // the word that showed the break, and the pairing discards the older heads.
   assign restart = lane_reset_any | (|lane_break);
-  assign queue_clear = restart;
+  assign queue_clear[0] = lane_reset_any | lane_break[0];
+  assign queue_clear[1] = lane_reset_any | lane_break[1];
 
   for (genvar n = 0; n < 2; n++) begin : g_pop
     assign queue_push[n] = arrive[n] & ~lane_reset_any;
@@ -198,6 +202,7 @@ module llrt_frame_aligner (
   logic        length_four;
   logic        frame_err;
   logic        open_word;
+  logic        end_next;
   logic        next_word;
   logic        close_by_word;
   logic        close_cut;
@@ -206,13 +211,14 @@ module llrt_frame_aligner (
   logic [7:0]  join_length;
 
   // Cut the open frame in the cycle in which alignment is lost, so that its
-  // result is not delayed by the join stage. A first word joined just
-  // before the loss is dropped, because its frame would end at once.
-  assign open_word = join_valid & join_sof & ~loss;
-  assign next_word = join_valid & ~join_sof & in_frame;
+  // result is not delayed by the join stage. A first word with eof, or one
+  // joined in the cycle of a loss, opens a bad frame that is cut in the next
+  // cycle, so that it never waits for the next frame.
+  assign open_word = join_valid & join_sof;
+  assign next_word = join_valid & ~join_sof & in_frame & ~end_next;
   assign words_after = {1'b0, word_count} + 3'd1;
   assign close_by_word = next_word & (join_eof | (words_after == 3'd4));
-  assign close_cut = in_frame & ~close_by_word & (loss | (join_valid & join_sof));
+  assign close_cut = in_frame & ~close_by_word & (loss | (join_valid & join_sof) | end_next);
   assign join_length = join_data[23:16];
   assign count_ok = ((words_after == 3'd2) & length_two) | ((words_after == 3'd4) & length_four);
   assign close_good = close_by_word & join_eof & ~join_err & ~frame_err & header_ok & count_ok;
@@ -226,11 +232,11 @@ module llrt_frame_aligner (
     end
   end
 
-  // Mark a frame bad when its first word also has eof
+  // Mark a frame bad when its first word also has eof or meets a loss
   always_ff @(posedge clk) begin
     if (open_word) begin
       word_count <= 2'd1;
-      frame_err <= join_err | join_eof;
+      frame_err <= join_err | join_eof | loss;
     end else if (next_word) begin
       word_count <= words_after[1:0];
       frame_err <= frame_err | join_err;
@@ -242,8 +248,26 @@ module llrt_frame_aligner (
       in_frame <= 1'b0;
     end else if (open_word) begin
       in_frame <= 1'b1;
-    end else if (close_by_word || loss) begin
+    end else if (close_by_word || loss || end_next) begin
       in_frame <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_next <= 1'b0;
+    end else begin
+      end_next <= open_word & (join_eof | loss);
+    end
+  end
+
+  // Abort a cut frame one cycle after its cut, ahead of its result, so that
+  // the tracker drops its header before it classifies the next frame's.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_abort <= 1'b0;
+    end else begin
+      frame_abort <= close_cut;
     end
   end
 

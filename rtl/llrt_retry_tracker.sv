@@ -14,6 +14,7 @@ module llrt_retry_tracker (
   input  logic             res_valid,
   input  logic             res_good,
   input  logic             res_four,
+  input  logic             frame_abort,
 
   // peer aligner result, header bits 39:24
   input  logic             peer_valid,
@@ -184,7 +185,7 @@ module llrt_retry_tracker (
       dec_vl    <= 2'd0;
       dec_slot  <= 5'd0;
     end else if (header_valid_q) begin
-      dec_write <= header_class == CLASS_WRITE;
+      dec_write <= (header_class == CLASS_WRITE) & ~frame_abort;
       dec_vl    <= header_vl_q;
       dec_slot  <= header_seq_q[4:0];
     end
@@ -201,6 +202,14 @@ module llrt_retry_tracker (
   logic             head_live;
   logic [3:0]       lane_reload;
   logic [3:0]       reload_q;
+  logic             header_abort;
+  logic             queued_abort;
+  logic [1:0]       queue_last;
+
+  // An abort names the frame of this cycle's header, or else the last queued one
+  assign header_abort = frame_abort & header_valid_q;
+  assign queued_abort = frame_abort & ~header_valid_q;
+  assign queue_last   = queue_write_q - 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -252,9 +261,9 @@ module llrt_retry_tracker (
       if (rst) begin
         queue_live_q[i] <= 1'b0;
       end else if (header_valid_q & (queue_write_q == i[1:0])) begin
-        queue_live_q[i] <= header_class == CLASS_WRITE;
+        queue_live_q[i] <= (header_class == CLASS_WRITE) & ~header_abort;
       end else begin
-        queue_live_q[i] <= queue_live_q[i] & ~reload_q[queue_entry[i][4:3]];
+        queue_live_q[i] <= queue_live_q[i] & ~reload_q[queue_entry[i][4:3]] & ~(queued_abort & (queue_last == i[1:0]));
       end
     end
   end
@@ -495,8 +504,8 @@ module llrt_retry_tracker (
   always_comb begin
     case (base_floor_select)
       FLOOR_NEXT: begin
-        frame_from_floor  = ~frame_minus_ack_seq[11] & (frame_minus_ack_seq != 12'd0);
         frame_skip_amount = frame_minus_ack_seq - 12'd1;
+        frame_from_floor  = ~frame_skip_amount[11];
       end
       FLOOR_SAME: begin
         frame_from_floor  = ~frame_minus_ack_seq[11];
@@ -528,8 +537,22 @@ module llrt_retry_tracker (
   assign frame_lose   = frame_overflow & ~base_lost;
   assign frame_reload = res_valid & ((head_live & ~frame_commit) | frame_lose);
 
+  // Header state before the last header's write, restored when that frame is
+  // aborted, unless a reload or follow has replaced it since
+  logic        undo_valid_q;
+  logic [1:0]  undo_vl_q;
+  logic [11:0] undo_expected_q;
+  logic        undo_lost_q;
+  logic        undo_apply;
+  logic [11:0] base_expected_h;
+  logic        base_lost_h;
+
+  assign undo_apply      = queued_abort & undo_valid_q;
+  assign base_expected_h = (undo_apply & (undo_vl_q == head_vl)) ? undo_expected_q : expected_h_q[head_vl];
+  assign base_lost_h     = (undo_apply & (undo_vl_q == head_vl)) ? undo_lost_q : lost_h_q[head_vl];
+
   // Bring Eh up after a commit that it fell behind
-  assign frame_follow = frame_commit & (lost_h_q[head_vl] | ~at_or_after(expected_h_q[head_vl], head_seq + 12'd1));
+  assign frame_follow = frame_commit & (base_lost_h | ~at_or_after(base_expected_h, head_seq + 12'd1));
 
   assign final_expected    = frame_commit ? head_seq + 12'd1 : base_expected;
   assign final_ack         = frame_resync ? head_seq : base_ack;
@@ -557,7 +580,7 @@ module llrt_retry_tracker (
 
       select_frame = res_valid & (head_vl == v[1:0]);
       select_step  = hop_valid_q & (hop_vl_q == v[1:0]);
-      header_write = header_valid_q & (header_class == CLASS_WRITE) & (header_vl_q == v[1:0]);
+      header_write = header_valid_q & (header_class == CLASS_WRITE) & ~frame_abort & (header_vl_q == v[1:0]);
 
       expected_d[v]    = expected_q[v];
       ack_d[v]         = ack_q[v];
@@ -608,6 +631,10 @@ module llrt_retry_tracker (
       // Reload first, then this cycle's header, then a follow after a commit
       expected_h_d[v] = expected_h_q[v];
       lost_h_d[v]     = lost_h_q[v];
+      if (undo_apply & (undo_vl_q == v[1:0])) begin
+        expected_h_d[v] = undo_expected_q;
+        lost_h_d[v]     = undo_lost_q;
+      end
       if (lane_reload[v]) begin
         expected_h_d[v] = expected_d[v];
         lost_h_d[v]     = lost_d[v];
@@ -621,10 +648,29 @@ module llrt_retry_tracker (
     end
   end
 
+  // Keep the header state that the last write header replaced
+  always_ff @(posedge clk) begin
+    if (header_valid_q) begin
+      undo_vl_q       <= header_vl_q;
+      undo_expected_q <= expected_h_q[header_vl_q];
+      undo_lost_q     <= lost_h_q[header_vl_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      undo_valid_q <= 1'b0;
+    end else if (header_valid_q) begin
+      undo_valid_q <= (header_class == CLASS_WRITE) & ~frame_abort & ~lane_reload[header_vl_q];
+    end else if (frame_abort || lane_reload[undo_vl_q] || (res_valid && frame_follow && head_vl == undo_vl_q)) begin
+      undo_valid_q <= 1'b0;
+    end
+  end
+
   // Resync point of a lane whose resync frame has not committed
   always_ff @(posedge clk) begin
     for (int v = 0; v < 4; v++) begin
-      if (header_valid_q & (header_class == CLASS_WRITE) & (header_vl_q == v[1:0]) & class_lost) begin
+      if (header_valid_q & (header_class == CLASS_WRITE) & ~frame_abort & (header_vl_q == v[1:0]) & class_lost) begin
         resync_h_q[v] <= header_seq_q;
       end
     end
@@ -746,5 +792,8 @@ module llrt_retry_tracker (
 
   queue_depth : assert property (@(posedge clk) disable iff (rst)
     queue_count_q <= 3'd4);
+
+  abort_queued : assert property (@(posedge clk) disable iff (rst)
+    queued_abort |-> queue_count_q != 3'd0);
 
 endmodule

@@ -5,7 +5,8 @@ Each direction has one ``llrt_frame_aligner``. It takes the two lane FIFOs of
 its direction, pairs their words by tag, joins each pair into a 512-bit word
 (lane 0 in bytes 0 to 31, lane 1 in bytes 32 to 63), delimits frames, checks
 them with its ``llrt_crc32`` and hands each frame to the retry tracker as a
-word stream (``w_*``) and one result (``res_*``).
+word stream (``w_*``), one result (``res_*``) and, for a frame that the next
+frame or a loss ends, an early ``frame_abort``.
 
 Pipeline
 --------
@@ -72,11 +73,14 @@ lane break             a popped word whose tag is not one more than the lane's
                        previous word. ``ev_lane_breakN`` pulses for every such
                        word, aligned or not, also while the partner is in reset
 restart                a lane break, or any cycle in which a ``lane_rst`` bit
-                       is set. Both queues are emptied of the words that
-                       arrived before that cycle. At a break the words popped
-                       in that cycle are kept, so the word that showed the
-                       break starts the new pairing. During a lane reset the
-                       partner's words are popped and discarded
+                       is set. At a lane reset both queues, and at a break
+                       the breaking lane's queue, are emptied of the words
+                       that arrived before that cycle. The words popped in
+                       that cycle are kept, so the word that showed the break
+                       starts the new pairing, and the partner keeps its
+                       queue, whose older heads the pairing then discards
+                       one a cycle. During a lane reset the partner's words
+                       are popped and discarded
 deskew loss            while ``aligned``: a restart, two heads with different
                        tags, or a word pushed out of a full queue.
                        ``aligned`` falls and ``ev_deskew_loss`` pulses once.
@@ -109,15 +113,18 @@ its fourth word without         on it       bad
 ``eof``
 a new ``sof``                   none        bad, in the cycle of the new word
 a deskew loss                   none        bad, in the cycle of the loss
+``eof`` on its first word, or   none        bad, in the cycle after that word
+a first word joined in the
+cycle of a deskew loss
 ==============================  ==========  =====================================
 
 A frame closed by ``eof`` is good when it has two words and ``length`` is 8
 to 124, or four words and ``length`` is 125 to 252, ``type`` is 0 or 1,
 ``ack_kind`` is not 3, no word has ``err`` on either lane or lanes that
-disagree on ``sof`` or ``eof``, and the residue matches. ``eof`` on a frame's first word does not close it but makes it bad.
-When a deskew loss falls in the cycle in which a frame's first word would be
-delimited, that word is dropped and gets no result. A lane reset that cuts an
-open frame also counts a lane break of the lane in reset.
+disagree on ``sof`` or ``eof``, and the residue matches. A word joined in the
+cycle after a first word with ``eof`` or with a loss belongs to no frame and
+is discarded. A lane reset that cuts an open frame also counts a lane break of
+the lane in reset.
 
 Results
 -------
@@ -132,6 +139,11 @@ A cut frame's result comes three cycles after the cycle of its cut. The cut
 follows its last word by one cycle or more, so a frame whose lanes paused
 before the cut, or whose ``eof`` was lost and which waits for the next
 ``sof``, gets its result more than four cycles after its last word.
+``frame_abort`` therefore pulses for every cut frame one cycle after its cut,
+ahead of its result. A first word that ends the cut reaches ``w_*`` in that
+same cycle, so the tracker, which classifies a header one cycle after
+``w_sof``, has dropped the cut frame's header before it classifies the next
+one.
 
 Verification
 ------------

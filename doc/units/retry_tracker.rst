@@ -55,8 +55,11 @@ register            bits   contents
 ``resync_h_q``      4x12   sequence of a resynchronizing frame not yet committed
 ``hop_*``           16     peer ACK or NACK, the register at the inner corner
 queue               4x73   class, lane, sequence, length and timestamp per frame
-``queue_live_q``    4      the entry is a ``write`` frame that no reload cancelled
+``queue_live_q``    4      the entry is a ``write`` frame that no reload or abort
+                           cancelled
 ``reload_q``        4      lanes reloaded in the previous cycle
+``undo_*``          15     lane, ``Eh`` and ``lost_h`` that the last ``write``
+                           header replaced, with ``undo_valid_q``
 ==================  =====  ==========================================================
 
 Commit stage
@@ -127,6 +130,24 @@ bits of their entries in the next cycle. The queue head's live bit is masked
 by ``reload_q`` in the same way, so a result in the cycle after a reload
 already sees its frame cancelled. The reload thus ends in a flip-flop and
 adds no logic behind the commit stage.
+
+Aborted frames
+--------------
+
+A frame that the next frame's first word or a deskew loss ends gets its
+result up to three cycles after that word, so the next header can be
+classified before it. The aligner's ``frame_abort`` flags such a frame one
+cycle after its end, ahead of the next header. When it falls in the cycle in
+which the aborted frame's own header is classified, that header makes no
+write: no write target, no live entry, and no change of ``Eh``, ``lost_h`` or
+the resync point. Otherwise it names the last queued entry, whose live bit is
+cleared, and ``Eh`` and ``lost_h`` of its lane take back the values that its
+header replaced. Those are kept in the ``undo_*`` registers at every header,
+and are dropped when a reload or a follow after a commit changes that lane's
+``Eh`` before the abort, because then ``Eh`` no longer holds the frame's
+write. A reload in the abort cycle takes precedence over the undo. The
+aborted frame's result then finds no live entry, so it causes no reload, and
+the next frame is classified against the state that the abort leaves.
 
 Room in the header stage
 ------------------------

@@ -26,6 +26,7 @@ module tb_frame_aligner;
   logic         res_good;
   logic [63:0]  res_header;
   logic         res_four;
+  logic         frame_abort;
   logic         ev_fcs_error;
   logic         ev_control;
   logic         ev_lane_break0;

@@ -84,6 +84,7 @@ module tb_tracker;
     .res_valid     (res_valid),
     .res_good      (res_good),
     .res_four      (res_four),
+    .frame_abort   (1'b0),
     .peer_valid    (peer_valid),
     .peer_good     (peer_good),
     .peer_retry    (peer_retry),
