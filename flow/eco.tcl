@@ -203,6 +203,17 @@ proc split_clock_net { net_name } {
   }
 }
 
+# Find the database net of a pin
+# The timer's name of a net inside a hierarchy is not the database's flat
+# name, so a lookup by name can miss; a pin without a net stops the stage.
+proc db_net_of { pin } {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if { $net eq "NULL" || $net eq "" } {
+    utl::error FLW 726 "Pin [get_full_name $pin] has no database net."
+  }
+  return $net
+}
+
 # Split a signal net whose loads see more slew than the limit allows
 # In run 016 a BUFx24 drove one enable across dir_a's aligner queue to 103
 # AND3 inputs, at up to 337.5 ps of slew at FF against Liberty's 320 ps, and
@@ -215,9 +226,9 @@ proc split_clock_net { net_name } {
 # ECO's fresh route.
 set slew_split_limit 290.0
 set ::slew_splits 0
-proc split_slow_net { net_name } {
+proc split_slow_net { net } {
   set block [ord::get_db_block]
-  set net [$block findNet $net_name]
+  set net_name [$net getName]
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" } {
     utl::warn FLW 812 "Net $net_name has no driving cell; not split."
@@ -279,20 +290,20 @@ proc split_slow_nets { limit } {
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     set slew [get_property $pin slew_max]
     if { [string is double -strict $slew] && $slew > $limit } {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      dict set nets [db_net_of $pin] 1
       set worst [expr { max($worst, $slew) }]
     }
   }
   utl::info FLW 816 [format "%d nets have loads over %.0f ps of slew, the worst at %.1f ps." \
     [dict size $nets] $limit $worst]
-  foreach net_name [dict keys $nets] {
+  foreach net [dict keys $nets] {
     # A clock net is left to the feed step, since a split would move its
     # balanced loads behind a new stage
-    if { [[[ord::get_db_block] findNet $net_name] getSigType] eq "CLOCK" } {
-      utl::warn FLW 721 "Clock net $net_name has loads over [format %.0f $limit] ps of slew; not split."
+    if { [$net getSigType] eq "CLOCK" } {
+      utl::warn FLW 721 "Clock net [$net getName] has loads over [format %.0f $limit] ps of slew; not split."
       continue
     }
-    split_slow_net $net_name
+    split_slow_net $net
   }
 }
 
@@ -315,16 +326,15 @@ proc feed_far_clock_loads { limit } {
     if { ![string is double -strict $slew] || $slew <= $limit } {
       continue
     }
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-      lappend loads [list [get_full_name $pin] $net $slew]
+    set net [db_net_of $pin]
+    if { [$net getSigType] eq "CLOCK" } {
+      lappend loads [list [get_full_name $pin] $net $slew [sta::sta_to_db_pin $pin]]
     }
   }
   utl::info FLW 720 [format "%d clock net loads over %.0f ps of slew." [llength $loads] $limit]
   set count 0
   foreach load $loads {
-    lassign $load pin_name net slew
-    set iterm [$block findITerm $pin_name]
+    lassign $load pin_name net slew iterm
     set driver [$net getFirstOutput]
     if { $iterm eq "NULL" || $driver eq "NULL" } {
       utl::error FLW 722 "Clock load $pin_name has no driver or no instance pin."
