@@ -108,16 +108,18 @@ so its arrivals count from the same port. The divider that generates
 is left out of the skew and the insertion, and its arrival is printed. A
 register pin that sees ``core_clk`` or ``cfg_clk`` together with another
 clock fails the run, because its arrival cannot be assigned. The SRAM clock
-pins (``clk``, ``rclk`` and ``wclk``, 20 in all) are measured apart, and
-each of them must be reached by ``core_clk`` alone. The log names the
-earliest and the latest ``core_clk`` register.
+pins (``clk``, ``rclk`` and ``wclk``, 20 in all) must each be reached by
+``core_clk`` alone, and they count in the skew and the insertion like the
+registers. The log names the earliest and the latest ``core_clk`` register.
 
 =========================================  ==========================================  ===========
 figure                                     meaning                                     target
 =========================================  ==========================================  ===========
-``core_clk_skew_C``                        latest minus earliest register arrival      at most 80 ps
+``core_clk_skew_C``                        latest minus earliest arrival over every    at most 80 ps
+                                           register and SRAM clock pin
 ``core_clk_insertion_C``                   latest arrival at a register or SRAM        at most 350 ps
-``core_clk_sram_arrival_min_C``, ``_max``  SRAM clock pins, printed apart              none
+``core_clk_register_skew_C``               latest minus earliest register arrival      none
+``core_clk_sram_arrival_min_C``, ``_max``  SRAM clock pins, also printed apart         none
 ``cfg_clk_insertion_C``                    latest arrival at a ``cfg_clk`` register    at most 420 ps
 ``cfg_clk_out_port_arrival_C``             ``cfg_clk`` at the ``cfg_clk_out`` port     none
 ``port_registers_G_deviation_C``           largest distance from the mean, see below   none

@@ -135,7 +135,7 @@ if { $sram_pins == 0 || [llength $unclocked] > 0 } {
   report::fail "clocks: [llength $unclocked] of $sram_pins SRAM clock pins without core_clk, such as [lindex $unclocked 0]"
 }
 
-# core_clk: skew over the registers, insertion over every sink
+# core_clk: skew and insertion over every sink, SRAM clock pins included
 if { [dict exists $arrival_of core_clk,register] } {
   lassign [report::statistics [dict get $arrival_of core_clk,register]] earliest latest mean
   set all_sinks [dict get $arrival_of core_clk,register]
@@ -156,10 +156,12 @@ if { [dict exists $arrival_of core_clk,register] } {
   set ranked [lsort -real -index 1 [dict get $named_arrivals core_clk,register]]
   puts [format "clocks: earliest core_clk register %s at %.1f ps, latest %s at %.1f ps" \
     {*}[lindex $ranked 0] {*}[lindex $ranked end]]
-  set insertion [tcl::mathfunc::max {*}$all_sinks]
-  report::figure core_clk_skew_$corner [report::ps [expr { $latest - $earliest }]] ps
+  lassign [report::statistics $all_sinks] sink_earliest insertion
+  set skew [expr { $insertion - $sink_earliest }]
+  report::figure core_clk_register_skew_$corner [report::ps [expr { $latest - $earliest }]] ps
+  report::figure core_clk_skew_$corner [report::ps $skew] ps
   report::figure core_clk_insertion_$corner [report::ps $insertion] ps
-  report::target core_clk_skew_$corner [report::ps [expr { $latest - $earliest }]] ps $core_skew_limit
+  report::target core_clk_skew_$corner [report::ps $skew] ps $core_skew_limit
   report::target core_clk_insertion_$corner [report::ps $insertion] ps $core_insertion_limit
 } else {
   report::unmeasured core_clk_skew_$corner "no core_clk register"
