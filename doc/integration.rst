@@ -278,8 +278,9 @@ clock              pin                   period                      use
 ``cfg_clk`` is ``core_clk`` divided by two on the block. It is generated on
 the buffer that follows the divider flop (``u_clock_reset.u_cfg_clk_root``)
 and is synchronous to ``core_clk``, so paths between the two are timed as
-ordinary paths. It rests low while ``core_rst_n`` holds the core in reset,
-and restarts without a runt pulse.
+ordinary paths. It stops as soon as ``core_rst_n`` falls, which can end a
+high phase early, rests low while the core is held in reset, and restarts
+without a runt pulse.
 
 Clock your AXI4-Lite master from ``cfg_clk_out``, because every AXI4-Lite
 budget counts from the ``cfg_clk_out`` edge at the pin. In run 017 that edge
@@ -385,9 +386,9 @@ cycles later, the ``cfg_clk`` domain six ``core_clk`` cycles later and each
 lane four of its own clock cycles later. While a domain is in reset its
 ports accept nothing: lane words are not written, ``trc_D_valid`` is low and
 the AXI4-Lite readies are low. The AXI4-Lite readies, ``s_axi_bvalid`` and
-``s_axi_rvalid`` go low as soon as ``core_rst_n`` falls, before
-``cfg_clk_out`` stops, and stay low until the ``cfg_clk`` domain leaves reset,
-so no transfer completes across a core reset (:doc:`interface`).
+``s_axi_rvalid`` go low as soon as ``core_rst_n`` falls, as ``cfg_clk_out``
+stops, and stay low until the ``cfg_clk`` domain leaves reset, so no transfer
+completes across a core reset (:doc:`interface`).
 
 A lane reset alone stops that lane writing its FIFO and empties the FIFO.
 Its direction's aligner counts a deskew loss if the lanes were aligned,

@@ -114,15 +114,16 @@ read-only registers are ignored with OKAY. A byte whose ``s_axi_wstrb`` bit is
 low is not written.
 
 A core reset also resets the slave. When ``core_rst_n`` falls,
-``cfg_clk_out`` stops low, and ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` go low at once,
-without a clock edge. They stay low while the pin is low and through the
-first two ``cfg_clk_out`` edges after it rises, at which the slave is still
-in reset. The readies can rise at the third edge, so the first transfer is
-taken at the fourth, and a response that was waiting when the pin fell is
-lost. ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are not cleared
-by the pin. They keep their values until the slave's reset acts at a
-``cfg_clk_out`` edge.
+``cfg_clk_out`` stops low. It stops at once and can end a high phase early,
+so hold the master in reset with ``core_rst_n``. ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` go
+low at the same moment, without a clock edge. They stay low while the pin is
+low and through the first two ``cfg_clk_out`` edges after it rises, at which
+the slave is still in reset. The readies can rise at the third edge, so the
+first transfer is taken at the fourth, and a response that was waiting when
+the pin fell is lost. ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata``
+are not cleared by the pin. They keep their values until the slave's reset
+acts at a ``cfg_clk_out`` edge.
 
 The master must follow the AXI rule for a reset. Keep the valids low while
 ``core_rst_n`` is low, and raise them at any ``cfg_clk_out`` edge after it
@@ -143,7 +144,8 @@ Registers
 offset     name               type  reset        contents
 =========  =================  ====  ===========  ==============================================
 0x000      ``ID``             RO    0x4C4C5254   block identifier, "LLRT"
-0x004      ``CTRL``           RW    0            bit 0 ``ENABLE_A``, bit 1 ``ENABLE_B``
+0x004      ``CTRL``           RW    0            bit 0 ``ENABLE_A``, bit 1 ``ENABLE_B``,
+                                                 bits 31:2 read as zero and ignore writes
 0x008      ``CLEAR``          WO    0            write 1 to bit 0 to clear A's counters, bit 1
                                                  for B's, and reads as zero
 0x00C      ``STATUS``         RO    see below    lane, alignment and place status
@@ -158,6 +160,7 @@ bits     name             meaning
 =======  ===============  =============================================================
 3:0      ``LANE_RESET``   lane a0, a1, b0, b1 is held in reset (read side)
 5:4      ``ALIGNED``      direction A, B has both lanes aligned
+7:6      reserved         zero
 11:8     ``LOST_A``       virtual lane 0 to 3 of direction A has lost its place
 15:12    ``LOST_B``       the same for direction B
 31:16    reserved         zero
@@ -169,9 +172,10 @@ Counters
 Each direction has fourteen 32-bit counters at base + 4*i. They count on
 ``core_clk``, so an event of one core cycle is never missed, wrap at 2^32, and
 clear at ``core_rst_n`` and at a write of ``CLEAR``. A counter read returns
-its value at the ``cfg_clk`` edge at which the read is taken. When a clear and
-an event fall in one cycle, the clear wins. The slots i = 14 and 15 (0x138,
-0x13C, 0x178 and 0x17C) hold no register.
+its value at the ``cfg_clk`` edge at which the read is taken. It holds the
+events of the core cycles that end at least three ``core_clk`` edges before
+that edge. When a clear and an event fall in one cycle, the clear wins. The
+slots i = 14 and 15 (0x138, 0x13C, 0x178 and 0x17C) hold no register.
 
 A write of ``CLEAR`` acts at the ``core_clk`` edge that coincides with the
 ``cfg_clk`` edge at which the write is taken, edge *W*. The selected counters

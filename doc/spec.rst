@@ -78,15 +78,20 @@ it, so its frame counts in ``FCS_ERRORS``.
 
 The tag lets the aligner pair the halves and detect lost words. A lane whose
 consecutive valid words do not carry consecutive tags has lost words (a FIFO
-overrun or a PHY fault): the aligner counts a lane break and
-realigns. The two lanes may be skewed by at most one lane clock cycle.
+overrun or a PHY fault): the aligner counts a lane break and realigns. A loss
+of a multiple of 16 words on one lane shows no break. The lanes realign with
+one ``DESKEW_LOSSES``, and the frames whose lane 0 words were lost are
+dropped without a count. The two lanes may be skewed by at most one lane
+clock cycle.
 
 
 Frames
 ------
 
 A frame is two or four words (128 or 256 bytes) that start with ``sof`` and
-end with ``eof``. Its first eight bytes are the retry header, and its last four
+end with ``eof``. The aligner ends a frame at its word with ``eof``, at its
+fourth word, at the next ``sof`` or at a lane break or realignment, whichever
+comes first, so a frame with ``eof`` on its first word ends there. Its first eight bytes are the retry header, and its last four
 bytes are the CRC-32 FCS over every byte before them. Bit *k* of the header is
 bit *k* of the frame's first word.
 
@@ -106,12 +111,12 @@ bits       field         meaning
 =========  ============  ==============================================================
 
 A two-word frame has a ``length`` from 8 to 124, and a four-word frame from
-125 to 252. A control frame is two words long and is never stored. A frame is
-*good* when its residue check passes, no word has ``err``, its word count is
-two or four and agrees with ``length``, ``type`` and ``ack_kind`` are not
-malformed, and no lane break or realignment fell inside it. Every other frame
-is *bad*. The retry fields of a bad frame are never used, and a bad frame is
-counted in ``FCS_ERRORS``.
+125 to 252. A control frame is two words long and is never stored. One of four
+words is judged by the same rules. A frame is *good* when its residue check
+passes, no word has ``err``, its word count is two or four and agrees with
+``length``, ``type`` and ``ack_kind`` are not malformed, and no lane break or
+realignment fell inside it. Every other frame is *bad*. The retry fields of a
+bad frame are never used, and a bad frame is counted in ``FCS_ERRORS``.
 
 The FCS is the standard Ethernet CRC-32 (reflected polynomial 0xEDB88320,
 initial value all ones, final inversion), sent least significant byte first
@@ -161,7 +166,9 @@ changes any of ``A``, ``E``, ``lost``, ``R`` or ``rv``.
 
 The release unit reads the released frames of each lane in sequence order,
 skips a slot whose ``valid`` bit is clear, and returns each frame's slot once
-its last line has been read from the buffer. Only then does ``O`` move on.
+its last line has been read from the buffer. That is at most one frame ahead
+of the frame whose words are on ``trc_D_*``. ``O`` moves on only at the
+return.
 
 Drops
 ~~~~~
@@ -239,7 +246,11 @@ The block's place on the link relies on one ordering: a frame's retry field
 reaches the other tracker only after this tracker has the results of the
 frames that the field acknowledges. The far receiver's turnaround and the
 other direction's frame make that true at the tap, and the other direction's
-result path has one register more than a lane's own (the hop register).
+result path has one register more than a lane's own (the hop register). It
+also relies on the far transmitter's turnaround: a replay reaches the lane
+pins at least ten core cycles after the last word of the frame that carries
+its NACK, and a frame that repeats the number of a bad frame of its lane
+starts at least nine core cycles after that frame's first word.
 
 A slot that the release unit skips because its ``valid`` bit is clear also
 moves ``O``.
@@ -299,10 +310,11 @@ distance from the lane clock.
 
 Within a virtual lane, frames leave in sequence order. Between virtual lanes
 the release unit serves, among the lanes that have a released frame waiting,
-the one with the fewest free slots (``32 - (E - O)``), the lowest lane number
-breaking ties. A lane that is filling its window is thus drained first, so a
-burst of one lane that follows a release of all four does not overflow while
-``trc_D_ready`` stays high.
+the one with the fewest free slots (``32 - (E - O)``, as they stood in the
+previous cycle), the lowest lane number breaking ties. A lane that is filling
+its window is thus drained first, so a burst of one lane at up to the line
+rate that follows a release of all four, and whose first frame finds a free
+slot, does not overflow while ``trc_D_ready`` stays high.
 
 
 Window descriptors
@@ -408,7 +420,8 @@ What a reset of one domain alone does:
   discards its older words one a cycle before the lanes pair again, so
   frames whose first word is captured in the following 20 ns can carry
   timestamps up to three core cycles later than other frames, at most seven
-  core cycles after their arrival at the pins. When both lanes of a
+  core cycles after their arrival at the pins. This holds for lane clocks of
+  1,100 ps and slower, the rated 1,280 ps included. When both lanes of a
   direction are reset together, the direction counts one deskew loss and, if
   a frame was open, a break of each lane. The trackers, the buffer and the
   output keep running, and the virtual lanes keep their places: frames lost
@@ -418,17 +431,20 @@ What a reset of one domain alone does:
   and ``trc_D_valid`` is low from the third ``core_clk`` edge after the pin
   falls. After reset every lane has ``E``, ``A`` and ``O`` at zero, is lost
   and has ``rv`` clear. Frames after a core reset keep the usual distance of
-  their timestamps from the pins, as do frames after a lane break.
+  their timestamps from the pins, as do frames after a lane break. When a
+  lane's first words after a reset are lost, frames whose first word is
+  captured in the next 20 ns can carry timestamps up to three core cycles
+  later, as after a lane reset.
 
 While a domain is in reset its ports accept nothing. Lane words are not
-written while the lane is held. The reset reaches the core logic at the
-third ``core_clk`` edge after ``core_rst_n`` falls, so a word can still move on
-``trc_D_*`` at the first two edges, and the outputs hold their values there
-while ``trc_D_ready`` is low. ``cfg_clk_out`` stops as soon as ``core_rst_n``
-falls, and the AXI4-Lite readies and response valids go low at the same
-moment and stay low until the slave's reset ends, so no transfer completes
-during the reset. The edges and the master's rule are given in the AXI4-Lite
-section of :doc:`interface`.
+written while the lane is held. The reset reaches the core logic at the third
+``core_clk`` edge after ``core_rst_n`` falls, so a word can still move on
+``trc_D_*`` at the first three edges, and the outputs hold their values at the
+first two while ``trc_D_ready`` is low. ``cfg_clk_out`` stops as soon as
+``core_rst_n`` falls, and the AXI4-Lite readies and response valids go low at
+the same moment and stay low until the slave's reset ends, so no transfer
+completes during the reset. The edges and the master's rule are given in the
+AXI4-Lite section of :doc:`interface`.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -477,6 +493,16 @@ taken at its header, while the commit or abort waits for its FCS result, two
 to eight cycles after the header. The tracker therefore has two stages that
 touch the per-lane state, and a queue of the frames between them.
 
+A frame that ends only at the next frame's first word or at a lane break or
+realignment gets its result later than that, up to three cycles after the
+word or loss that ends it. The aligner flags such a frame bad one cycle after
+its end, before the header of the next frame is classified. The tracker then
+cancels the frame's ``write`` and gives ``Eh`` and ``lost_h`` back the values
+that the frame's header found, unless a reload or a commit has set them
+since, so the next frame is classified against the state that the bad frame
+leaves. At its result the frame is counted in ``FCS_ERRORS`` and causes no
+reload.
+
 Header stage
 ~~~~~~~~~~~~
 
@@ -523,8 +549,9 @@ NACK left:
   ``write``, because only then are its words in the buffer. Its ``valid`` bit
   is set and its descriptor written.
 * A good data frame that the rules accept but whose class is not ``write`` is
-  counted as its class says: ``noroom`` as a window overflow, ``replay`` and
-  ``gap`` as such. This happens when an ACK, a NACK or an abort moved ``E``,
+  counted as its class says: ``replay`` and ``gap`` as such, and ``noroom`` as
+  a window overflow, which also loses the lane's place with ``R = E`` if it
+  had it. This happens when an ACK, a NACK or an abort moved ``E``,
   or a slot return moved ``O``, between the header and the result.
 * A ``write`` frame that a reload cancelled (below) is never committed. At
   its result it is counted as the rules say if they drop it, and moves no

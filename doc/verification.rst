@@ -110,7 +110,8 @@ Every run checks, on both trace outputs:
   words of a frame go back to back while ``trc_D_ready`` is high, and
   frames are never interleaved;
 * ``cfg_clk_out`` runs at half the core clock with no pulse shorter than a
-  core period, and rests low during a core reset;
+  core period, except a high phase that the fall of ``core_rst_n`` ends, and
+  rests low during a core reset;
 * ``trc_D_valid`` is low from the third core edge after ``core_rst_n`` falls
   (the first in test mode) until the next enable;
 * from 0.2 ns after ``core_rst_n`` falls to the second ``cfg_clk_out`` edge
@@ -596,14 +597,15 @@ Not checked
 
 * M7 (a slot return between a header and its result), which is not a case
   of its own. The random runs cover it only by chance.
-* Frames longer than four words, a ``sof`` without ``eof`` and four-word
-  control frames, whose handling the specification does not give.
+* Frames longer than four words and a ``sof`` without ``eof``, whose
+  handling the specification does not give, and four-word control frames.
 * Counter wrap at 2^32.
 * Counter values read while events are counting, except the reads at a
-  ``CLEAR`` write's own ``cfg_clk`` edge and at the next one. A read at an
-  edge at which the counter also changes samples a ``core_clk`` flop at a
-  shared edge, which the RTL simulation and the silicon can resolve a cycle
-  apart, so the bench reads counters only when they are still.
+  ``CLEAR`` write's own ``cfg_clk`` edge and at the next one. In RTL
+  simulation ``cfg_clk`` comes from a flop on ``core_clk``, so ``cfg_clk``
+  registers sample ``core_clk`` registers after the edge that the two share,
+  and a counter read there holds one core cycle more than :doc:`interface`
+  gives. The bench therefore reads counters only when they are still.
 * That the NACK path wins over a pending release read inside the block. The
   ``nack`` run only shows at the ports that replays right after the latency
   bound are accepted while the output is busy.
