@@ -95,7 +95,8 @@
    "+test=deskew +seed=8",
    "+test=tap_loss +seed=9",
    "+test=review +seed=10",
-   "+test=model +seed=11"
+   "+test=model +seed=11",
+   "+test=cuts +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

@@ -18,7 +18,7 @@ file                           contents
                                receivers with ACK and NACK, frame builder, lane slot queues,
                                tap damage, lane halves that disagree on ``sof`` or ``eof``
 ``tb/llrt_tb.sv``              clocks, resets, lane drivers, trace monitor, AXI4-Lite master,
-                               the eleven runs
+                               the twelve runs
 =============================  ==============================================================
 
 
@@ -216,9 +216,27 @@ plusargs       drives and checks                                              fi
                the further directed cases, the settled cases, the reserved
                field case and the delimiter case, each after a core reset,
                and last the test mode case.
+``cuts``       Lanes clocked at the core period on one phase, each case       frame ends,
+``+seed=12``   after a core reset, with A's counter deltas, emitted frames    breaks, the floor
+               and lost bits compared with exact figures. A bad frame that    compare
+               ends at the next frame's first word or at a lane break
+               changes no state, so the next good frame is taken: a frame
+               with ``eof`` on its first word, a lane 0 ``sof`` on a last
+               word whose payload names a lost lane, a last word that a0
+               loses (then the NACK and the replay), and a last word
+               without lane 0 ``eof`` on a lost lane with ``rv`` set. A
+               last word lost on a0 while a1 leads by 140 to 830 ps costs
+               no later frame (16 trials, a control frame next). A
+               four-word frame whose word 1 is lost on a0, a1 or both
+               counts in ``FCS_ERRORS`` (12 trials). A frame at
+               ``ack_seq + 2048`` resynchronizes a lane whose floor that
+               ACK sets in the cycle of the frame's result or one or two
+               cycles before, for frames of two and four words.
+               ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``, ``2``, ``3`` or
+               ``4`` runs one case alone, and ``+cut=2.5`` one trial.
 =============  =============================================================  ==================
 
-The eleven runs take 5 to 7 s together on one core of this machine.
+The twelve runs take about 10 s together on one core of this machine.
 
 
 Model-check cases
@@ -431,10 +449,10 @@ reset                          from the fall of ``core_rst_n`` to   AXI4-Lite   
                                the second restarted edge; a                              a core reset (``resets``);
                                transfer offered through the reset                        test mode case
                                is taken at the fourth
-``trc_D_valid`` at a core      a word can move at the first two     :doc:`spec`,         every run's monitor; word
-reset                          core edges and holds while           Resets;              offered at a core reset
-                               ``trc_D_ready`` is low; zero from    :doc:`interface`,    (``model``); test mode case
-                               the third                            Trace output
+``trc_D_valid`` at a core      a word can move at the first three   :doc:`spec`,         every run's monitor; word
+reset                          core edges and holds at the first    Resets;              offered at a core reset
+                               two while ``trc_D_ready`` is low;    :doc:`interface`,    (``model``); test mode case
+                               zero after the third                 Trace output
 a ``CLEAR`` write against the  acts at the core edge of the         :doc:`interface`,    clear cases (``axi``)
 AXI4-Lite handshake and an     write's ``cfg_clk`` edge *W*: an     Counters
 event                          event of the cycle that ends at *W*
@@ -597,8 +615,7 @@ Not checked
 
 * M7 (a slot return between a header and its result), which is not a case
   of its own. The random runs cover it only by chance.
-* Frames longer than four words and a ``sof`` without ``eof``, whose
-  handling the specification does not give, and four-word control frames.
+* Frames longer than four words, and four-word control frames.
 * Counter wrap at 2^32.
 * Counter values read while events are counting, except the reads at a
   ``CLEAR`` write's own ``cfg_clk`` edge and at the next one. In RTL

@@ -89,6 +89,9 @@ package llrt_link_pkg;
     int drop_word;
     int delim_word;
     logic [1:0] delim_flip;
+    int delim_lane;
+    int payload_word;
+    logic [63:0] payload_header;
     int count;
     logic [13:0] reserved;
     bit no_eof;
@@ -113,6 +116,9 @@ package llrt_link_pkg;
       drop_word = -1;
       delim_word = -1;
       delim_flip = 2'b00;
+      delim_lane = 1;
+      payload_word = -1;
+      payload_header = '0;
       count = 1;
       reserved = '0;
       no_eof = 0;
@@ -276,9 +282,11 @@ package llrt_link_pkg;
       return longint'(d) * 65536 + longint'(v) * 4096 + longint'(s);
     endfunction
 
-    // Build a frame with random content and a correct FCS
+    // Build a frame with random content and a correct FCS. Bits 63:0 of word
+    // payload_word, when given, carry payload_header, which looks like a header.
     function frame_c build(int d, int ftype, int vl, logic [11:0] seq, int nwords, int length,
-                           int ack_kind, int ack_vl, logic [11:0] ack_seq, logic [13:0] reserved);
+                           int ack_kind, int ack_vl, logic [11:0] ack_seq, logic [13:0] reserved,
+                           int payload_word = -1, logic [63:0] payload_header = '0);
       frame_c f;
       logic [63:0] h;
       logic [31:0] fcs;
@@ -301,6 +309,7 @@ package llrt_link_pkg;
                       rng[d].below(256), rng[d].below(4));
       h[63:50] = reserved;
       f.words[0][63:0] = h;
+      if (payload_word > 0 && payload_word < 4) f.words[payload_word][63:0] = payload_header;
       n = (nwords >= 1 && nwords <= 4) ? nwords : 4;
       for (int i = n; i < 4; i++) f.words[i] = '0;
       fcs = crc_bytes(f.words, n * 64 - 4);
@@ -478,11 +487,12 @@ package llrt_link_pkg;
       end
     endfunction
 
-    // Put one transmission of f on the lanes. delim_flip inverts lane 1's sof (bit 0)
-    // and eof (bit 1) on word delim_word, so that the halves of that word disagree.
+    // Put one transmission of f on the lanes. delim_flip inverts the sof (bit 0) and
+    // eof (bit 1) of lane delim_lane on word delim_word, so that the halves of that
+    // word disagree. A drop_lane of 2 drops word drop_word on both lanes.
     function void send(int d, frame_c f, int hit, int hit_byte, int err_word, int err_lane,
                        int drop_lane, int drop_word, bit no_eof, int fates, bit junk, real now,
-                       int delim_word = -1, logic [1:0] delim_flip = 2'b00);
+                       int delim_word = -1, logic [1:0] delim_flip = 2'b00, int delim_lane = 1);
       tx_c tx;
       word_t w [4];
       logic [1:0] err [4];
@@ -544,10 +554,10 @@ package llrt_link_pkg;
           c[2] = (i == n - 1) && !no_eof;
           c[3] = err[i][l];
           c[7:4] = 4'(wi);
-          if (l == 1 && i == delim_word) c[2:1] = c[2:1] ^ delim_flip;
+          if (l == delim_lane && i == delim_word) c[2:1] = c[2:1] ^ delim_flip;
           tx.sof[i][l] = c[1];
           tx.eof[i][l] = c[2];
-          if (l == drop_lane && i == drop_word) c[0] = 1'b0;
+          if ((l == drop_lane || drop_lane == 2) && i == drop_word) c[0] = 1'b0;
           push_slot(2 * d + l, wi, w[i][256 * l +: 256], c);
         end
       end
@@ -808,7 +818,7 @@ package llrt_link_pkg;
         f = build(d, 1, v, 12'(rng[d].next()), 2, (it.length >= 0) ? it.length : random_length(d, 2),
                   kind, avl, aseq, it.reserved);
         send(d, f, it.hit, it.hit_byte, it.err_word, it.err_lane, it.drop_lane, it.drop_word, it.no_eof,
-             it.fates, 0, now, it.delim_word, it.delim_flip);
+             it.fates, 0, now, it.delim_word, it.delim_flip, it.delim_lane);
         return;
       end
       if (it.kind == ITEM_JUNK) begin
@@ -817,9 +827,9 @@ package llrt_link_pkg;
         ft = (it.ftype >= 0) ? it.ftype : 0;
         kind = (it.ack_kind >= 0) ? it.ack_kind : ACK_NONE;
         f = build(d, ft, v, it.use_seq ? it.seq : (next_seq[d][v] - 12'd100), nw, len, kind, it.ack_vl,
-                  12'(it.ack_seq), it.reserved);
+                  12'(it.ack_seq), it.reserved, it.payload_word, it.payload_header);
         send(d, f, it.hit, it.hit_byte, it.err_word, it.err_lane, it.drop_lane, it.drop_word, it.no_eof,
-             it.fates, 1, now, it.delim_word, it.delim_flip);
+             it.fates, 1, now, it.delim_word, it.delim_flip, it.delim_lane);
         return;
       end
       // new data frame in order, or from a chosen sequence number on
@@ -835,12 +845,12 @@ package llrt_link_pkg;
       end else if (it.hit == HIT_NONE || it.hit == HIT_TAP) begin
         pick_retry(d, t, kind, avl, aseq);
       end
-      f = build(d, 0, v, next_seq[d][v], nw, len, kind, avl, aseq, it.reserved);
+      f = build(d, 0, v, next_seq[d][v], nw, len, kind, avl, aseq, it.reserved, it.payload_word, it.payload_header);
       if (seq_dist(next_seq[d][v], base_seq[d][v]) == 0) last_progress[d][v] = t;
       sent[sent_key(d, v, next_seq[d][v])] = f;
       next_seq[d][v] = next_seq[d][v] + 1;
       send(d, f, it.hit, it.hit_byte, it.err_word, it.err_lane, it.drop_lane, it.drop_word, it.no_eof,
-           it.fates, 0, now, it.delim_word, it.delim_flip);
+           it.fates, 0, now, it.delim_word, it.delim_flip, it.delim_lane);
     endfunction
 
     // Next slot of a lane, called at its rising edge

@@ -166,7 +166,7 @@ module llrt_tb;
       if (test_name == "capacity") begin
         lane_half[l] = core_half;
         lane_phase[l] = (l % 2 == 0) ? round_ps(bench_rng.uniform(0.0, 2.0 * core_half)) : lane_phase[l - 1];
-      end else if (test_name == "model") begin
+      end else if (test_name == "model" || test_name == "cuts") begin
         // Clock every lane at the core period on one fixed phase, so the crossing latency is constant.
         lane_half[l] = core_half;
         lane_phase[l] = round_ps(0.5 * core_half);
@@ -181,24 +181,26 @@ module llrt_tb;
     core_first_edge = core_half;
     fork
       forever #(core_half) core_clk = ~core_clk;
-      begin
-        #(lane_phase[0]);
-        forever #(lane_half[0]) lclk[0] = ~lclk[0];
-      end
-      begin
-        #(lane_phase[1]);
-        forever #(lane_half[1]) lclk[1] = ~lclk[1];
-      end
-      begin
-        #(lane_phase[2]);
-        forever #(lane_half[2]) lclk[2] = ~lclk[2];
-      end
-      begin
-        #(lane_phase[3]);
-        forever #(lane_half[3]) lclk[3] = ~lclk[3];
-      end
+      lane_clock(0);
+      lane_clock(1);
+      lane_clock(2);
+      lane_clock(3);
     join_none
   end
+
+  // A pending stretch lengthens one low phase of the lane clock, which moves its later edges
+  real lane_stretch [4];
+
+  task automatic lane_clock(int l);
+    #(lane_phase[l]);
+    forever begin
+      if (lclk[l] == 1'b0 && lane_stretch[l] > 0.0) begin
+        #(lane_stretch[l]);
+        lane_stretch[l] = 0.0;
+      end
+      #(lane_half[l]) lclk[l] = ~lclk[l];
+    end
+  endtask
 
   // timebase counts core cycles from a random start
   longint timebase_count;
@@ -235,6 +237,10 @@ module llrt_tb;
     lane_data[l] = s.data;
     lane_ctrl[l] = s.ctrl;
 
+    // note the capture of the latest first and last word on each lane
+    if (s.ctrl[0] && s.ctrl[1]) first_word_t[l] = capture;
+    if (s.ctrl[0] && s.ctrl[2]) last_word_t[l] = capture;
+
     // note the timebase at the first word of each data frame
     if (l % 2 == 0 && s.ctrl[1:0] == 2'b11 && s.data[1:0] == 2'd0) begin
       lane_first_ts[l / 2][frame_key(int'(s.data[3:2]), s.data[15:4])] = timebase;
@@ -244,6 +250,8 @@ module llrt_tb;
 
   longint lane_first_ts [2][int];
   real lane_first_t [2][int];
+  real first_word_t [4];
+  real last_word_t [4];
   longint pin_offset [2];
 
   // In test mode the lanes are captured on core_clk
@@ -3226,6 +3234,518 @@ module llrt_tb;
   endtask
 
 
+  // ---------------------------------------------------------------- cut frame cases
+
+  string cut_only;
+  string cut_id;
+  string cut_title;
+  string cut_results [$];
+  int cut_case_errors;
+  int cut_trial_errors;
+  int cut_trials;
+  int cut_trials_failed;
+  logic [31:0] cut_counts [NUM_COUNTERS];
+  int cut_want [NUM_COUNTERS];
+  longint cut_seen_sum [NUM_COUNTERS];
+  longint cut_want_sum [NUM_COUNTERS];
+  bit cut_checked [NUM_COUNTERS];
+  int cut_emit [4][$];
+  int cut_emit_want;
+  int cut_emit_seen;
+  logic [3:0] cut_lost;
+  int lane_delay_ps [4];
+  int lane_offset_ps;
+
+  // +cut names a case (2) or one of its trials (2.5)
+  function automatic bit cut_selected(string id);
+    if (cut_only == "" || cut_only == id) return 1;
+    return cut_only.len() > id.len() + 1 && cut_only.substr(0, id.len()) == {id, "."};
+  endfunction
+
+  function automatic bit cut_trial_selected(string trial);
+    return cut_only == "" || cut_only == cut_id || cut_only == trial;
+  endfunction
+
+  task automatic cut_case(string id, string title);
+    cut_id = id;
+    cut_title = title;
+    cut_case_errors = errors + model_errors;
+    cut_trials = 0;
+    cut_trials_failed = 0;
+    cut_emit_want = 0;
+    cut_emit_seen = 0;
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      cut_seen_sum[i] = 0;
+      cut_want_sum[i] = 0;
+      cut_checked[i] = 0;
+    end
+    $display("%0t: cut case %s, %s", $realtime, id, title);
+  endtask
+
+  // Let the outputs idle, then note A's counters
+  task automatic cut_mark();
+    logic [1:0] resp;
+    cycles(40);
+    while (idle_cycles[0] < 60 || idle_cycles[1] < 60) cycles(8);
+    for (int v = 0; v < 4; v++) begin
+      emitted_seq[0][v].delete();
+      cut_emit[v].delete();
+    end
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      axi_read(REG_A_BASE + 12'(4 * i), cut_counts[i], resp);
+      if (resp !== 2'b00) fail($sformatf("cut %s: %s read not OKAY", cut_id, counter_names[i]));
+      cut_want[i] = (i == CNT_RESERVED0 || i == CNT_RESERVED1) ? -1 : 0;
+    end
+    cut_trial_errors = errors + model_errors;
+  endtask
+
+  // Compare A's counter deltas, the emitted frames and STATUS with the expectation
+  task automatic cut_verify(string label);
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint delta;
+    string figures;
+    string got;
+    string want;
+    bit ok;
+    ok = 1;
+    cycles(60);
+    while (idle_cycles[0] < 60 || idle_cycles[1] < 60) cycles(8);
+    figures = "";
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      if (cut_want[i] < 0) continue;
+      axi_read(REG_A_BASE + 12'(4 * i), value, resp);
+      delta = longint'(value) - longint'(cut_counts[i]);
+      cut_seen_sum[i] += delta;
+      cut_want_sum[i] += cut_want[i];
+      cut_checked[i] = 1;
+      figures = {figures, $sformatf(" %s %0d/%0d", counter_names[i], delta, cut_want[i])};
+      if (resp !== 2'b00 || delta != cut_want[i]) begin
+        ok = 0;
+        fail($sformatf("%s: A_%s rose by %0d, case expects %0d", label, counter_names[i], delta, cut_want[i]));
+      end
+    end
+
+    // frames emitted on trc_a_*
+    for (int v = 0; v < 4; v++) begin
+      got = "";
+      want = "";
+      foreach (emitted_seq[0][v][i]) got = {got, $sformatf(" %0d", emitted_seq[0][v][i])};
+      foreach (cut_emit[v][i]) want = {want, $sformatf(" %0d", cut_emit[v][i])};
+      cut_emit_want += cut_emit[v].size();
+      cut_emit_seen += (got == want) ? cut_emit[v].size() : 0;
+      if (got != want) begin
+        ok = 0;
+        fail($sformatf("%s: A vl %0d emitted seq [%s ], case expects [%s ]", label, v, got, want));
+      end
+      if (got != "" || want != "") figures = {figures, $sformatf(", vl %0d emitted [%s ]/[%s ]", v, got, want)};
+    end
+
+    // lost bits of A and alignment
+    axi_read(REG_STATUS, value, resp);
+    figures = {figures, $sformatf(", LOST_A %b/%b", value[11:8], cut_lost)};
+    if (value[11:8] !== cut_lost) begin
+      ok = 0;
+      fail($sformatf("%s: STATUS lost bits of A %b, case expects %b", label, value[11:8], cut_lost));
+    end
+    if (value[5:4] !== 2'b11) begin
+      ok = 0;
+      fail($sformatf("%s: STATUS aligned bits %b, case expects both", label, value[5:4]));
+    end
+
+    // the reference model's reading of every counter
+    check_counters(label);
+    if (errors + model_errors != cut_trial_errors) ok = 0;
+    cut_trials++;
+    if (!ok) cut_trials_failed++;
+    $display("CUT %s: %s (seen/expected)%s", label, ok ? "PASS" : "FAIL", figures);
+  endtask
+
+  task automatic cut_case_end();
+    string figures;
+    bit ok;
+    ok = (errors + model_errors == cut_case_errors) && cut_trials_failed == 0 && cut_trials > 0;
+    figures = "";
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      if (cut_checked[i] && (cut_want_sum[i] != 0 || cut_seen_sum[i] != 0)) begin
+        figures = {figures, $sformatf(" %s %0d/%0d", counter_names[i], cut_seen_sum[i], cut_want_sum[i])};
+      end
+    end
+    figures = {figures, $sformatf(", frames emitted as expected %0d/%0d", cut_emit_seen, cut_emit_want)};
+    $display("CUT CASE %s, %s: %s, %0d of %0d trials failed, totals (seen/expected)%s", cut_id, cut_title,
+             ok ? "PASS" : "FAIL", cut_trials_failed, cut_trials, figures);
+    cut_results.push_back($sformatf("%s %s", ok ? "PASS" : "FAIL", cut_id));
+  endtask
+
+  // Lane v of A takes frame s and its ACK, so that it has its place with E = s + 1
+  task automatic cut_place(int v, logic [11:0] s);
+    case_sequence(0, v, s);
+    case_data(0, v, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, v, s);
+    case_wait();
+  endtask
+
+  // Delay lane a0's words by shift_ps from their common phase and a1's by skew_ps less. A
+  // stretch moves a lane's later words as well as its edges, so the delays are totals
+  // that only grow, and every change adds whole periods to both lanes where needed.
+  task automatic lanes_shift(int shift_ps, int skew_ps);
+    int period_ps;
+    int floor_ps;
+    int total_ps [2];
+    period_ps = int'(2000.0 * core_half);
+    floor_ps = (lane_delay_ps[0] > lane_delay_ps[1] + skew_ps) ? lane_delay_ps[0] : lane_delay_ps[1] + skew_ps;
+    total_ps[0] = floor_ps + (((shift_ps - floor_ps) % period_ps) + period_ps) % period_ps;
+    total_ps[1] = total_ps[0] - skew_ps;
+    for (int l = 0; l < 2; l++) begin
+      if (total_ps[l] > lane_delay_ps[l]) lane_stretch[l] = real'(total_ps[l] - lane_delay_ps[l]) / 1000.0;
+      lane_delay_ps[l] = total_ps[l];
+    end
+    while (lane_stretch[0] != 0.0 || lane_stretch[1] != 0.0) cycles(1);
+    cycles(8);
+  endtask
+
+  // Case 1a: a frame with eof on its first word ends there and changes no state
+  task automatic cut_one_word();
+    item_c it;
+    cut_case("1a", "one-word frame, then the good frame of its number and the next");
+    case_start("cut 1a");
+    cut_place(0, 12'd2000);
+
+    // 2001 as one word with sof and eof, then the good 2001 and 2002 about 30 cycles apart
+    cut_mark();
+    it = new(ITEM_JUNK);
+    it.vl = 0;
+    it.nwords = 1;
+    it.ftype = 0;
+    it.length = 60;
+    it.use_seq = 1;
+    it.seq = 12'd2001;
+    link.push_item(0, it);
+    case_idle(0, 30);
+    case_data(0, 0, HIT_NONE, 2);
+    case_idle(0, 30);
+    case_data(0, 0, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 0, 12'd2002);
+    case_wait();
+    cut_want[CNT_ACCEPTED] = 2;
+    cut_want[CNT_EMITTED] = 2;
+    cut_want[CNT_FCS_ERRORS] = 1;
+    cut_emit[0] = '{2001, 2002};
+    cut_lost = 4'b1110;
+    cut_verify("1a");
+    cut_case_end();
+  endtask
+
+  // Case 1a, variant: a lane 0 sof on a frame's last word starts a one-word frame
+  // whose header is that word's payload and names a lost lane
+  task automatic cut_spurious_sof();
+    item_c it;
+    cut_case("1a-sof", "spurious lane 0 sof on a last word whose payload names a lost lane");
+    case_start("cut 1a-sof");
+    cut_place(1, 12'd2100);
+
+    // 2101 of vl 1 with sof on lane 0 of its last word, whose payload reads as 2300 of vl 2
+    cut_mark();
+    it = new(ITEM_JUNK);
+    it.vl = 1;
+    it.nwords = 2;
+    it.ftype = 0;
+    it.use_seq = 1;
+    it.seq = 12'd2101;
+    it.delim_word = 1;
+    it.delim_lane = 0;
+    it.delim_flip = 2'b01;
+    it.payload_word = 1;
+    it.payload_header = make_header(0, 2, 2300, 60, ACK_NONE, 0, 0, 0, 0);
+    link.push_item(0, it);
+
+    // The model knows the frames as sent, so the one-word frame is added here
+    model.add_contrib(0, CNT_FCS_ERRORS, $realtime, $realtime + 200.0, 1, 1);
+
+    // vl 2 resynchronizes at 2200, and vl 1 takes 2101
+    case_idle(0, 30);
+    case_sequence(0, 2, 12'd2200);
+    case_data(0, 2, HIT_NONE, 2);
+    case_idle(0, 30);
+    case_data(0, 1, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 2, 12'd2200);
+    case_retry(0, ACK_ACK, 1, 12'd2101);
+    case_wait();
+    cut_want[CNT_ACCEPTED] = 2;
+    cut_want[CNT_EMITTED] = 2;
+    cut_want[CNT_FCS_ERRORS] = 2;
+    cut_emit[1] = '{2101};
+    cut_emit[2] = '{2200};
+    cut_lost = 4'b1001;
+    cut_verify("1a-sof");
+    cut_case_end();
+  endtask
+
+  // Case 1b: a frame whose last word lane a0 loses ends at a0's next word, the replay's first
+  task automatic cut_lost_last_word();
+    item_c it;
+    cut_case("1b", "two-word frame whose last word a0 loses, NACK, replay, next frame");
+    case_start("cut 1b");
+    cut_place(3, 12'd2400);
+
+    // 2401 damaged before the tap, its last word not delivered on a0
+    cut_mark();
+    it = new(ITEM_DATA);
+    it.vl = 3;
+    it.nwords = 2;
+    it.hit = HIT_BEFORE;
+    it.ack_kind = ACK_NONE;
+    it.drop_lane = 0;
+    it.drop_word = 1;
+    it.fates = FATE_BAD;
+    link.push_item(0, it);
+    model.add_contrib(0, CNT_BREAK0, $realtime, $realtime + 400.0, 1, 1);
+    model.add_contrib(0, CNT_DESKEW, $realtime, $realtime + 400.0, 1, 1);
+    case_wait();
+
+    // NACK 2401, the replay of 2401, then 2402 and its ACK
+    case_retry(0, ACK_NACK, 3, 12'd2401);
+    case_wait();
+    case_resend(0, 3, 12'd2401, HIT_NONE);
+    case_data(0, 3, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 3, 12'd2402);
+    case_wait();
+    cut_want[CNT_ACCEPTED] = 2;
+    cut_want[CNT_EMITTED] = 2;
+    cut_want[CNT_FCS_ERRORS] = 1;
+    cut_want[CNT_BREAK0] = 1;
+    cut_want[CNT_DESKEW] = 1;
+    cut_emit[3] = '{2401, 2402};
+    cut_lost = 4'b0111;
+    cut_verify("1b");
+    cut_case_end();
+  endtask
+
+  // Case 1c: a frame without lane 0 eof on a lost lane ends at the next sof
+  task automatic cut_missing_eof();
+    item_c it;
+    cut_case("1c", "frame with eof on a1 only on a lost lane with rv set, then a good frame at R + 10");
+    case_start("cut 1c");
+
+    // ACK 3 sets R = 4 with rv on vl 1, whose window is empty
+    case_retry(0, ACK_ACK, 1, 12'd3);
+    case_wait();
+
+    // 504 damaged, its last word with eof on a1 but not on a0
+    cut_mark();
+    it = new(ITEM_JUNK);
+    it.vl = 1;
+    it.nwords = 2;
+    it.ftype = 0;
+    it.use_seq = 1;
+    it.seq = 12'd504;
+    it.hit = HIT_BEFORE;
+    it.delim_word = 1;
+    it.delim_lane = 0;
+    it.delim_flip = 2'b10;
+    link.push_item(0, it);
+
+    // 14 resynchronizes the lane about 30 cycles later
+    case_idle(0, 30);
+    case_sequence(0, 1, 12'd14);
+    case_data(0, 1, HIT_NONE, 2);
+    case_wait();
+    case_retry(0, ACK_ACK, 1, 12'd14);
+    case_wait();
+    cut_want[CNT_ACCEPTED] = 1;
+    cut_want[CNT_EMITTED] = 1;
+    cut_want[CNT_FCS_ERRORS] = 1;
+    cut_want[CNT_SKIPPED] = 10;
+    cut_emit[1] = '{14};
+    cut_lost = 4'b1101;
+    cut_verify("1c");
+    cut_case_end();
+  endtask
+
+  // Case 2: with a1 ahead by part of a cycle, the frame after a word that a0 lost keeps both halves
+  task automatic cut_break_lead();
+    item_c it;
+    logic [11:0] e;
+    int nwords;
+    int skew_ps;
+    int a0_ps;
+    int got_ps;
+    int idle [16] = '{6, 4, 8, 10, 12, 14, 16, 18, 20, 22, 24, 26, 28, 30, 32, 33};
+    string label;
+    cut_case("2", "a0 loses the last word of a bad frame while a1 leads, then a control frame and a data frame");
+    case_start("cut 2");
+    cut_place(2, 12'd2600);
+    for (int k = 0; k < 16; k++) begin
+      if (!cut_trial_selected($sformatf("2.%0d", k))) continue;
+      nwords = (k % 2) ? 4 : 2;
+      skew_ps = 140 + 46 * k;
+      a0_ps = skew_ps * (3 + k % 4) / 10;
+      label = $sformatf("2.%0d (a1 %0d ps ahead, %0d-word frame, %0d idle)", k, skew_ps, nwords, idle[k]);
+
+      // While the lanes idle, move a0's edges a0_ps past a core edge and a1's skew_ps ahead of them
+      lanes_shift(a0_ps - lane_offset_ps, skew_ps);
+
+      // E damaged, its last word not delivered on a0
+      e = link.next_seq[0][2];
+      cut_mark();
+      it = new(ITEM_JUNK);
+      it.vl = 2;
+      it.nwords = nwords;
+      it.ftype = 0;
+      it.use_seq = 1;
+      it.seq = e;
+      it.hit = HIT_BEFORE;
+      it.drop_lane = 0;
+      it.drop_word = nwords - 1;
+      it.fates = FATE_BAD;
+      link.push_item(0, it);
+      model.add_contrib(0, CNT_BREAK0, $realtime, $realtime + 400.0, 1, 1);
+      model.add_contrib(0, CNT_DESKEW, $realtime, $realtime + 400.0, 1, 1);
+
+      // idle positions, a control frame, then E and its ACK
+      case_idle(0, idle[k]);
+      it = new(ITEM_CONTROL);
+      it.vl = 2;
+      it.ack_kind = ACK_NONE;
+      link.push_item(0, it);
+      case_data(0, 2, HIT_NONE, 2);
+      case_wait();
+      got_ps = int'((first_word_t[0] - first_word_t[1]) * 1000.0);
+      if (got_ps != skew_ps) fail($sformatf("%s: a0's words follow a1's by %0d ps at the pins, case needs %0d", label, got_ps, skew_ps));
+      case_retry(0, ACK_ACK, 2, e);
+      case_wait();
+      cut_want[CNT_ACCEPTED] = 1;
+      cut_want[CNT_EMITTED] = 1;
+      cut_want[CNT_FCS_ERRORS] = 1;
+      cut_want[CNT_CONTROL] = 1;
+      cut_want[CNT_BREAK0] = 1;
+      cut_want[CNT_DESKEW] = 1;
+      cut_emit[2] = '{int'(e)};
+      cut_lost = 4'b1011;
+      cut_verify(label);
+    end
+
+    // put the lanes back on their common phase
+    lanes_shift(0, 0);
+    cut_case_end();
+  endtask
+
+  // Case 3: a four-word frame whose word 1 is lost is bad and counted, whichever lanes lose it
+  task automatic cut_second_word();
+    item_c it;
+    logic [11:0] e;
+    int lanes;
+    int gap [4] = '{8, 12, 20, 30};
+    string lane_names [3] = '{"a0", "a1", "a0 and a1"};
+    string label;
+    cut_case("3", "four-word frame whose word 1 is not delivered, lanes on one phase");
+    case_start("cut 3");
+    cut_place(3, 12'd2500);
+    for (int k = 0; k < 12; k++) begin
+      if (!cut_trial_selected($sformatf("3.%0d", k))) continue;
+      lanes = k % 3;
+      label = $sformatf("3.%0d (word 1 lost on %s, %0d idle)", k, lane_names[lanes], gap[k / 3]);
+      e = link.next_seq[0][3];
+      cut_mark();
+      it = new(ITEM_JUNK);
+      it.vl = 3;
+      it.nwords = 4;
+      it.ftype = 0;
+      it.use_seq = 1;
+      it.seq = e;
+      it.drop_lane = lanes;
+      it.drop_word = 1;
+      it.fates = FATE_BAD;
+      link.push_item(0, it);
+      if (lanes != 1) model.add_contrib(0, CNT_BREAK0, $realtime, $realtime + 400.0, 1, 1);
+      if (lanes != 0) model.add_contrib(0, CNT_BREAK1, $realtime, $realtime + 400.0, 1, 1);
+      model.add_contrib(0, CNT_DESKEW, $realtime, $realtime + 400.0, 1, 1);
+      case_idle(0, gap[k / 3]);
+      case_data(0, 3, HIT_NONE, 2);
+      case_wait();
+      case_retry(0, ACK_ACK, 3, e);
+      case_wait();
+      cut_want[CNT_ACCEPTED] = 1;
+      cut_want[CNT_EMITTED] = 1;
+      cut_want[CNT_FCS_ERRORS] = 1;
+      cut_want[CNT_BREAK0] = (lanes != 1);
+      cut_want[CNT_BREAK1] = (lanes != 0);
+      cut_want[CNT_DESKEW] = 1;
+      cut_emit[3] = '{int'(e)};
+      cut_lost = 4'b0111;
+      cut_verify(label);
+    end
+    cut_case_end();
+  endtask
+
+  // Case 4: a frame at R + 2047 resynchronizes when the ACK that sets R acts in its result's cycle
+  task automatic cut_floor_edge();
+    int v;
+    int k;
+    int got;
+    logic [11:0] a;
+    string label;
+    cut_case("4", "frame at ack_seq + 2048 on a lost lane with rv clear, ACK in and before its result's cycle");
+    for (int nwords = 2; nwords <= 4; nwords += 2) begin
+      for (int early = 0; early < 3; early++) begin
+        k = 3 * (nwords / 2 - 1) + early;
+        if (!cut_trial_selected($sformatf("4.%0d", k))) continue;
+        v = k % 4;
+        a = 12'(1000 + 100 * k);
+        label = $sformatf("4.%0d (%0d-word frame, ACK's last word %0d cycles ahead)", k, nwords, early + 1);
+        case_start({"cut ", label});
+
+        // disable and enable A, so every lane is lost with rv clear
+        set_ctrl(2'b10);
+        cycles(20);
+        set_ctrl(2'b11);
+        cycles(60);
+
+        // a + 2048 on A, and B's ACK of a with its last word early + 1 cycles ahead at the pins
+        cut_mark();
+        case_sequence(0, v, a + 12'd2048);
+        case_offset(nwords - 3 - early);
+        case_data(0, v, HIT_NONE, nwords);
+        case_retry(0, ACK_ACK, v, a);
+        case_wait();
+        got = int'((last_word_t[0] - last_word_t[2]) / (2.0 * core_half));
+        if (got != early + 1) fail($sformatf("%s: ACK's last word %0d cycles ahead at the pins, case needs %0d", label, got, early + 1));
+        case_retry(0, ACK_ACK, v, a + 12'd2048);
+        case_wait();
+        cut_want[CNT_ACCEPTED] = 1;
+        cut_want[CNT_EMITTED] = 1;
+        cut_want[CNT_SKIPPED] = 2047;
+        cut_emit[v] = '{int'(a + 12'd2048)};
+        cut_lost = 4'hF & ~(4'h1 << v);
+        cut_verify(label);
+      end
+    end
+    cut_case_end();
+  endtask
+
+  task automatic run_cuts();
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+    for (int d = 0; d < 2; d++) link.spacing[d] = 0.0;
+    lane_offset_ps = int'(1000.0 * lane_phase[0]);
+    if (!$value$plusargs("cut=%s", cut_only)) cut_only = "";
+    $display("cuts: figures are deltas of A's counters over each check, seen/expected");
+    if (cut_selected("1a")) cut_one_word();
+    if (cut_selected("1a-sof")) cut_spurious_sof();
+    if (cut_selected("1b")) cut_lost_last_word();
+    if (cut_selected("1c")) cut_missing_eof();
+    if (cut_selected("3")) cut_second_word();
+    if (cut_selected("4")) cut_floor_edge();
+    if (cut_selected("2")) cut_break_lead();
+    if (cut_results.size() == 0) fail({"cuts: no case named ", cut_only});
+    foreach (cut_results[i]) $display("cuts: %s", cut_results[i]);
+  endtask
+
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -3325,6 +3845,7 @@ module llrt_tb;
       "tap_loss": run_tap_loss();
       "review": run_review();
       "model": run_model();
+      "cuts": run_cuts();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
