@@ -7,7 +7,8 @@ the cases C1 to C8 were found in later work on the RTL, bench and flow. The
 cases D1 to D8 come from the read of release 1.0 and the review of its
 layout re-spin, and D9 to D19 from the review of the re-spin's second root
 and branch-free runs, and D20 and D21 were found in the re-spin's route
-and ECO. Each row gives the failing case, its severity, the fix now
+and ECO. D22 to D28 were found by probing the block at its ports and by
+reading the re-spin's flow and reports. Each row gives the failing case, its severity, the fix now
 in the specification or the reason for none, and the test or run that
 covers it. Run names are those of the testbench (:doc:`verification`) and
 of the flow records in ``runs/``.
@@ -131,7 +132,10 @@ of the flow records in ``runs/``.
        while the output never stalls, because round-robin read-out frees its
        slots too slowly.
      - medium
-     - The release unit serves the lane with the fewest free slots first.
+     - The release unit serves the lane with the fewest free slots first, so
+       a burst at up to the line rate whose first frame finds a free slot
+       does not overflow. A lane whose window is already full when the burst
+       begins overflows at any rate.
      - bench run ``test=review``
    * - C1
      - A lane word whose reserved control bits ``lane_L_ctrl[15:8]`` are set
@@ -452,3 +456,66 @@ of the flow records in ``runs/``.
        slew split leaves clock nets alone.
      - run 019's ECO (FLW-0723: six repeaters) and sign-off's
        ``electrical``, in :doc:`../runs/019-release-1-1`
+   * - D22
+     - A bad frame that only the next frame's first word or a deskew loss
+       ends (``eof`` on its first word, ``eof`` lost or missing on lane 0,
+       its last word lost on one lane) gets its result after the next
+       frame's header has been classified against the ``Eh`` and ``lost_h``
+       that the bad frame's header set. A repeat of its number is then a
+       replay and the frame after it a gap, neither is written, and the ACK
+       that follows makes the lane lose its place.
+     - high
+     - A first word with ``eof`` ends its frame in the next cycle. The
+       aligner flags every frame that the next frame or a loss ends one
+       cycle after its end, and the tracker drops that frame's write and
+       restores ``Eh`` and ``lost_h`` before the next header is classified.
+     - bench run ``test=cuts`` (cases 1a, 1b, 1c), unit benches
+   * - D23
+     - A lane break empties both deskew queues, so when the other lane leads,
+       its half of the word that showed the break is discarded and the frame
+       that begins with it vanishes without a count.
+     - high
+     - A break empties only the breaking lane's queue, and the pairing
+       discards the partner's older heads one a cycle.
+     - bench run ``test=cuts`` (case 2)
+   * - D24
+     - A first word joined in the cycle of a deskew loss is dropped, so a
+       frame that loses its second word on a lane has no result and no
+       ``FCS_ERRORS`` count.
+     - medium
+     - The word opens a bad frame that is cut in the next cycle.
+     - bench run ``test=cuts`` (case 3)
+   * - D25
+     - On a lost lane, a resynchronizing frame at ``R + 2047`` whose result
+       meets the ACK that sets ``R`` is dropped as a replay, because the
+       same-cycle floor compare took 1 to 2047 for ``seq - ack_seq``.
+     - medium
+     - The compare takes ``seq`` at or after ``ack_seq + 1`` (1 to 2048).
+     - bench run ``test=cuts`` (case 4)
+   * - D26
+     - The reclose stage has no ``func`` hold session at FF, the only one
+       that splits slow signal nets, because the split looked nets up by the
+       timer's name, which the database does not know for a net inside the
+       flattened hierarchy. Run 019's sign-off found 409.2 ps of slew at FF.
+     - high
+     - The split and the feed step take the database net and pin from the
+       timer's objects (``sta::sta_to_db_net``), and the session is back.
+     - run 020's reclose stage and sign-off's ``electrical``, in
+       :doc:`../runs/020-frame-aborts`
+   * - D27
+     - ``flow/layout.mk`` and ``flow/route.mk`` both set the repair margins,
+       and the later include won for every stage, so the placement margins
+       never took effect.
+     - low
+     - One assignment each, in ``flow/route.mk``, with the values that every
+       run has used (5 ps hold, 30 ps setup), stated for every stage.
+     - run 020's floorplan log (``repair_timing -setup_margin 30
+       -hold_margin 5``)
+   * - D28
+     - ``report-clocks`` took the ``core_clk`` skew over the registers alone,
+       while the target names no exclusion and the SRAM clock pins are fed
+       ahead of the registers.
+     - medium
+     - The skew is taken over every ``core_clk`` sink, the 20 SRAM clock
+       pins included, and the register-only figure is printed apart.
+     - run 020's ``report-clocks``, in :doc:`../runs/020-frame-aborts`

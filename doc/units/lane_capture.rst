@@ -27,8 +27,7 @@ The eight reserved control bits are captured like every other pin and then
 reduced to one ``reserved`` flag, set when any of them is set. The OR sits
 after the capture flops, so the pins stay balanced, and only the flag takes
 a bit of the FIFO word. The aligner counts the flag for ``LANE0_RESERVED``
-and ``LANE1_RESERVED``. Lane 1's ``sof`` and ``eof`` flops are not read,
-because the aligner takes the delimiters from lane 0. They are kept in
-synthesis by the register's ``keep`` attribute and through the floorplan's
-dead logic removal by a mark that the scan flop replacement sets, so that
-every lane pin still ends on a flop.
+and ``LANE1_RESERVED``. The aligner takes the delimiters from lane 0 and
+compares lane 1's ``sof`` and ``eof`` with them, so a word whose halves
+disagree is marked bad. The register's ``keep`` attribute holds it whole and
+under its own name, which the lane constraints and reports find it by.
