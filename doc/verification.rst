@@ -231,12 +231,15 @@ plusargs       drives and checks                                              fi
                counts in ``FCS_ERRORS`` (12 trials). A frame at
                ``ack_seq + 2048`` resynchronizes a lane whose floor that
                ACK sets in the cycle of the frame's result or one or two
-               cycles before, for frames of two and four words.
-               ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``, ``2``, ``3`` or
-               ``4`` runs one case alone, and ``+cut=2.5`` one trial.
+               cycles before, for frames of two and four words. So does
+               a frame at or after the ``ack_seq`` of a NACK after ``E``
+               that sets the floor in those cycles, while ``ack_seq - 1``
+               is a replay. ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``,
+               ``2``, ``3``, ``4`` or ``5`` runs one case alone, and
+               ``+cut=2.5`` one trial.
 =============  =============================================================  ==================
 
-The twelve runs take about 10 s together on one core of this machine.
+The twelve runs take about 11 s together on one core of this machine.
 
 
 Model-check cases

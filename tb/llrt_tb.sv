@@ -3727,6 +3727,67 @@ module llrt_tb;
     cut_case_end();
   endtask
 
+  // Case 5: a frame is judged against the floor that a NACK after E sets in its result's cycle
+  task automatic cut_nack_floor();
+    int v;
+    int k;
+    int got;
+    int step [4] = '{0, 1, 2047, -1};
+    logic [11:0] n;
+    logic [11:0] s;
+    bit resync;
+    string label;
+    cut_case("5", "frame at or after ack_seq, or just before it, on a lost lane with rv clear, NACK after E in and before its result's cycle");
+    for (int j = 0; j < 4; j++) begin
+      for (int nwords = 2; nwords <= 4; nwords += 2) begin
+        for (int early = 0; early < 3; early++) begin
+          k = 6 * j + 3 * (nwords / 2 - 1) + early;
+          if (!cut_trial_selected($sformatf("5.%0d", k))) continue;
+          v = k % 4;
+          n = 12'(1000 + 40 * k);
+          s = n + 12'(step[j]);
+          resync = step[j] >= 0;
+          label = $sformatf("5.%0d (seq n %s %0d, %0d-word frame, NACK's last word %0d cycles ahead)", k,
+                            resync ? "+" : "-", resync ? step[j] : -step[j], nwords, early + 1);
+          case_start({"cut ", label});
+
+          // disable and enable A, so every lane is lost with rv clear
+          set_ctrl(2'b10);
+          cycles(20);
+          set_ctrl(2'b11);
+          cycles(60);
+
+          // s on A, and B's NACK of n with its last word early + 1 cycles ahead at the pins
+          cut_mark();
+          case_sequence(0, v, s);
+          case_offset(nwords - 3 - early);
+          case_data(0, v, HIT_NONE, nwords);
+          case_retry(0, ACK_NACK, v, n);
+          case_wait();
+          got = int'((last_word_t[0] - last_word_t[2]) / (2.0 * core_half));
+          if (got != early + 1) fail($sformatf("%s: NACK's last word %0d cycles ahead at the pins, case needs %0d", label, got, early + 1));
+
+          // Acknowledge s, which releases it, or is stale below the floor n
+          case_retry(0, ACK_ACK, v, s);
+          case_wait();
+          cut_want[CNT_REWINDS] = 1;
+          if (resync) begin
+            cut_want[CNT_ACCEPTED] = 1;
+            cut_want[CNT_EMITTED] = 1;
+            cut_want[CNT_SKIPPED] = step[j];
+            cut_emit[v] = '{int'(s)};
+            cut_lost = 4'hF & ~(4'h1 << v);
+          end else begin
+            cut_want[CNT_REPLAYS] = 1;
+            cut_lost = 4'hF;
+          end
+          cut_verify(label);
+        end
+      end
+    end
+    cut_case_end();
+  endtask
+
   task automatic run_cuts();
     ready_mode[0] = READY_HIGH;
     ready_mode[1] = READY_HIGH;
@@ -3740,6 +3801,7 @@ module llrt_tb;
     if (cut_selected("1c")) cut_missing_eof();
     if (cut_selected("3")) cut_second_word();
     if (cut_selected("4")) cut_floor_edge();
+    if (cut_selected("5")) cut_nack_floor();
     if (cut_selected("2")) cut_break_lead();
     if (cut_results.size() == 0) fail({"cuts: no case named ", cut_only});
     foreach (cut_results[i]) $display("cuts: %s", cut_results[i]);
