@@ -242,6 +242,10 @@ if { $step eq "plan" } {
     while { [llength $nets] > 0 } {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
+      # Skip the tree's dummy loads, whose outputs drive no net
+      if { $net eq "NULL" } {
+        continue
+      }
       foreach iterm [$net getITerms] {
         if { ![$iterm isInputSignal] } {
           continue
