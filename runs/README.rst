@@ -28,6 +28,7 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 017  :doc:`017-slew-split`           sign-off      +1.8    0.0     +7.1  0         0    16,504 um2
 018  :doc:`018-m6-trunk`             global route  -3.6    n/a     n/a   0         n/a  16,254 um2
 019  :doc:`019-release-1-1`          sign-off      +12.5   n/a     pass  0         0    16,425 um2
+020  :doc:`020-frame-aborts`         sign-off      -11.9   -0.04   +8.8  0         0    16,620 um2
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional

@@ -9,41 +9,43 @@ failures or NACKed frames. It is one flat block on ASAP7 at 1.0625 GHz
 `fakeregfile_128x64` window descriptor arrays, in an L-shaped outline around
 the PHY.
 
-![final placement of run 019, cells coloured by unit, spare groups marked, macros outlined](runs/019-placement.png)
+![final placement of run 020, cells coloured by unit, spare groups marked, macros outlined](runs/020-placement.png)
 
-The design is not signed off yet. Release 1.0 (commit fe6a3af, run 017)
-is the current release; it passes the sign-off command but misses the
-`core_clk` targets at SS (365.6 ps of insertion and 85.5 ps of skew),
-because its trunk was balanced on M5 estimates and routed mostly on M4 and
-M5 (`runs/017-slew-split.rst`, `runs/release-1.0.txt`).
+The design is not signed off. Run 020 (`runs/020-frame-aborts.rst`) is the
+current build: the RTL change of commit c42aa72 on release 1.1's floorplan,
+`core_clk` trunk on M6 and M7, port buffers and spare cells, rebuilt in a
+fresh clone whose build folder was empty and routed clean. Its `make signoff
+RECORD=1` at commit 2173566 gave `SIGNOFF FAIL` on `slack` alone: setup in
+`func` at SS misses by 11.9 ps on 9 endpoints, all in `dir_a_tracker`'s
+commit path, whose launch clock comes 55.7 ps after its capture clock. The
+other 27 checks pass, `electrical` among them (the worst slew 286.1 ps at
+SS, where run 019 had 409.2 ps at FF), and `mutants` catches 30 of 30 and 20
+of 20. Of the own checks, `report-clocks` fails the `core_clk` skew (221.4
+ps at SS over every sink with the SRAM clock pins, 82.8 ps over the
+registers alone, against 80 ps) and `check-trunk` fails on 13.1 um of trunk
+wire below M6; `core_clk` insertion (339.9 ps against 350 ps), the lane
+trees, cells and utilization pass. The scan shift and four-state reset
+simulations pass. The three misses stand in `signoff/pending` with their
+figures and causes.
 
-Release 1.1 is run 019 (`runs/019-release-1-1.rst`), a layout re-spin of
-release 1.0 in the same outline with no RTL change: every clock net above
-the leaves is routed on M6 and M7 at the default width and estimated
-there, the trunk has a second root at the pin and branch-free runs to its
-two farthest hubs, every data port has a fixed buffer within 2 um of its
-pin, and 56 groups of spare cells stand over both arms. It was rebuilt in a
-fresh clone whose build folder was empty when synthesis began, and is
-routed clean. On its first final database the project's clock report gives
-`core_clk` 321.4 ps of insertion and 57.8 ps of skew at SS against 350 and
-80 ps (230.0 and 52.4 ps at FF), `cfg_clk` 335.1 ps, the lane trees within
-their targets, 51.69% utilization and 7.36% SLVT. Its first `make signoff
-RECORD=1` failed hold at SS behind the SRAMs (-12.3 ps) and in `shift`
-behind the lane clock muxes (-42.6 ps), which the ECO had timed on stale
-parasitics; the reclose stage (`make reclose`) now repairs hold again on
-the final route's own extraction and routes again. The second `make signoff
-RECORD=1`, on the reclosed database at commit 5c45cc8, had not finished
-when these documents were written, so release 1.1 has no sign-off figure
-and no release run yet. The trunk's routed wires are
-`runs/019-trunk-routed.png`; 4.6 um of them lie on M5 away from the pins,
-and `check-trunk` stands in `signoff/pending`.
+Release 1.0 (commit fe6a3af, run 017) is the current release; it passes the
+sign-off command but misses the `core_clk` targets at SS (365.6 ps of
+insertion and 85.5 ps of skew over the registers). Release 1.1 (run 019),
+the layout re-spin with the trunk on M6 and M7, was not signed off: its last
+sign-off failed `electrical` at FF, which the reclose stage's restored slew
+split removes in run 020, and it has no release run.
 
-The RTL was frozen at commit 67c83f7 (`doc/spec.rst`). Two changes
+The RTL was frozen at commit 67c83f7 (`doc/spec.rst`). Three changes
 followed, each for a review finding (`doc/design_review.rst`): 693532a
 counts valid lane words with a reserved field set, judges lane 1's
-delimiters and settles the bench's open readings (C1 and C2), and c619846
-clears the AXI4-Lite readies and responses at once in a core reset (C6).
-Release 1.1 changes no RTL.
+delimiters and settles the bench's open readings (C1 and C2), c619846
+clears the AXI4-Lite readies and responses at once in a core reset (C6),
+and c42aa72 aborts a bad frame that the next frame or a deskew loss ends
+before the next header is classified, empties only the breaking lane's
+deskew queue at a lane break, opens a bad frame at a first word that meets
+a loss, and corrects the same-cycle floor compare for an ACK (D22 to D25).
+Every ECO and metal-change step is a stage of the flow and runs on the
+current layout; none is kept for an earlier one.
 
 Release 1.0 is run 017's final database with the hand-off views that commit
 fe6a3af writes from it (`make handoff`, `doc/integration.rst`). Its timing
@@ -62,46 +64,42 @@ models that failed the view check; it is replaced.
 
 Figures at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM
 views, and the specification's uncertainty; hold also at FF. Every figure
-that rests on the SRAM views is an estimate. Sign-off figures are from run
-017's `make signoff RECORD=1` at commit fe6a3af, the same as its first
-sign-off's at commit da1dff0, on the database built from the stage inputs
-of commit 9290a06, in a build folder that kept earlier stages by their
-content stamps. No rebuild from an empty build folder is recorded here, so
-the table is not yet what the committed files rebuild; release 1.1's table
-is to come from such a rebuild alone. Release 1.1's figures so far are in
-`runs/019-release-1-1.rst`.
+that rests on the SRAM views is an estimate. Every figure is from run 020:
+its `make signoff RECORD=1` at commit 2173566 in a fresh clone whose build
+folder was empty when synthesis began (`runs/signoff.csv`), and the own
+checks that the same make ran on its final database
+(`runs/020-own-checks.txt`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| function of the layout netlist | equal to the RTL | equal: 23,485 of 23,485 registers proved against the synthesized netlist with `scan_en` at 0; against the RTL 23,491 of 23,837 registers proved and no difference in 64 random runs of 20,000 cycles; gate simulation passes | run 017, sign-off `equiv`, `rtl`, `gatesim` |
-| throughput per direction | 544 Gb/s | 544 Gb/s (`FIGURE direction_gbps 544.0`) | run 017, sign-off `bench` |
-| setup at 941 ps, both modes | clean | `func` +1.8 ps at SS; `shift` +5.19 ns | run 017, sign-off `slack` |
-| hold, both modes, SS and FF | clean | `func` +8.0 ps at SS, +7.1 ps at FF; `shift` the same; output hold +12.2 ps at FF | run 017, sign-off `slack` |
-| max slew | 320 ps | 278.4 ps at FF | run 017, sign-off `electrical` |
-| `core_clk` skew, insertion | 80 ps, 350 ps | 85.5 ps, 365.6 ps (FF: 69.6 ps, 271.8 ps); missed after three attempts | run 017, `report-clocks` on the final database |
-| `cfg_clk` insertion | 420 ps | 335.3 ps | as above |
-| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 131.4 to 137.6 ps, 6.4 to 13.1 ps; sign-off's port skew 39.5 ps at most against 64 ps | run 017, `report-lanes`, sign-off `clocks` |
-| lane data pin-to-flop minus insertion spread | 150 ps | 17.0 to 30.6 ps | run 017, `report-lanes` |
-| SLVT share of cells | at most 35% | 7.27% | run 017, `report-cells` |
-| static IR drop per rail | at most 2.5% at SS | VDD 1.76%, VSS 1.96% (power 204.5 mW on the workload) | run 017, sign-off `ir`, `power` |
-| utilization over the L | 52% +- 2 (final) | 51.79% | run 017, `report-cells` |
-| die area | 91,400 to 95,100 um2 | 93,257 um2 (363.96 x 256.23 um) | run 017, sign-off `goals` |
-| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7; routing and DRC checks pass | run 017, sign-off `routing`, `drc` |
-| placed cells | about 87,000 (ceiling 174,000) | 88,784 synthesized | run 017, sign-off `size` |
-| coverage | 90% lines and branches | 98.55% and 98.39% (the four `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 017, sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 109) | run 017, sign-off `mutants` |
-| scan shift, four-state reset | every chain flushes, no X after reset | pass, pass | run 017, `scan-test`, `xstate-test` |
-| hand-off views | agree with each other and with flat timing | 16 of 16 items pass; every port within 0.53 ps of flat timing, the outputs on `cfg_clk` within their lost clock reconvergence credit | views of run 017's database at fe6a3af, `check-views` |
+| function of the layout netlist | equal to the RTL | equal: 23,521 of 23,521 registers proved against the synthesized netlist with `scan_en` at 0; against the RTL 23,530 of 23,873 registers proved and no difference in 64 random runs of 20,000 cycles; gate simulation passes all 12 runs on both netlists | run 020, sign-off `equiv`, `rtl`, `gatesim` |
+| throughput per direction | 544 Gb/s | 544 Gb/s | run 020, sign-off `bench` |
+| setup at 941 ps, both modes | clean | **missed**: `func` -11.9 ps at SS on 9 endpoints of `dir_a_tracker`; `shift` +5.17 ns | run 020, sign-off `slack` |
+| hold, both modes, SS and FF | clean | `func` +13.5 ps at SS, +8.8 ps at FF; `shift` +15.5 ps at SS, +8.8 ps at FF; output hold +10.2 ps at FF | run 020, sign-off `slack` |
+| max slew | 320 ps | 286.1 ps at SS, 270.9 ps at FF | run 020, sign-off `electrical` |
+| `core_clk` skew, insertion | 80 ps, 350 ps | **skew missed**: 221.4 ps over every sink, the SRAM clock pins included (82.8 ps over the registers alone); insertion 339.9 ps (FF: 167.4 ps, 68.0 ps and 247.3 ps) | run 020, `report-clocks` on the final database |
+| `cfg_clk` insertion | 420 ps | 332.9 ps | as above |
+| lane clock insertion, skew over 272 capture flops | 180 ps, 25 ps | 125.2 to 139.9 ps, 9.2 to 19.1 ps (FF: 82.4 to 90.6 ps, 7.6 to 14.1 ps); sign-off's port skew 40.5 ps at most against 64 ps | run 020, `report-lanes`, sign-off `clocks` |
+| lane data pin-to-flop minus insertion spread | 150 ps | 23.1 to 38.5 ps (FF: 13.8 to 23.3 ps) | run 020, `report-lanes` |
+| SLVT share of cells | at most 35% | 8.49% | run 020, `report-cells` |
+| static IR drop per rail | at most 2.5% at SS | VDD 1.67%, VSS 1.80% (power 206.0 mW on the workload) | run 020, sign-off `ir`, `power` |
+| utilization over the L | 52% +- 2 (final) | 51.94% | run 020, `report-cells` |
+| die area | 91,400 to 95,100 um2 | 93,257 um2 (363.96 x 256.23 um) | run 020, sign-off `goals` |
+| routing layers, DRC | M1 to M7, no marker | M2 to M7, nothing above M7; routing and DRC checks pass | run 020, sign-off `routing`, `drc` |
+| placed cells | about 87,000 (ceiling 174,000) | 88,560 synthesized | run 020, synthesis |
+| coverage | 90% lines and branches | 98.60% and 98.47% (the `cfg_rst` branches of the flops that `cfg_arst_n` clears cannot be reached) | run 020, sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | run 020, sign-off `mutants` |
+| scan shift, four-state reset | every chain flushes, no X after reset | pass (16 chains, the longest 1,648 flops), pass | run 020, `scan-test`, `xstate-test` |
+| hand-off views | agree with each other and with flat timing | 16 of 16 items pass, every port's slack within 2 ps of flat timing in both modes at SS and FF; the driver sensitivity was not measured again | views of run 020's database, `check-views` |
 
 What is closed: the specification, the protocol model check, the RTL with
-the reserved field counters and the AXI4-Lite reset fix, the testbench,
+its four port-level fixes and a bench case for each, the testbench,
 coverage and mutants, the four-state reset simulation, the constraints of
-both modes, the flow to a routed, DRC-clean final database that passes the
-sign-off command, and the hand-off views with their own check. What is
-open: release 1.1's second sign-off, own checks, views and release run;
-the `core_clk` insertion and skew, until that sign-off; the trunk's 4.6 um
-of M5; and the weaknesses listed in `doc/verification.rst` and the run
-records.
+both modes, and the flow to a routed, DRC-clean final database. What is
+open: setup in `func` at SS on the tracker's commit path, the `core_clk`
+skew (over every sink and over the registers), the trunk's 13.1 um below
+M6, a release of run 020, and the weaknesses listed in
+`doc/verification.rst` and the run records.
 
 ## Using the repository
 
