@@ -1,11 +1,14 @@
 // Lane deskew queue
 
 module llrt_deskew_queue #(
-  parameter int WIDTH = 263
+  parameter int WIDTH = 263,
+  parameter int TAG   = 259
 ) (
   input  logic             clk,
   input  logic             rst,
   input  logic             clear,
+  input  logic             trim,
+  input  logic [3:0]       trim_tag,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -28,6 +31,24 @@ module llrt_deskew_queue #(
     end
   end
 
+  // Find the oldest words whose tags lie behind the trim tag
+  logic [DEPTH-1:0] behind;
+  logic [2:0]       behind_count;
+  logic [2:0]       drop;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_behind
+    logic [1:0] position;
+
+    assign position = read_pointer + 2'(k);
+    assign behind[k] = (3'(k) < count) & ((entry[position][TAG +: 4] - trim_tag) >= 4'd8);
+  end
+
+  assign behind_count = ~behind[0] ? 3'd0 :
+                        ~behind[1] ? 3'd1 :
+                        ~behind[2] ? 3'd2 :
+                        ~behind[3] ? 3'd3 : 3'd4;
+  assign drop = (trim && behind_count != 3'd0) ? behind_count : 3'(pop);
+
   // Update pointers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -40,8 +61,8 @@ module llrt_deskew_queue #(
       count <= 3'(push);
     end else begin
       write_pointer <= write_pointer + 2'(push);
-      read_pointer <= read_pointer + 2'(pop);
-      count <= count + 3'(push) - 3'(pop);
+      read_pointer <= read_pointer + drop[1:0];
+      count <= count + 3'(push) - drop;
     end
   end
 

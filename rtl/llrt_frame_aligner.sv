@@ -90,6 +90,8 @@ module llrt_frame_aligner (
 
   // Deskew queues
   logic [1:0]             queue_clear;
+  logic [1:0]             queue_trim;
+  logic [3:0]             trim_tag [2];
   logic [1:0]             queue_push;
   logic [1:0]             queue_pop;
   logic [2:0]             queue_count [2];
@@ -97,11 +99,14 @@ module llrt_frame_aligner (
 
   for (genvar n = 0; n < 2; n++) begin : g_queue
     llrt_deskew_queue #(
-      .WIDTH(QUEUE_WIDTH)
+      .WIDTH(QUEUE_WIDTH),
+      .TAG  (TAG)
     ) u_queue (
       .clk       (clk),
       .rst       (rst),
       .clear     (queue_clear[n]),
+      .trim      (queue_trim[n]),
+      .trim_tag  (trim_tag[n]),
       .push      (queue_push[n]),
       .push_data (arrival_word[n]),
       .pop       (queue_pop[n]),
@@ -133,15 +138,20 @@ module llrt_frame_aligner (
 
   assign lane_reset_any = |lane_rst;
 
-  // Restart pairing at a lane reset or a lane break. A break empties only its
-  // own lane's queue, because the partner's queue can already hold its half of
-  // the word that showed the break, and the pairing discards the older heads.
+  // Restart pairing at a lane reset or a lane break. A break empties its own
+  // lane's queue and trims the partner's queue to the words at or after the
+  // breaking word's tag. The partner can already hold its half of that word,
+  // and its older words can never pair, so they would only delay the pairing.
   assign restart = lane_reset_any | (|lane_break);
-  assign queue_clear[0] = lane_reset_any | lane_break[0];
-  assign queue_clear[1] = lane_reset_any | lane_break[1];
 
   for (genvar n = 0; n < 2; n++) begin : g_pop
-    assign queue_push[n] = arrive[n] & ~lane_reset_any;
+    logic arrival_behind;
+
+    assign queue_clear[n] = lane_reset_any | lane_break[n];
+    assign queue_trim[n] = lane_break[1 - n] & ~lane_break[n] & ~lane_reset_any;
+    assign trim_tag[n] = arrival_tag[1 - n];
+    assign arrival_behind = (arrival_tag[n] - arrival_tag[1 - n]) >= 4'd8;
+    assign queue_push[n] = arrive[n] & ~lane_reset_any & ~(queue_trim[n] & arrival_behind);
     assign overflow[n] = arrive[n] & (queue_count[n] == 3'd4) & ~match & ~(mismatch & head_older[n]);
     assign queue_pop[n] = match | (mismatch & head_older[n]) | overflow[n];
   end
@@ -166,6 +176,7 @@ module llrt_frame_aligner (
   logic         join_sof;
   logic         join_eof;
   logic         join_err;
+  logic         join_restart;
   logic [47:0]  join_time;
 
   always_ff @(posedge clk) begin
@@ -178,17 +189,21 @@ module llrt_frame_aligner (
 
   assign delimiters_differ = (head[0][SOF] ^ head[1][SOF]) | (head[0][EOF] ^ head[1][EOF]);
 
+  // Join a pair that matches in the cycle of a restart as a bad word, so that
+  // a frame that it starts still gets its result
   always_ff @(posedge clk) begin
     if (rst) begin
       join_valid <= 1'b0;
       join_sof <= 1'b0;
       join_eof <= 1'b0;
       join_err <= 1'b0;
+      join_restart <= 1'b0;
     end else begin
-      join_valid <= match & ~restart;
+      join_valid <= match;
       join_sof <= head[0][SOF];
       join_eof <= head[0][EOF];
-      join_err <= head[0][ERR] | head[1][ERR] | delimiters_differ;
+      join_err <= head[0][ERR] | head[1][ERR] | delimiters_differ | restart;
+      join_restart <= restart;
     end
   end
 
@@ -211,9 +226,10 @@ module llrt_frame_aligner (
   logic [7:0]  join_length;
 
   // Cut the open frame in the cycle in which alignment is lost, so that its
-  // result is not delayed by the join stage. A first word with eof, or one
-  // joined in the cycle of a loss, opens a bad frame that is cut in the next
-  // cycle, so that it never waits for the next frame.
+  // result is not delayed by the join stage. A first word with eof, one
+  // joined in the cycle of a loss or one paired in the cycle of a restart
+  // opens a bad frame that is cut in the next cycle, so that it never waits
+  // for the next frame.
   assign open_word = join_valid & join_sof;
   assign next_word = join_valid & ~join_sof & in_frame & ~end_next;
   assign words_after = {1'b0, word_count} + 3'd1;
@@ -257,7 +273,7 @@ module llrt_frame_aligner (
     if (rst) begin
       end_next <= 1'b0;
     end else begin
-      end_next <= open_word & (join_eof | loss);
+      end_next <= open_word & (join_eof | loss | join_restart);
     end
   end
 

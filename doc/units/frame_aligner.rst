@@ -73,14 +73,16 @@ lane break             a popped word whose tag is not one more than the lane's
                        previous word. ``ev_lane_breakN`` pulses for every such
                        word, aligned or not, also while the partner is in reset
 restart                a lane break, or any cycle in which a ``lane_rst`` bit
-                       is set. At a lane reset both queues, and at a break
-                       the breaking lane's queue, are emptied of the words
-                       that arrived before that cycle. The words popped in
-                       that cycle are kept, so the word that showed the break
-                       starts the new pairing, and the partner keeps its
-                       queue, whose older heads the pairing then discards
-                       one a cycle. During a lane reset the partner's words
-                       are popped and discarded
+                       is set. At a lane reset both queues are emptied of
+                       the words that arrived before that cycle. At a break
+                       the breaking lane's queue is emptied likewise, and
+                       the partner's queue keeps only its words whose tags
+                       are at or after the breaking word's tag. The words
+                       popped in that cycle are kept, so the word that
+                       showed the break starts the new pairing. A partner
+                       word popped then with an older tag is discarded.
+                       During a lane reset the partner's words are popped
+                       and discarded
 deskew loss            while ``aligned``: a restart, two heads with different
                        tags, or a word pushed out of a full queue.
                        ``aligned`` falls and ``ev_deskew_loss`` pulses once.
@@ -93,10 +95,16 @@ reserved field         a popped word whose ``reserved`` flag is set.
                        partner is in reset and the word is discarded
 =====================  ========================================================
 
-Only a realigning match joins words, so no word is delivered while the lanes
-are unaligned. A lane reset thus counts one deskew loss if the lanes were
-aligned, and a lane break counts one lane break and, if the lanes were
-aligned, one deskew loss.
+While the lanes are unaligned, only the realigning match joins words. A pair
+of heads that matches in the cycle of a restart is still joined, as a bad
+word, so a frame that it starts gets a bad result. A lane reset counts one
+deskew loss if the lanes were aligned, and a lane break counts one lane break
+and, if the lanes were aligned, one deskew loss.
+
+The trim at a break uses the tag order. The partner's words behind the
+breaking word are its halves of the words that the breaking lane lost, and
+they can never pair, so the pairing resumes with the next pair of equal tags
+and the frames after a break keep their usual timestamps.
 
 Frames
 ------
@@ -113,17 +121,18 @@ its fourth word without         on it       bad
 ``eof``
 a new ``sof``                   none        bad, in the cycle of the new word
 a deskew loss                   none        bad, in the cycle of the loss
-``eof`` on its first word, or   none        bad, in the cycle after that word
-a first word joined in the
-cycle of a deskew loss
+``eof`` on its first word, a    none        bad, in the cycle after that word
+first word joined in the
+cycle of a deskew loss, or one
+paired in the cycle of a
+restart
 ==============================  ==========  =====================================
 
 A frame closed by ``eof`` is good when it has two words and ``length`` is 8
 to 124, or four words and ``length`` is 125 to 252, ``type`` is 0 or 1,
 ``ack_kind`` is not 3, no word has ``err`` on either lane or lanes that
 disagree on ``sof`` or ``eof``, and the residue matches. A word joined in the
-cycle after a first word with ``eof`` or with a loss belongs to no frame and
-is discarded. A lane reset that cuts an open frame also counts a lane break of
+cycle after such a first word belongs to no frame and is discarded. A lane reset that cuts an open frame also counts a lane break of
 the lane in reset.
 
 Results
