@@ -80,8 +80,8 @@ The tag lets the aligner pair the halves and detect lost words. A lane whose
 consecutive valid words do not carry consecutive tags has lost words (a FIFO
 overrun or a PHY fault): the aligner counts a lane break and realigns. A loss
 of a multiple of 16 words on one lane shows no break. The lanes realign with
-one ``DESKEW_LOSSES``, and the frames whose lane 0 words were lost are
-dropped without a count. The two lanes may be skewed by at most one lane
+one ``DESKEW_LOSSES``; a frame open when the loss begins is bad, and the other
+frames with words in the loss are dropped without a count. The two lanes may be skewed by at most one lane
 clock cycle.
 
 
