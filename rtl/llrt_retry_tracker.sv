@@ -293,13 +293,10 @@ module llrt_retry_tracker (
 
   logic [11:0]   ack_lane_expected;
   logic [11:0]   ack_lane_ack;
-  logic [11:0]   ack_lane_oldest;
   logic [11:0]   ack_lane_floor;
   logic          ack_lane_lost;
   logic          ack_lane_floor_valid;
-  logic [11:0]   ack_minus_ack;
   logic [11:0]   ack_minus_expected;
-  logic [11:0]   ack_minus_oldest;
   logic [11:0]   ack_minus_floor;
   logic [5:0]    expected_minus_ack;
   logic          ack_from_ack;
@@ -325,25 +322,52 @@ module llrt_retry_tracker (
 
   assign ack_lane_expected    = expected_q[hop_vl_q];
   assign ack_lane_ack         = ack_q[hop_vl_q];
-  assign ack_lane_oldest      = oldest_q[hop_vl_q];
   assign ack_lane_floor       = floor_q[hop_vl_q];
   assign ack_lane_lost        = lost_q[hop_vl_q];
   assign ack_lane_floor_valid = floor_valid_q[hop_vl_q];
 
-  assign ack_minus_ack      = hop_seq_q - ack_lane_ack;
-  assign ack_minus_expected = hop_seq_q - ack_lane_expected;
-  assign ack_minus_oldest   = hop_seq_q - ack_lane_oldest;
-  assign ack_minus_floor    = hop_seq_q - ack_lane_floor;
+  // Compare the hop with every lane ahead of the lane select, which keeps the
+  // subtractors off the path from hop_vl_q to the header state
+  logic [3:0][11:0] lane_minus_ack;
+  logic [3:0][11:0] lane_minus_expected;
+  logic [3:0][11:0] lane_minus_oldest;
+  logic [3:0][11:0] lane_minus_floor;
+  logic [3:0]       lane_from_ack;
+  logic [3:0]       lane_ack_moved;
+  logic [3:0]       lane_before_expected;
+  logic [3:0]       lane_at_expected;
+  logic [3:0]       lane_from_floor;
+  logic [3:0]       lane_past_floor;
+  logic [3:0]       lane_near;
+  logic             ack_moved;
+
+  for (genvar v = 0; v < 4; v++) begin : g_hop_compare
+    assign lane_minus_ack[v]       = hop_seq_q - ack_q[v];
+    assign lane_minus_expected[v]  = hop_seq_q - expected_q[v];
+    assign lane_minus_oldest[v]    = hop_seq_q - oldest_q[v];
+    assign lane_minus_floor[v]     = hop_seq_q - floor_q[v];
+    assign lane_from_ack[v]        = ~lane_minus_ack[v][11];
+    assign lane_ack_moved[v]       = lane_minus_ack[v] != 12'd0;
+    assign lane_before_expected[v] = lane_minus_expected[v][11];
+    assign lane_at_expected[v]     = lane_minus_expected[v] == 12'd0;
+    assign lane_from_floor[v]      = ~lane_minus_floor[v][11];
+    assign lane_past_floor[v]      = ~lane_minus_floor[v][11] & (lane_minus_floor[v] != 12'd0);
+    assign lane_near[v]            = lane_minus_oldest[v] <= 12'd32;
+  end
+
+  assign ack_minus_expected = lane_minus_expected[hop_vl_q];
+  assign ack_minus_floor    = lane_minus_floor[hop_vl_q];
   assign expected_minus_ack = ack_lane_expected[5:0] - hop_seq_q[5:0];
   assign ack_seq_next       = hop_seq_q + 12'd1;
 
-  assign ack_from_ack        = ~ack_minus_ack[11];
-  assign ack_before_expected = ack_minus_expected[11];
-  assign ack_at_expected     = ack_minus_expected == 12'd0;
-  assign ack_from_floor      = ~ack_minus_floor[11];
-  assign ack_past_floor      = ack_from_floor & (ack_minus_floor != 12'd0);
-  assign ack_near            = ack_minus_oldest <= 12'd32;
-  assign ack_below_floor     = ack_lane_lost & ack_lane_floor_valid & ack_minus_floor[11];
+  assign ack_from_ack        = lane_from_ack[hop_vl_q];
+  assign ack_moved           = lane_ack_moved[hop_vl_q];
+  assign ack_before_expected = lane_before_expected[hop_vl_q];
+  assign ack_at_expected     = lane_at_expected[hop_vl_q];
+  assign ack_from_floor      = lane_from_floor[hop_vl_q];
+  assign ack_past_floor      = lane_past_floor[hop_vl_q];
+  assign ack_near            = lane_near[hop_vl_q];
+  assign ack_below_floor     = ack_lane_lost & ack_lane_floor_valid & ~ack_from_floor;
 
   // Mark the slots from the NACK up to E
   for (genvar i = 0; i < 32; i++) begin : g_discard
@@ -389,7 +413,7 @@ module llrt_retry_tracker (
             step_lost            = 1'b0;
             step_clear           = ack_discard_mask;
             step_skipped         = (ack_lane_lost & ack_lane_floor_valid) ? ack_minus_floor : 12'd0;
-            step_rewind          = ~ack_at_expected | (ack_minus_ack != 12'd0) | ack_lane_lost;
+            step_rewind          = ~ack_at_expected | ack_moved | ack_lane_lost;
           end
         end else if (!ack_lane_lost) begin
           step_skipped = ack_minus_expected;
@@ -443,6 +467,7 @@ module llrt_retry_tracker (
   floor_select_t base_floor_select;
   logic [11:0]   frame_minus_expected;
   logic [11:0]   frame_minus_ack_seq;
+  logic [11:0]   frame_after_ack_seq;
   logic [11:0]   frame_minus_oldest;
   logic [11:0]   frame_minus_floor;
   logic          frame_match;
@@ -493,6 +518,7 @@ module llrt_retry_tracker (
 
   assign frame_minus_expected = head_seq - frame_lane_expected;
   assign frame_minus_ack_seq  = head_seq - hop_seq_q;
+  assign frame_after_ack_seq  = head_seq + ~hop_seq_q;
   assign frame_minus_oldest   = head_seq - frame_lane_oldest;
   assign frame_minus_floor    = head_seq - frame_lane_floor;
 
@@ -504,7 +530,7 @@ module llrt_retry_tracker (
   always_comb begin
     case (base_floor_select)
       FLOOR_NEXT: begin
-        frame_skip_amount = frame_minus_ack_seq - 12'd1;
+        frame_skip_amount = frame_after_ack_seq;
         frame_from_floor  = ~frame_skip_amount[11];
       end
       FLOOR_SAME: begin
@@ -551,8 +577,12 @@ module llrt_retry_tracker (
   assign base_expected_h = (undo_apply & (undo_vl_q == head_vl)) ? undo_expected_q : expected_h_q[head_vl];
   assign base_lost_h     = (undo_apply & (undo_vl_q == head_vl)) ? undo_lost_q : lost_h_q[head_vl];
 
-  // Bring Eh up after a commit that it fell behind
-  assign frame_follow = frame_commit & (base_lost_h | ~at_or_after(base_expected_h, head_seq + 12'd1));
+  // Bring Eh up after a commit that it fell behind. Eh - (seq + 1) is taken
+  // as Eh + ~seq, one adder in place of two.
+  logic [11:0] expected_h_after_seq;
+
+  assign expected_h_after_seq = base_expected_h + ~head_seq;
+  assign frame_follow = frame_commit & (base_lost_h | (expected_h_after_seq >= 12'd2048));
 
   assign final_expected    = frame_commit ? head_seq + 12'd1 : base_expected;
   assign final_ack         = frame_resync ? head_seq : base_ack;
