@@ -296,14 +296,15 @@ $(FLOW_BUILD)/vt.done: $(STAMPS)/vt.hash
 # repeaters had none, and sign-off then found hold misses at SS behind the
 # SRAMs and in shift behind the lane muxes that the ECO had not seen. The
 # stage extracts the swapped database, takes its fill out, repairs setup at
-# SS, hold in shift at SS and FF, slew and hold in func at FF, then the
+# SS, delays the clocks of the registers still short of setup
+# (flow/eco_skew.tcl), repairs hold in shift at SS and FF, slew and hold in func at FF, then the
 # test_mode nets, hold in func and setup at SS, each in a session of its
 # own, and routes every net again as the ECO's route does. The func session
 # at FF is the one that splits slow signal nets: without it, run 019's
 # sign-off found 409.2 ps of slew at FF on a BUFx10 with 106 loads.
 RECLOSE_INPUTS = $(RESULTS)/5_5_vt.odb $(SDC_INPUT) constraints/llrt_shift.sdc flow/config.mk flow/setup.tcl \
 	flow/port_release.tcl flow/eco_extract.tcl flow/eco.tcl flow/liberty.tcl flow/eco_route.tcl flow/drc_cleanup.tcl \
-	flow/unfill.tcl
+	flow/unfill.tcl flow/eco_skew.tcl
 $(eval $(call stamp,reclose,$(RECLOSE_INPUTS),$(FLOW_BUILD)/vt.done, eco=$(LLRT_ECO)))
 RECLOSE_RUN = LLRT_ECO_SPEF=5_6_reclose.spef LLRT_SHIFT_SDC=$(CURDIR)/constraints/llrt_shift.sdc \
 	LLRT_ECO_CRITICAL=5_6_reclose_critical.txt
@@ -322,7 +323,8 @@ else
 	LLRT_ECO_IN=5_5_vt.odb LLRT_ECO_OUT=5_6_reclose_unfilled.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/unfill.tcl RUN_LOG_NAME_STEM=5_6_reclose_unfill
 	$(call reclose_step,setup,func,slow,5_6_reclose_unfilled.odb,5_6_reclose_setup.odb)
-	$(call reclose_step,hold,shift,slow,5_6_reclose_setup.odb,5_6_reclose_shift_slow.odb)
+	$(call reclose_step,skew,func,slow,5_6_reclose_setup.odb,5_6_reclose_skew.odb)
+	$(call reclose_step,hold,shift,slow,5_6_reclose_skew.odb,5_6_reclose_shift_slow.odb)
 	$(call reclose_step,hold,shift,fast,5_6_reclose_shift_slow.odb,5_6_reclose_shift.odb)
 	$(call reclose_step,hold,func,fast,5_6_reclose_shift.odb,5_6_reclose_hold.odb)
 	$(call reclose_step,recheck,func,slow,5_6_reclose_hold.odb,5_6_reclose_recheck.odb)

@@ -461,6 +461,9 @@ if { $step eq "hold" } {
   write_critical_pins $critical_file [expr { $setup_margin + $hold_guard }]
 } elseif { $step eq "clock" } {
   repair_clock_slew $clock_slew_target
+} elseif { $step eq "skew" } {
+  source $::env(FLOW_DIR)/eco_skew.tcl
+  write_critical_pins $critical_file [expr { $setup_margin + $hold_guard }]
 } elseif { $step eq "recheck" } {
   if { $mode ne "func" } {
     utl::error FLW 977 "The ECO's recheck runs in func mode."
