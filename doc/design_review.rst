@@ -475,8 +475,9 @@ of the flow records in ``runs/``.
        its half of the word that showed the break is discarded and the frame
        that begins with it vanishes without a count.
      - high
-     - A break empties only the breaking lane's queue, and the pairing
-       discards the partner's older heads one a cycle.
+     - A break empties the breaking lane's queue, and the partner's queue
+       keeps its words at or after the breaking word's tag, that word's half
+       included.
      - bench run ``test=cuts`` (case 2)
    * - D24
      - A first word joined in the cycle of a deskew loss is dropped, so a
@@ -519,3 +520,33 @@ of the flow records in ``runs/``.
      - The skew is taken over every ``core_clk`` sink, the 20 SRAM clock
        pins included, and the register-only figure is printed apart.
      - run 020's ``report-clocks``, in :doc:`../runs/020-frame-aborts`
+   * - D29
+     - A pair of heads that matches in the cycle of a lane break or a lane
+       reset is dropped, so with the lanes skewed by 840 to 1,220 ps a
+       frame whose first word pairs in the cycle of the break that its lost
+       word 1 shows gets no result and no ``FCS_ERRORS`` count.
+     - medium
+     - The pair is joined as a bad word and, if it is a first word, opens a
+       bad frame that is cut in the next cycle.
+     - bench run ``test=cuts`` (case 6)
+   * - D30
+     - After a break the partner's queue still holds its halves of the lost
+       words, which the pairing discards one a cycle, so the frames after
+       the break are joined up to four cycles late and their timestamps
+       leave the two-cycle band.
+     - medium
+     - At a break the partner's queue drops its words whose tags lie behind
+       the breaking word's tag.
+     - bench run ``test=cuts`` (case 7)
+   * - D31
+     - Setup in ``func`` at SS misses by 11.9 ps on the ``Eh`` registers of
+       ``dir_a_tracker`` in run 020. The path from ``hop_vl_q`` runs through
+       the lane select, the ACK step's subtractors, the rules and the
+       commit, and its launch clock sits behind two balance buffers while
+       its capture clock has none.
+     - high
+     - The ACK step compares the hop with every lane ahead of the lane
+       select, and the last repair stage delays the clocks of registers
+       still short of setup, within the room that their own paths and the
+       latest ``core_clk`` register leave (``flow/eco_skew.tcl``).
+     - run 021's reclose stage and sign-off's ``slack``
