@@ -234,12 +234,19 @@ plusargs       drives and checks                                              fi
                cycles before, for frames of two and four words. So does
                a frame at or after the ``ack_seq`` of a NACK after ``E``
                that sets the floor in those cycles, while ``ack_seq - 1``
-               is a replay. ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``,
-               ``2``, ``3``, ``4`` or ``5`` runs one case alone, and
-               ``+cut=2.5`` one trial.
+               is a replay. Last, with a0 and a1 at the rated 1,280 ps, a
+               four-word frame whose word 1 is lost on a0, a1 or both while
+               the lanes are skewed by 840 to 1,220 ps, either lane ahead,
+               counts in ``FCS_ERRORS`` and costs no later frame (48
+               trials), and after runs of lost words the timestamps of
+               A's data frames stay within one band of two cycles from the
+               pins (five directed trials and three traffic parts).
+               ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``, ``2`` to ``7``
+               runs one case alone, and ``+cut=2.5`` one trial.
 =============  =============================================================  ==================
 
-The twelve runs take about 11 s together on one core of this machine.
+Built by Verilator without optimization (``-O0``), the twelve runs took 49 s
+together, one core each, of which the ``cuts`` run took 10.8 s.
 
 
 Model-check cases
@@ -618,6 +625,11 @@ Not checked
 
 * M7 (a slot return between a header and its result), which is not a case
   of its own. The random runs cover it only by chance.
+* Timestamps against the two-cycle band outside case 7 of the ``cuts`` run.
+  The reference model allows a spread of three cycles, so the other runs
+  would pass frames joined one cycle late. Case 7's traffic parts carry
+  control frames alone on direction B, because the model cannot decide B's
+  data frames there.
 * Frames longer than four words, and four-word control frames.
 * Counter wrap at 2^32.
 * Counter values read while events are counting, except the reads at a

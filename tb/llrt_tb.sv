@@ -229,6 +229,9 @@ module llrt_tb;
     if (!started) return;
     s = link.pop(l, $realtime);
 
+    // turn the lane's lost words into idle words
+    if (s.word >= drop_from[l] && s.word < drop_from[l] + drop_count[l]) s.ctrl[0] = 1'b0;
+
     // note valid words with a reserved field for the lane's counter
     if (scan_clocks) capture = next_core_edge($realtime + 0.3);
     else capture = $realtime + 2.0 * lane_half[l];
@@ -247,6 +250,10 @@ module llrt_tb;
       lane_first_t[l / 2][frame_key(int'(s.data[3:2]), s.data[15:4])] = capture;
     end
   endtask
+
+  // Valid words of lane l numbered drop_from[l] onwards, drop_count[l] of them, are lost at the pins
+  int drop_from [4];
+  int drop_count [4];
 
   longint lane_first_ts [2][int];
   real lane_first_t [2][int];
@@ -463,6 +470,7 @@ module llrt_tb;
       frames_out[d]++;
       emitted_seq[d][cur[d].vl].push_back(int'(cur[d].words[0][15:4]));
       if (test_name == "model") check_pin_offset(d, cur[d]);
+      if (band_on) check_band(d, cur[d]);
       check_intent(d, cur[d]);
       model.observe(d, cur[d]);
     end
@@ -3393,7 +3401,7 @@ module llrt_tb;
     int period_ps;
     int floor_ps;
     int total_ps [2];
-    period_ps = int'(2000.0 * core_half);
+    period_ps = int'(2000.0 * lane_half[0]);
     floor_ps = (lane_delay_ps[0] > lane_delay_ps[1] + skew_ps) ? lane_delay_ps[0] : lane_delay_ps[1] + skew_ps;
     total_ps[0] = floor_ps + (((shift_ps - floor_ps) % period_ps) + period_ps) % period_ps;
     total_ps[1] = total_ps[0] - skew_ps;
@@ -3788,6 +3796,256 @@ module llrt_tb;
     cut_case_end();
   endtask
 
+  // Clock lanes a0 and a1 with period_ns while direction A idles
+  task automatic lanes_period(real period_ns);
+    while (!link.idle_queued(0)) cycles(1);
+    cycles(8);
+    for (int l = 0; l < 2; l++) begin
+      lane_half[l] = period_ns / 2.0;
+      link.lane_period[l] = period_ns;
+    end
+    cycles(8);
+    $display("%0t: lanes a0 and a1 at %0.3f ns", $realtime, period_ns);
+  endtask
+
+  // Timestamp band of direction A's emitted data frames, in core cycles from the core edge
+  // before the later half of a frame's first word is captured
+  bit band_on;
+  bit band_seen;
+  longint band_lo;
+  longint band_hi;
+  int band_frames;
+  longint band_offset [int];
+
+  task automatic band_start();
+    band_on = 1;
+    band_seen = 0;
+    band_frames = 0;
+    band_offset.delete();
+  endtask
+
+  function automatic void check_band(int d, obs_t o);
+    tx_c tx;
+    longint offset;
+    int key;
+    if (d != 0 || o.words[0][1:0] != 2'd0) return;
+    for (int i = tx_table.size() - 1; i >= 0 && i >= tx_table.size() - 600; i--) begin
+      tx = tx_table[i];
+      if (tx.dir != d || tx.nwords != o.nwords || tx.words[0] != o.words[0]) continue;
+
+      // a frame sent more than once may be emitted from any copy
+      if (frame_copies[tx.frame_id] != 1 || tx.t_first < 0.0) return;
+      offset = longint'(o.timestamp) - tx.tb_first;
+      key = frame_key(o.vl, o.words[0][15:4]);
+      band_offset[key] = offset;
+      band_frames++;
+      if (!band_seen) begin
+        band_seen = 1;
+        band_lo = offset;
+        band_hi = offset;
+      end else if ((offset > band_lo + 2) || (offset < band_hi - 2)) begin
+        fail($sformatf("cut %s: A vl %0d seq %0d timestamp %0d cycles from the pins, frames before it %0d to %0d", cut_id,
+                       o.vl, o.words[0][15:4], offset, band_lo, band_hi));
+      end else begin
+        if (offset < band_lo) band_lo = offset;
+        if (offset > band_hi) band_hi = offset;
+      end
+      return;
+    end
+  endfunction
+
+  // Case 6: the first word of a frame whose word 1 is lost pairs in the cycle of the lane break
+  task automatic cut_break_pair();
+    item_c it;
+    logic [11:0] e;
+    int lanes;
+    int j;
+    int skew_ps;
+    int got_ps;
+    int move;
+    string lane_names [3] = '{"a0", "a1", "a0 and a1"};
+    string label;
+    cut_case("6", "four-word frame whose word 1 is not delivered, lanes at 1,280 ps skewed by 840 to 1,220 ps");
+    case_start("cut 6");
+    lanes_period(LANE_NS);
+    cut_place(1, 12'd2700);
+    for (int k = 0; k < 48; k++) begin
+      if (!cut_trial_selected($sformatf("6.%0d", k))) continue;
+      lanes = k / 16;
+      j = k % 16;
+      skew_ps = 840 + 380 * j / 15;
+      move = (k * 3) % 5;
+      label = $sformatf("6.%0d (word 1 lost on %s, %s %0d ps ahead, start moved %0d cycles)", k, lane_names[lanes],
+                        (j % 2) ? "a1" : "a0", skew_ps, move);
+
+      // put the leading lane skew_ps ahead of the other while the lanes idle
+      lanes_shift(0, (j % 2) ? skew_ps : -skew_ps);
+
+      // E damaged, its word 1 not delivered
+      e = link.next_seq[0][1];
+      cut_mark();
+      cycles(move);
+      it = new(ITEM_JUNK);
+      it.vl = 1;
+      it.nwords = 4;
+      it.ftype = 0;
+      it.use_seq = 1;
+      it.seq = e;
+      it.drop_lane = lanes;
+      it.drop_word = 1;
+      it.fates = FATE_BAD;
+      link.push_item(0, it);
+      if (lanes != 1) model.add_contrib(0, CNT_BREAK0, $realtime, $realtime + 400.0, 1, 1);
+      if (lanes != 0) model.add_contrib(0, CNT_BREAK1, $realtime, $realtime + 400.0, 1, 1);
+      model.add_contrib(0, CNT_DESKEW, $realtime, $realtime + 400.0, 1, 1);
+
+      // about 30 core cycles later the good E, then its ACK
+      case_idle(0, 22);
+      case_data(0, 1, HIT_NONE, 2);
+      case_wait();
+      got_ps = int'((first_word_t[0] - first_word_t[1]) * 1000.0);
+      if (got_ps != ((j % 2) ? skew_ps : -skew_ps)) begin
+        fail($sformatf("%s: a0's words follow a1's by %0d ps at the pins, case needs %0d", label, got_ps,
+                       (j % 2) ? skew_ps : -skew_ps));
+      end
+      case_retry(0, ACK_ACK, 1, e);
+      case_wait();
+      cut_want[CNT_ACCEPTED] = 1;
+      cut_want[CNT_EMITTED] = 1;
+      cut_want[CNT_FCS_ERRORS] = 1;
+      cut_want[CNT_BREAK0] = (lanes != 1);
+      cut_want[CNT_BREAK1] = (lanes != 0);
+      cut_want[CNT_DESKEW] = 1;
+      cut_emit[1] = '{int'(e)};
+      cut_lost = 4'b1101;
+      cut_verify(label);
+    end
+    cut_case_end();
+  endtask
+
+  // Lose count valid words of lane l, the first of them first words ahead of the link's next word
+  function automatic void lose_words(int l, int first, int count);
+    drop_from[l] = link.word_count[0] + first;
+    drop_count[l] = count;
+  endfunction
+
+  // Case 7: frames after words lost on one lane keep their timestamps in the band
+  task automatic cut_late_stamp();
+    item_c it;
+    logic [11:0] e;
+    logic [31:0] start_counts [NUM_COUNTERS];
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint delta;
+    int skews [3] = '{-793, 610, -1150};
+    int events;
+    int lane;
+    int count;
+    int losses [2];
+    string label;
+    string figures;
+    bit ok;
+    cut_case("7", "timestamps after lost words, lanes at 1,280 ps");
+    case_start("cut 7");
+    lanes_period(LANE_NS);
+    band_start();
+    lanes_shift(0, -793);
+    cut_place(2, 12'd2800);
+    for (int k = 0; k < 5; k++) begin
+      if (!cut_trial_selected($sformatf("7.%0d", k))) continue;
+      label = $sformatf("7.%0d (a1 793 ps behind a0, start moved %0d cycles)", k, k);
+
+      // four-word E, four-word E and two-word E back to back, a0 losing the middle four words
+      e = link.next_seq[0][2];
+      cut_mark();
+      cycles(k);
+      lose_words(0, 2, 4);
+      for (int f = 0; f < 2; f++) begin
+        it = new(ITEM_JUNK);
+        it.vl = 2;
+        it.nwords = 4;
+        it.ftype = 0;
+        it.use_seq = 1;
+        it.seq = e;
+        it.fates = f ? FATE_VANISH : FATE_BAD;
+        link.push_item(0, it);
+      end
+      case_data(0, 2, HIT_NONE, 2);
+      model.add_contrib(0, CNT_BREAK0, $realtime, $realtime + 400.0, 1, 1);
+      model.add_contrib(0, CNT_DESKEW, $realtime, $realtime + 400.0, 1, 1);
+      case_wait();
+      case_retry(0, ACK_ACK, 2, e);
+      case_wait();
+      if (band_offset.exists(frame_key(2, e))) begin
+        $display("%s: seq %0d timestamp %0d cycles from the pins, frames so far %0d to %0d", label, e,
+                 band_offset[frame_key(2, e)], band_lo, band_hi);
+      end
+      cut_want[CNT_ACCEPTED] = 1;
+      cut_want[CNT_EMITTED] = 1;
+      cut_want[CNT_FCS_ERRORS] = 1;
+      cut_want[CNT_BREAK0] = 1;
+      cut_want[CNT_DESKEW] = 1;
+      cut_emit[2] = '{int'(e)};
+      cut_lost = 4'b1011;
+      cut_verify(label);
+    end
+
+    // link traffic with runs of one to five words lost on either lane, at three skews
+    for (int k = 0; k < 3; k++) begin
+      if (!cut_trial_selected($sformatf("7.%0d", 5 + k))) continue;
+      label = $sformatf("7.%0d (traffic, %s %0d ps ahead, lost words)", 5 + k, (skews[k] > 0) ? "a1" : "a0",
+                        (skews[k] > 0) ? skews[k] : -skews[k]);
+      lanes_shift(0, skews[k]);
+      cut_mark();
+      for (int i = 0; i < NUM_COUNTERS; i++) start_counts[i] = cut_counts[i];
+      losses = '{0, 0};
+      for (int c = 0; c < 2; c++) link.spacing[c] = (WIN_CROSSING + WIN_RESULT_MAX) * 2.0 * core_half + LANE_NS + 0.6;
+
+      // B carries only control frames, so that A's damaged frames hold no retry fields for B
+      traffic_on(0.5);
+      link.traffic[1] = 0;
+      link.drain[1] = 1;
+      wait_frames_dir(0, link.sent_frames[0] + 20, 5000.0);
+      for (events = 0; events < 6; events++) begin
+        lane = bench_rng.below(2);
+        count = bench_rng.range(1, 5);
+        losses[lane]++;
+        lose_words(lane, 2, count);
+        link.disrupt(1, $realtime, $realtime + 30.0 * LANE_NS, FATE_VANISH | FATE_BAD | FATE_GOOD);
+        model.add_contrib(0, CNT_BREAK0 + lane, $realtime, $realtime + 60.0, 1, 1);
+        model.add_contrib(0, CNT_DESKEW, $realtime, $realtime + 60.0, 1, 1);
+        $display("%0t: %s: lane a%0d loses %0d words from word %0d", $realtime, label, lane, count, drop_from[lane]);
+        wait_frames_dir(0, link.sent_frames[0] + 30, 5000.0);
+      end
+      drain(20000.0);
+      for (int c = 0; c < 2; c++) link.spacing[c] = 0.0;
+
+      // breaks and deskew losses exactly as lost, the rest as the model reads them
+      ok = 1;
+      cycles(60);
+      figures = "";
+      for (int i = CNT_BREAK0; i <= CNT_DESKEW; i++) begin
+        axi_read(REG_A_BASE + 12'(4 * i), value, resp);
+        delta = longint'(value) - longint'(start_counts[i]);
+        figures = {figures, $sformatf(" %s %0d/%0d", counter_names[i], delta,
+                                      (i == CNT_DESKEW) ? events : losses[i - CNT_BREAK0])};
+        if (delta != ((i == CNT_DESKEW) ? events : losses[i - CNT_BREAK0])) begin
+          ok = 0;
+          fail($sformatf("%s: A_%s rose by %0d, case expects %0d", label, counter_names[i], delta,
+                         (i == CNT_DESKEW) ? events : losses[i - CNT_BREAK0]));
+        end
+      end
+      check_counters(label);
+      if (errors + model_errors != cut_trial_errors) ok = 0;
+      cut_trials++;
+      if (!ok) cut_trials_failed++;
+      $display("CUT %s: %s (seen/expected)%s, the case's %0d frames so far %0d to %0d cycles from the pins", label,
+               ok ? "PASS" : "FAIL", figures, band_frames, band_lo, band_hi);
+    end
+    band_on = 0;
+    cut_case_end();
+  endtask
+
   task automatic run_cuts();
     ready_mode[0] = READY_HIGH;
     ready_mode[1] = READY_HIGH;
@@ -3803,6 +4061,10 @@ module llrt_tb;
     if (cut_selected("4")) cut_floor_edge();
     if (cut_selected("5")) cut_nack_floor();
     if (cut_selected("2")) cut_break_lead();
+
+    // Cases 6 and 7 leave lanes a0 and a1 at 1,280 ps, so they run last
+    if (cut_selected("6")) cut_break_pair();
+    if (cut_selected("7")) cut_late_stamp();
     if (cut_results.size() == 0) fail({"cuts: no case named ", cut_only});
     foreach (cut_results[i]) $display("cuts: %s", cut_results[i]);
   endtask
