@@ -161,7 +161,8 @@ clean:
 # Clock tree: own trees, SRAM clock pins and the divider moved, constraints
 # re-read with the tree built, then timing repair
 CTS_INPUTS = $(RESULTS)/3_place.odb $(SDC_INPUT) flow/config.mk flow/route.mk flow/setup.tcl \
-	flow/clock.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/scan_order.tcl flow/hold_view.tcl
+	flow/clock.tcl flow/clock_trunk.tcl flow/clock_repair.tcl flow/scan_order.tcl flow/hold_view.tcl \
+	flow/port_release.tcl
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_BUILD)/place.done))
 
 cts: $(FLOW_BUILD)/cts.done

@@ -803,10 +803,16 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 868 "Held $held input port nets for the repairs."
 
 # Repair setup and hold on the built tree
+# The port buffers are freed for the repair, as at the global route, since
+# a FIRM buffer that the repair sizes up stays where it overlaps its
+# neighbour (port_buffer_scan_out_9 over a tap cell, DPL-0033, run 021).
 if { ![info exists ::env(LLRT_TREE_ONLY)] } {
+  source $::env(FLOW_DIR)/port_release.tcl
+  set port_buffers [llrt_release_port_buffers]
   estimate_parasitics -placement
   repair_timing_helper
   detailed_placement
+  llrt_fix_port_buffers $port_buffers
   check_placement -verbose
   global_connect
 }
