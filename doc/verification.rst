@@ -240,13 +240,21 @@ plusargs       drives and checks                                              fi
                counts in ``FCS_ERRORS`` and costs no later frame (48
                trials), and after runs of lost words the timestamps of
                A's data frames stay within one band of two cycles from the
-               pins (five directed trials and three traffic parts).
-               ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``, ``2`` to ``7``
-               runs one case alone, and ``+cut=2.5`` one trial.
+               pins (five directed trials and three traffic parts). A
+               NACK after ``E`` on every lane of A, 33 to 40 past ``O``
+               with bit 3 of its seq set, makes the lane lose its place,
+               and one 32 past ``O`` rewinds ``E`` (12 trials). Case 8,
+               last, runs on B's counters with b0 and b1 at 1,280 ps: a
+               bad frame whose last word one lane loses while its partner
+               leads by 960 to 1,220 ps, so that the partner has queued its
+               halves of the lost word and of the next word, costs no later
+               frame (8 trials). ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``,
+               ``2`` to ``9`` runs one case alone, and ``+cut=2.5`` one
+               trial.
 =============  =============================================================  ==================
 
-Built by Verilator without optimization (``-O0``), the twelve runs took 49 s
-together, one core each, of which the ``cuts`` run took 10.8 s.
+In sign-off's bench build the twelve runs took 6.4 s of simulation together,
+the ``cuts`` run 1.7 s of it.
 
 
 Model-check cases
@@ -784,7 +792,30 @@ run on every lane. Mutant 5, ``clear_seen[0]`` stuck at 0 in ``~clear_seen``
 the frame whose last word leaves at *W* + 1 is cleared too. The clear cases
 of the ``axi`` run catch it (``A_EMITTED`` 0 where 1 is expected).
 
-One mutant survives, and no port or register can see it:
+The draw of the RTL with the aligner's queue trim and the tracker's
+per-lane hop compares (commits b3b72fd and a227e99) left three survivors
+against the bench with cases 6 and 7: 0, bit 3 of ``hop_seq_q`` stuck at 0
+in lane 3's ``hop_seq_q - oldest_q[v]`` (A), 28, the constant of
+``read_pointer + 2'(k)`` for entry 1 of b0's trim, and 93. Cases 9 and 8 of
+the ``cuts`` run catch 0 and 28, and the draw then counts 30 of 30 (one set
+aside and redrawn) and 19 of 20 in control logic, from ``signoff run
+signoff/llrt.toml --only lock,design,bench,mutants -j 4`` on a copy of the
+tracked files with that bench. Mutant 93 survives:
+
+* 93, ``~lane_break[n]`` stuck at 1 in ``queue_trim`` (``llrt_frame_aligner``,
+  B). The mutant trims a queue whose own lane breaks in the same cycle as its
+  partner. The queue's clear wins over the trim, so the only change is that
+  the lane's breaking word is not pushed when its tag lies behind the
+  partner's breaking tag. That word can never pair, since the partner's queue
+  then holds only words at or after its own breaking tag, and the correct RTL
+  pushes it and discards it on the next mismatch, while the lanes are
+  unaligned and nothing is counted. With tags exactly 8 apart both breaking
+  words go unpushed, which needs a skew of about eight words, beyond the
+  specification's one lane clock cycle. No test was found that shows the
+  mutant at a port, and none is written. This rests on that reasoning alone;
+  no proof was run.
+
+An earlier draw left one survivor, and no port or register can see it:
 
 * 109, ``low_pending_q`` stuck at 1 in ``write_cycle & low_pending_q``
   (``llrt_frame_buffer``, A). The low half of the current target line is then

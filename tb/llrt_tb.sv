@@ -3261,6 +3261,7 @@ module llrt_tb;
   int cut_emit_want;
   int cut_emit_seen;
   logic [3:0] cut_lost;
+  int cut_dir;
   int lane_delay_ps [4];
   int lane_offset_ps;
 
@@ -3277,6 +3278,7 @@ module llrt_tb;
   task automatic cut_case(string id, string title);
     cut_id = id;
     cut_title = title;
+    cut_dir = 0;
     cut_case_errors = errors + model_errors;
     cut_trials = 0;
     cut_trials_failed = 0;
@@ -3290,24 +3292,24 @@ module llrt_tb;
     $display("%0t: cut case %s, %s", $realtime, id, title);
   endtask
 
-  // Let the outputs idle, then note A's counters
+  // Let the outputs idle, then note the counters of direction cut_dir
   task automatic cut_mark();
     logic [1:0] resp;
     cycles(40);
     while (idle_cycles[0] < 60 || idle_cycles[1] < 60) cycles(8);
     for (int v = 0; v < 4; v++) begin
-      emitted_seq[0][v].delete();
+      emitted_seq[cut_dir][v].delete();
       cut_emit[v].delete();
     end
     for (int i = 0; i < NUM_COUNTERS; i++) begin
-      axi_read(REG_A_BASE + 12'(4 * i), cut_counts[i], resp);
+      axi_read((cut_dir ? REG_B_BASE : REG_A_BASE) + 12'(4 * i), cut_counts[i], resp);
       if (resp !== 2'b00) fail($sformatf("cut %s: %s read not OKAY", cut_id, counter_names[i]));
       cut_want[i] = (i == CNT_RESERVED0 || i == CNT_RESERVED1) ? -1 : 0;
     end
     cut_trial_errors = errors + model_errors;
   endtask
 
-  // Compare A's counter deltas, the emitted frames and STATUS with the expectation
+  // Compare the counter deltas, emitted frames and STATUS of direction cut_dir with the expectation
   task automatic cut_verify(string label);
     logic [31:0] value;
     logic [1:0] resp;
@@ -3315,14 +3317,16 @@ module llrt_tb;
     string figures;
     string got;
     string want;
+    string name;
     bit ok;
     ok = 1;
+    name = cut_dir ? "B" : "A";
     cycles(60);
     while (idle_cycles[0] < 60 || idle_cycles[1] < 60) cycles(8);
     figures = "";
     for (int i = 0; i < NUM_COUNTERS; i++) begin
       if (cut_want[i] < 0) continue;
-      axi_read(REG_A_BASE + 12'(4 * i), value, resp);
+      axi_read((cut_dir ? REG_B_BASE : REG_A_BASE) + 12'(4 * i), value, resp);
       delta = longint'(value) - longint'(cut_counts[i]);
       cut_seen_sum[i] += delta;
       cut_want_sum[i] += cut_want[i];
@@ -3330,31 +3334,31 @@ module llrt_tb;
       figures = {figures, $sformatf(" %s %0d/%0d", counter_names[i], delta, cut_want[i])};
       if (resp !== 2'b00 || delta != cut_want[i]) begin
         ok = 0;
-        fail($sformatf("%s: A_%s rose by %0d, case expects %0d", label, counter_names[i], delta, cut_want[i]));
+        fail($sformatf("%s: %s_%s rose by %0d, case expects %0d", label, name, counter_names[i], delta, cut_want[i]));
       end
     end
 
-    // frames emitted on trc_a_*
+    // frames emitted on the direction's trace output
     for (int v = 0; v < 4; v++) begin
       got = "";
       want = "";
-      foreach (emitted_seq[0][v][i]) got = {got, $sformatf(" %0d", emitted_seq[0][v][i])};
+      foreach (emitted_seq[cut_dir][v][i]) got = {got, $sformatf(" %0d", emitted_seq[cut_dir][v][i])};
       foreach (cut_emit[v][i]) want = {want, $sformatf(" %0d", cut_emit[v][i])};
       cut_emit_want += cut_emit[v].size();
       cut_emit_seen += (got == want) ? cut_emit[v].size() : 0;
       if (got != want) begin
         ok = 0;
-        fail($sformatf("%s: A vl %0d emitted seq [%s ], case expects [%s ]", label, v, got, want));
+        fail($sformatf("%s: %s vl %0d emitted seq [%s ], case expects [%s ]", label, name, v, got, want));
       end
       if (got != "" || want != "") figures = {figures, $sformatf(", vl %0d emitted [%s ]/[%s ]", v, got, want)};
     end
 
-    // lost bits of A and alignment
+    // lost bits of the direction and alignment
     axi_read(REG_STATUS, value, resp);
-    figures = {figures, $sformatf(", LOST_A %b/%b", value[11:8], cut_lost)};
-    if (value[11:8] !== cut_lost) begin
+    figures = {figures, $sformatf(", LOST_%s %b/%b", name, value[8 + 4 * cut_dir +: 4], cut_lost)};
+    if (value[8 + 4 * cut_dir +: 4] !== cut_lost) begin
       ok = 0;
-      fail($sformatf("%s: STATUS lost bits of A %b, case expects %b", label, value[11:8], cut_lost));
+      fail($sformatf("%s: STATUS lost bits of %s %b, case expects %b", label, name, value[8 + 4 * cut_dir +: 4], cut_lost));
     end
     if (value[5:4] !== 2'b11) begin
       ok = 0;
@@ -3385,31 +3389,37 @@ module llrt_tb;
     cut_results.push_back($sformatf("%s %s", ok ? "PASS" : "FAIL", cut_id));
   endtask
 
-  // Lane v of A takes frame s and its ACK, so that it has its place with E = s + 1
-  task automatic cut_place(int v, logic [11:0] s);
-    case_sequence(0, v, s);
-    case_data(0, v, HIT_NONE, 2);
+  // Lane v of direction d takes frame s and its ACK, so that it has its place with E = s + 1
+  task automatic cut_place(int v, logic [11:0] s, int d = 0);
+    case_sequence(d, v, s);
+    case_data(d, v, HIT_NONE, 2);
     case_wait();
-    case_retry(0, ACK_ACK, v, s);
+    case_retry(d, ACK_ACK, v, s);
     case_wait();
   endtask
 
-  // Delay lane a0's words by shift_ps from their common phase and a1's by skew_ps less. A
-  // stretch moves a lane's later words as well as its edges, so the delays are totals
-  // that only grow, and every change adds whole periods to both lanes where needed.
-  task automatic lanes_shift(int shift_ps, int skew_ps);
+  // Delay lane 0 of direction d (a0 unless told) by shift_ps from the common phase and its
+  // lane 1 by skew_ps less. A stretch moves a lane's later words as well as its edges, so
+  // the delays are totals that only grow, and every change adds whole periods to both lanes
+  // where needed.
+  task automatic lanes_shift(int shift_ps, int skew_ps, int d = 0);
     int period_ps;
     int floor_ps;
     int total_ps [2];
-    period_ps = int'(2000.0 * lane_half[0]);
-    floor_ps = (lane_delay_ps[0] > lane_delay_ps[1] + skew_ps) ? lane_delay_ps[0] : lane_delay_ps[1] + skew_ps;
+    int first_lane;
+    first_lane = 2 * d;
+    period_ps = int'(2000.0 * lane_half[first_lane]);
+    floor_ps = lane_delay_ps[first_lane + 1] + skew_ps;
+    if (lane_delay_ps[first_lane] > floor_ps) floor_ps = lane_delay_ps[first_lane];
     total_ps[0] = floor_ps + (((shift_ps - floor_ps) % period_ps) + period_ps) % period_ps;
     total_ps[1] = total_ps[0] - skew_ps;
     for (int l = 0; l < 2; l++) begin
-      if (total_ps[l] > lane_delay_ps[l]) lane_stretch[l] = real'(total_ps[l] - lane_delay_ps[l]) / 1000.0;
-      lane_delay_ps[l] = total_ps[l];
+      if (total_ps[l] > lane_delay_ps[first_lane + l]) begin
+        lane_stretch[first_lane + l] = real'(total_ps[l] - lane_delay_ps[first_lane + l]) / 1000.0;
+      end
+      lane_delay_ps[first_lane + l] = total_ps[l];
     end
-    while (lane_stretch[0] != 0.0 || lane_stretch[1] != 0.0) cycles(1);
+    while (lane_stretch[first_lane] != 0.0 || lane_stretch[first_lane + 1] != 0.0) cycles(1);
     cycles(8);
   endtask
 
@@ -3796,16 +3806,16 @@ module llrt_tb;
     cut_case_end();
   endtask
 
-  // Clock lanes a0 and a1 with period_ns while direction A idles
-  task automatic lanes_period(real period_ns);
-    while (!link.idle_queued(0)) cycles(1);
+  // Clock the two lanes of direction d (A unless told) with period_ns while the direction idles
+  task automatic lanes_period(real period_ns, int d = 0);
+    while (!link.idle_queued(d)) cycles(1);
     cycles(8);
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 2 * d; l < 2 * d + 2; l++) begin
       lane_half[l] = period_ns / 2.0;
       link.lane_period[l] = period_ns;
     end
     cycles(8);
-    $display("%0t: lanes a0 and a1 at %0.3f ns", $realtime, period_ns);
+    $display("%0t: lanes %s0 and %s1 at %0.3f ns", $realtime, d ? "b" : "a", d ? "b" : "a", period_ns);
   endtask
 
   // Timestamp band of direction A's emitted data frames, in core cycles from the core edge
@@ -4046,13 +4056,145 @@ module llrt_tb;
     cut_case_end();
   endtask
 
+  // Case 8: when a lane of B breaks, its partner's queue holds its halves of the lost word and
+  // of the breaking word. The trim drops only the first, so the frame that the breaking word
+  // starts pairs and is delivered. The lanes run at the rated 1,280 ps, and the partner leads
+  // by more than one core period, so that both halves are queued before the break.
+  task automatic cut_break_trim();
+    item_c it;
+    logic [11:0] bad_seq;
+    logic [11:0] good_seq;
+    int lose;
+    int lead_ps;
+    int want_ps;
+    int got_ps;
+    int move;
+    int bad_words;
+    int good_words;
+    int bad_vl;
+    int good_vl;
+    string label;
+    cut_case("8", "B's lane loses the last word of a bad frame, the next frame back to back, partner 960 to 1,220 ps ahead at 1,280 ps");
+    case_start("cut 8");
+    cut_dir = 1;
+    lanes_period(LANE_NS, 1);
+    cut_place(0, 12'd3100, 1);
+    cut_place(1, 12'd3200, 1);
+    for (int k = 0; k < 8; k++) begin
+      if (!cut_trial_selected($sformatf("8.%0d", k))) continue;
+      lose = (k % 2) ? 0 : 1;
+      lead_ps = 960 + 260 * (k / 2) / 3;
+      move = k % 3;
+      bad_words = ((k / 2) % 2) ? 4 : 2;
+      good_words = (k < 4) ? 2 : 4;
+      bad_vl = (k / 4) % 2;
+      good_vl = 1 - bad_vl;
+      want_ps = lose ? -lead_ps : lead_ps;
+      label = $sformatf("8.%0d (b%0d loses word %0d of a %0d-word frame, b%0d %0d ps ahead, start moved %0d cycles)", k,
+                        lose, bad_words - 1, bad_words, 1 - lose, lead_ps, move);
+
+      // put the partner lead_ps ahead of the losing lane while the lanes idle
+      lanes_shift(0, want_ps, 1);
+
+      // E of bad_vl, bad, its last word not delivered on the losing lane, then good_vl's E back to back
+      bad_seq = link.next_seq[1][bad_vl];
+      good_seq = link.next_seq[1][good_vl];
+      cut_mark();
+      cycles(move);
+      it = new(ITEM_JUNK);
+      it.vl = bad_vl;
+      it.nwords = bad_words;
+      it.ftype = 0;
+      it.use_seq = 1;
+      it.seq = bad_seq;
+      it.drop_lane = lose;
+      it.drop_word = bad_words - 1;
+      it.fates = FATE_BAD;
+      link.push_item(1, it);
+      model.add_contrib(1, CNT_BREAK0 + lose, $realtime, $realtime + 400.0, 1, 1);
+      model.add_contrib(1, CNT_DESKEW, $realtime, $realtime + 400.0, 1, 1);
+      case_data(1, good_vl, HIT_NONE, good_words);
+      case_wait();
+      got_ps = int'((first_word_t[2] - first_word_t[3]) * 1000.0);
+      if (got_ps != want_ps) fail($sformatf("%s: b0's words follow b1's by %0d ps at the pins, case needs %0d", label, got_ps, want_ps));
+      case_retry(1, ACK_ACK, good_vl, good_seq);
+      case_wait();
+      cut_want[CNT_ACCEPTED] = 1;
+      cut_want[CNT_EMITTED] = 1;
+      cut_want[CNT_FCS_ERRORS] = 1;
+      cut_want[CNT_BREAK0] = (lose == 0);
+      cut_want[CNT_BREAK1] = (lose == 1);
+      cut_want[CNT_DESKEW] = 1;
+      cut_emit[good_vl] = '{int'(good_seq)};
+      cut_lost = 4'b1100;
+      cut_verify(label);
+    end
+    cut_case_end();
+  endtask
+
+  // Case 9: a NACK after E keeps the lane's place up to 32 past O and loses it from 33 on.
+  // O is 7 modulo 16 before each far NACK, so the NACKs 33 to 40 past it have bit 3 set.
+  task automatic cut_nack_reach();
+    logic [11:0] start [4] = '{12'd1030, 12'd2054, 12'd3078, 12'd4086};
+    logic [11:0] o;
+    logic [11:0] n;
+    logic [11:0] s;
+    logic [31:0] value;
+    logic [1:0] resp;
+    int k;
+    int ahead;
+    bit far;
+    string label;
+    cut_case("9", "NACK after E on every lane of A, 32 past O and 33 to 40 past O with bit 3 of its seq set");
+    case_start("cut 9");
+    for (int v = 0; v < 4; v++) cut_place(v, start[v]);
+    for (int v = 0; v < 4; v++) begin
+      for (int i = 0; i < 3; i++) begin
+        k = 3 * v + i;
+        ahead = (i == 0) ? 33 + v : (i == 1) ? 40 - v : 32;
+        far = ahead > 32;
+        if (!cut_trial_selected($sformatf("9.%0d", k))) continue;
+        o = link.next_seq[0][v];
+        n = o + 12'(ahead);
+        label = $sformatf("9.%0d (vl %0d, O %0d, NACK %0d, %0d past O)", k, v, o, n, ahead);
+        if (far && !n[3]) fail($sformatf("%s: bit 3 of the NACK's seq is clear, case needs it set", label));
+
+        // NACK n with E = A = O; far: lost with R = n, near: E = n and the place kept
+        cut_mark();
+        case_retry(0, ACK_NACK, v, n);
+        case_wait();
+        cycles(100);
+        axi_read(REG_STATUS, value, resp);
+        if (value[8 + v] !== far) begin
+          fail($sformatf("%s: STATUS lost bit of A vl %0d is %b after the NACK, case expects %0d", label, v, value[8 + v], far));
+        end
+
+        // far: s at or after R resynchronizes, and s + 1 is 7 modulo 16; near: n is accepted at E
+        s = far ? n + 12'((22 - int'(n[3:0])) % 16) : n;
+        case_sequence(0, v, s);
+        case_data(0, v, HIT_NONE, (k % 2) ? 4 : 2);
+        case_wait();
+        case_retry(0, ACK_ACK, v, s);
+        case_wait();
+        cut_want[CNT_ACCEPTED] = 1;
+        cut_want[CNT_EMITTED] = 1;
+        cut_want[CNT_REWINDS] = 1;
+        cut_want[CNT_SKIPPED] = ahead + int'(s - n);
+        cut_emit[v] = '{int'(s)};
+        cut_lost = 4'b0000;
+        cut_verify(label);
+      end
+    end
+    cut_case_end();
+  endtask
+
   task automatic run_cuts();
     ready_mode[0] = READY_HIGH;
     ready_mode[1] = READY_HIGH;
     for (int d = 0; d < 2; d++) link.spacing[d] = 0.0;
     lane_offset_ps = int'(1000.0 * lane_phase[0]);
     if (!$value$plusargs("cut=%s", cut_only)) cut_only = "";
-    $display("cuts: figures are deltas of A's counters over each check, seen/expected");
+    $display("cuts: figures are deltas of A's counters over each check (B's in case 8), seen/expected");
     if (cut_selected("1a")) cut_one_word();
     if (cut_selected("1a-sof")) cut_spurious_sof();
     if (cut_selected("1b")) cut_lost_last_word();
@@ -4060,11 +4202,13 @@ module llrt_tb;
     if (cut_selected("3")) cut_second_word();
     if (cut_selected("4")) cut_floor_edge();
     if (cut_selected("5")) cut_nack_floor();
+    if (cut_selected("9")) cut_nack_reach();
     if (cut_selected("2")) cut_break_lead();
 
-    // Cases 6 and 7 leave lanes a0 and a1 at 1,280 ps, so they run last
+    // Cases 6 to 8 leave the lanes of A or B at 1,280 ps, so they run last
     if (cut_selected("6")) cut_break_pair();
     if (cut_selected("7")) cut_late_stamp();
+    if (cut_selected("8")) cut_break_trim();
     if (cut_results.size() == 0) fail({"cuts: no case named ", cut_only});
     foreach (cut_results[i]) $display("cuts: %s", cut_results[i]);
   endtask
