@@ -9,7 +9,8 @@
 # a chain of delay buffers of its own, when every path that it launches
 # keeps the margin after the delay and its clock still arrives no later than
 # the latest core_clk register, so that the tree's spread and insertion stay
-# as they were. A clock gate whose enable is short moves the same way, with
+# as they were, and a register on a port path stays within sign-off's window
+# around the mean arrival. A clock gate whose enable is short moves the same way, with
 # the room of every flip-flop below it; run 021's global route left
 # trc_a_ready 23.9 ps short at the enable of a gate copy on hub 3, which
 # clocks the gate 129 ps before the port's reference register. The hold
@@ -33,8 +34,35 @@ set clock_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
 if { [llength $clock_pins] == 0 } {
   utl::error FLW 728 "No core_clk register clock pins found."
 }
-set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
-utl::info FLW 729 [format "Latest core_clk register clock: %.1f ps over %d registers." $latest [llength $clock_pins]]
+set arrivals [lmap pin $clock_pins { get_property $pin arrival_max_rise }]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+utl::info FLW 729 [format "core_clk register clocks: latest %.1f ps, mean %.1f ps over %d registers." \
+  $latest $mean [llength $clock_pins]]
+
+# Find the registers on port paths
+# Sign-off holds them within 5% of the period or 30 ps of the mean clock
+# arrival. A delay keeps them within the narrower, 30 ps after the mean.
+# The flow leaves scan_en free, which sign-off holds low, so its paths to
+# every flop are left out here.
+set port_window 30.0
+set port_registers {}
+set data_inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
+foreach path [find_timing_paths -path_delay max -from $data_inputs -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if { ![get_property $pin is_port] } {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 \
+  -endpoint_path_count 20 -unique_paths_to_endpoint] {
+  set pin [get_property $path startpoint]
+  if { ![get_property $pin is_port] } {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+utl::info FLW 737 "[dict size $port_registers] cells on port paths."
 
 # Return the clock pin of a flip-flop or a clock gate, or nothing for any other cell
 proc skew_clock_pin { inst } {
@@ -87,6 +115,10 @@ proc gated_registers { inst } {
 proc register_room { name } {
   set inst [get_cells $name]
   set arrival [get_property [skew_clock_pin $inst] arrival_max_rise]
+  set room [expr { $::latest - $arrival }]
+  if { [dict exists $::port_registers [get_full_name $inst]] } {
+    set room [expr { min($room, $::mean + $::port_window - $arrival) }]
+  }
   set launch_slack 1e6
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
     set slack [get_property $pin slack_max]
@@ -94,7 +126,7 @@ proc register_room { name } {
       set launch_slack [expr { min($launch_slack, $slack) }]
     }
   }
-  return [expr { min($launch_slack - $::setup_margin, $::latest - $arrival) }]
+  return [expr { min($launch_slack - $::setup_margin, $room) }]
 }
 
 set worst_start [sta::worst_slack -max]
