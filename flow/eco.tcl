@@ -148,13 +148,30 @@ proc repair_clock_slew { target } {
   utl::info FLW 976 "Sized up $resized clock drivers, $left still over [format %.0f $target] ps and split."
 }
 
+# Return the next name of a kind that no instance or net holds yet
+# Each session counts from 0, and an earlier stage's session may have used
+# the name: run 021's reclose stage met the ECO's slew_split_0 and stopped
+# on the NULL that odb::dbInst_create returns for a taken name.
+proc free_name { prefix } {
+  set block [ord::get_db_block]
+  if { ![info exists ::name_counts($prefix)] } {
+    set ::name_counts($prefix) 0
+  }
+  while { [$block findInst "${prefix}_$::name_counts($prefix)"] ne "NULL"
+    || [$block findNet "${prefix}_$::name_counts($prefix)_net"] ne "NULL" } {
+    incr ::name_counts($prefix)
+  }
+  set name "${prefix}_$::name_counts($prefix)"
+  incr ::name_counts($prefix)
+  return $name
+}
+
 # Split a clock net that the strongest driver leaves over the target
 # In run 014 a leaf of dir_a_tracker.header_gate reached flops 120 um from
 # its driver, 101.7 ps at TT behind a BUFx24. The loads beyond half of the
 # farthest load's distance and the nearer loads each move to a BUFx12f at
 # their middle, so that every load keeps the same number of stages and the
 # long wire ends on a buffer input and not on clock pins.
-set ::clock_splits 0
 proc split_clock_net { net_name } {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -180,8 +197,7 @@ proc split_clock_net { net_name } {
     if { [llength $group] == 0 } {
       continue
     }
-    set name "clock_split_$::clock_splits"
-    incr ::clock_splits
+    set name [free_name clock_split]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
     $buffer setSourceType TIMING
     set output [odb::dbNet_create $block "${name}_net"]
@@ -225,7 +241,6 @@ proc db_net_of { pin } {
 # driver then feeds. The threshold keeps 30 ps below the limit for the
 # ECO's fresh route.
 set slew_split_limit 290.0
-set ::slew_splits 0
 proc split_slow_net { net } {
   set block [ord::get_db_block]
   set net_name [$net getName]
@@ -262,8 +277,7 @@ proc split_slow_net { net } {
   }
   for { set start 0 } { $start < [llength $loads] } { incr start $size } {
     set group [lrange $loads $start [expr { $start + $size - 1 }]]
-    set name "slew_split_$::slew_splits"
-    incr ::slew_splits
+    set name [free_name slew_split]
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setSourceType TIMING
     set output [odb::dbNet_create $block "${name}_net"]
@@ -345,8 +359,9 @@ proc feed_far_clock_loads { limit } {
     set parts [expr { max(2, int(ceil($distance / 50.0))) }]
     set feed $net
     for { set k 1 } { $k < $parts } { incr k } {
-      set buffer [odb::dbInst_create $block $master "clock_far_feed_$count"]
-      set feed_net [odb::dbNet_create $block "clock_far_feed_net_$count"]
+      set name [free_name clock_far_feed]
+      set buffer [odb::dbInst_create $block $master $name]
+      set feed_net [odb::dbNet_create $block "${name}_net"]
       $feed_net setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $feed_net
