@@ -550,3 +550,20 @@ of the flow records in ``runs/``.
        still short of setup, within the room that their own paths and the
        latest ``core_clk`` register leave (``flow/eco_skew.tcl``).
      - run 021's reclose stage and sign-off's ``slack``
+   * - D32
+     - The repair on the built tree sized a FIRM port buffer up
+       (``port_buffer_scan_out_9`` to BUFx12f), which then overlapped a tap
+       cell that legalization could not move it off, and the tree stage
+       stopped on ``DPL-0033``.
+     - medium
+     - The tree stage frees the port buffers for its repair and fixes them
+       again after it, as the global route and the ECO sessions do.
+     - run 021's tree stage (the farthest port buffer 0.65 um from its
+       place)
+   * - D33
+     - Each ECO session named its split and feed buffers from 0, so the
+       reclose stage's slew split took ``slew_split_0`` again, which the
+       ECO stage had used, and stopped on the NULL of the failed create.
+     - medium
+     - The sessions take the next name that no instance or net holds.
+     - run 021's reclose stage

@@ -573,6 +573,23 @@ sessions without the clock and feed steps (setup at SS, hold in ``shift``
 at SS and FF and in ``func`` at FF, then the recheck), and routes every
 net again as ``make eco`` does.
 
+Between its setup session and the hold sessions, ``make reclose`` runs a
+skew step (``flow/eco_skew.tcl``) at SS for the registers and clock gates
+that sizing and swaps left under the 10 ps setup margin. Each moves from
+its clock net to a chain of one or two delay buffers of its own, taken from
+BUFx4 in RVT, LVT and SLVT and BUFx2 in SLVT (about 39, 30, 25 and 18 ps):
+the least delay that covers its need within its room. The room is the
+setup slack that its own launched paths keep above the margin, for a clock
+gate over every flip-flop below it, and at most the distance to the latest
+``core_clk`` register, so that the tree's spread and insertion stay. A
+register on a port path stays within 30 ps after the mean arrival, the
+narrower of the windows that sign-off's clock check allows. A chain that
+adds more than its room on the session's estimate is taken out again. The
+hold sessions that follow repair the hold that the delays take from the
+paths into the moved cells. In run 021 the step moved 10 clock pins behind
+5 BUFx2 and took the reclose stage's setup from +6.3 ps to +10.1 ps by its
+estimate (:doc:`../runs/021-aligner-trim`).
+
 The recheck session at the slow corner also repairs hold there, with the
 same 10 ps margin. The SRAM read paths carry the views' 10% derate, and in
 run 015 twenty of them missed hold at SS by up to 1.5 ps while the fast

@@ -67,7 +67,9 @@ Commit stage
 
 The ACK or NACK step works on the state of the hop register's lane, and the
 frame step on the state of the queue head's lane. Both sets of 12-bit
-comparisons run in parallel. When both name the same lane, the frame step
+comparisons run in parallel. The step compares the hop's ``ack_seq`` with
+``A``, ``E``, ``O`` and the floor of every lane, and the hop's lane then
+selects the one-bit results, so that no subtractor follows the lane select. When both name the same lane, the frame step
 selects among comparisons against the old state and against ``ack_seq``,
 because a NACK can only move ``E`` to ``ack_seq``, and ``R`` only to
 ``ack_seq`` or ``ack_seq + 1``. Each lane's update therefore takes one cycle
