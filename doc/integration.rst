@@ -10,13 +10,15 @@ floorplan in :doc:`floorplan`.
 
 The block is not signed off. Release 1.0, the current release, misses the
 ``core_clk`` targets (365.6 ps of insertion and 85.5 ps of skew at SS in
-run 017, against the specification's 350 and 80 ps). Run 020
-(:doc:`../runs/020-frame-aborts`) is the current build, with the RTL fixes
-of commit c42aa72, in the same outline of 363.96 x 256.23 um with the
-``core_clk`` trunk on M6 and M7, a fixed buffer at every data pin and spare
-cells. Its sign-off fails setup in ``func`` at SS by 11.9 ps, and its
-``core_clk`` skew misses (221.4 ps over every sink), so it is not a
-release; its views, written by ``make signoff``, pass the view check (16 of 16 items), but the figures below are still those of the runs that they name. Every figure below names the run that it comes
+run 017, against the specification's 350 and 80 ps). Run 021
+(:doc:`../runs/021-aligner-trim`) is the current build, with the RTL
+changes of commits b3b72fd and a227e99, in the same outline of 363.96 x
+256.23 um with the ``core_clk`` trunk on M6 and M7, a fixed buffer at every
+data pin and spare cells. Its sign-off passes, setup and hold included,
+but its ``core_clk`` skew over every sink misses (217.8 ps at SS, set by the
+SRAM clock pins), so it is not signed off and has no release run yet; its
+views, written by ``make signoff``, pass the view check (16 of 16 items),
+but the figures below are still those of the runs that they name. Every figure below names the run that it comes
 from. Release 1.0 comes from run 017's final database (:doc:`../runs/017-slew-split`), with the timing models measured
 as :doc:`../runs/017-calibrated-views` describes, and many figures of this
 guide are still run 017's; the views of both releases are written by the

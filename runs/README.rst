@@ -29,6 +29,7 @@ run  record                          stage         WNS ps  TNS ns  hold  overflo
 018  :doc:`018-m6-trunk`             global route  -3.6    n/a     n/a   0         n/a  16,254 um2
 019  :doc:`019-release-1-1`          sign-off      +12.5   n/a     pass  0         0    16,425 um2
 020  :doc:`020-frame-aborts`         sign-off      -11.9   -0.04   +8.8  0         0    16,620 um2
+021  :doc:`021-aligner-trim`         sign-off      +6.8    0.0     +7.4  0         0    16,906 um2
 ===  ==============================  ============  ======  ======  ====  ========  ===  ==========
 
 Run 003's WNS is set by the lane chains' scan ports, which the functional
@@ -83,3 +84,9 @@ of 16 items (``017-calibrated-views-check.txt``). ``release-1.0.txt`` holds
 the release run at commit fe6a3af on that database (``SIGNOFF PASS``, 29
 checks), and ``017-own-checks.txt`` the project's own checks on it, with
 the check of the first views.
+
+Run 021 is the clean rebuild after the aligner's queue trim and the
+tracker's per-lane hop compares, with the reclose stage's skew step. Its
+figures are from its full ``signoff run`` (``SIGNOFF PASS``), with hold the
+worst of both modes and every corner (FF), its DRC count sign-off's routing
+and DRC checks, and its cell area sign-off's.
