@@ -235,6 +235,9 @@ package llrt_ref_pkg;
       for (int i = 0; i < 4; i++) begin
         if (i < nwords && (sof[i][0] != sof[i][1] || eof[i][0] != eof[i][1])) good = 0;
       end
+
+      // a last word without eof leaves the frame to be cut
+      if (nwords >= 1 && nwords <= 4 && eof[nwords - 1] == 2'b00) good = 0;
       if (good) begin
         n = nwords * 64;
         fcs = crc_bytes(words, n - 4);

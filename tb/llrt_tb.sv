@@ -4188,6 +4188,69 @@ module llrt_tb;
     cut_case_end();
   endtask
 
+  // Case 10: a bad frame whose result falls in the header cycle of the next frame of its lane.
+  // That header is classified against the Eh that the bad frame's header set, and the bad
+  // frame's reload replaces Eh in the same cycle. The next frame has no eof and is cut by a
+  // control frame's first word, so its abort comes after its header; Eh must keep the reload's
+  // value, and the NACKed frame's replay is then taken. One idle word between the two frames
+  // puts the result in that header cycle for frames of two and of four words; no idle word or
+  // two idle words put it one cycle after or before.
+  task automatic cut_result_at_header();
+    item_c it;
+    logic [11:0] s;
+    int v;
+    int nwords;
+    int idle;
+    string label;
+    cut_case("10", "bad frame's result in the next same-lane header's cycle, that frame cut by a control frame, then NACK and replay");
+    case_start("cut 10");
+    cut_place(2, 12'd3400);
+    cut_place(3, 12'd3500);
+    for (int k = 0; k < 8; k++) begin
+      if (!cut_trial_selected($sformatf("10.%0d", k))) continue;
+      v = 2 + k % 2;
+      nwords = ((k / 2) % 2) ? 4 : 2;
+      idle = (k < 4) ? 1 : 2 * ((k / 2) % 2);
+      s = link.next_seq[0][v];
+      label = $sformatf("10.%0d (vl %0d, bad %0d-word %0d, %0d idle, %0d cut, control)", k, v, nwords, s, idle, s + 12'd1);
+
+      // s damaged before the tap, then s + 1 without eof, cut by a control frame's first word
+      cut_mark();
+      case_data(0, v, HIT_BEFORE, nwords);
+      case_idle(0, idle);
+      it = new(ITEM_JUNK);
+      it.vl = v;
+      it.nwords = 2;
+      it.ftype = 0;
+      it.use_seq = 1;
+      it.seq = s + 12'd1;
+      it.no_eof = 1;
+      link.push_item(0, it);
+      it = new(ITEM_CONTROL);
+      it.vl = v;
+      it.ack_kind = ACK_NONE;
+      link.push_item(0, it);
+      case_wait();
+
+      // NACK s at E, the replay of s, then s + 1 and its ACK
+      case_retry(0, ACK_NACK, v, s);
+      case_wait();
+      case_resend(0, v, s, HIT_NONE);
+      case_data(0, v, HIT_NONE, 2);
+      case_wait();
+      case_retry(0, ACK_ACK, v, s + 12'd1);
+      case_wait();
+      cut_want[CNT_ACCEPTED] = 2;
+      cut_want[CNT_EMITTED] = 2;
+      cut_want[CNT_FCS_ERRORS] = 2;
+      cut_want[CNT_CONTROL] = 1;
+      cut_emit[v] = '{int'(s), int'(s + 12'd1)};
+      cut_lost = 4'b0011;
+      cut_verify(label);
+    end
+    cut_case_end();
+  endtask
+
   task automatic run_cuts();
     ready_mode[0] = READY_HIGH;
     ready_mode[1] = READY_HIGH;
@@ -4203,6 +4266,7 @@ module llrt_tb;
     if (cut_selected("4")) cut_floor_edge();
     if (cut_selected("5")) cut_nack_floor();
     if (cut_selected("9")) cut_nack_reach();
+    if (cut_selected("10")) cut_result_at_header();
     if (cut_selected("2")) cut_break_lead();
 
     // Cases 6 to 8 leave the lanes of A or B at 1,280 ps, so they run last
