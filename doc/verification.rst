@@ -73,7 +73,8 @@ receiver).
 
 The reference model judges every frame from the bits on the lanes. A word
 whose two halves carry different ``sof`` or ``eof`` bits makes its frame
-bad, as ``err`` on either half does. The model then
+bad, as ``err`` on either half does, and so does a last word with ``eof``
+clear on both halves, since the aligner then cuts the frame. The model then
 applies the header-stage classes and the commit-stage rules of the
 specification to each virtual lane. Because only the ports are visible, the
 order of events inside the block is known only within the spec's bounds: a
@@ -248,13 +249,19 @@ plusargs       drives and checks                                              fi
                bad frame whose last word one lane loses while its partner
                leads by 960 to 1,220 ps, so that the partner has queued its
                halves of the lost word and of the next word, costs no later
-               frame (8 trials). ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``,
-               ``2`` to ``9`` runs one case alone, and ``+cut=2.5`` one
-               trial.
+               frame (8 trials). Case 10: a bad frame of two or four words
+               whose result falls in the header cycle of the next frame of
+               its lane (one idle word between them), that frame without
+               ``eof`` and cut by a control frame, then the NACK of the bad
+               frame at ``E``, its replay and the next frame, both taken
+               (4 trials on vl 2 and 3, and 4 with no idle word or two,
+               which put the result one cycle after or before that header).
+               ``+cut=1a``, ``1a-sof``, ``1b``, ``1c``, ``2`` to ``10`` runs
+               one case alone, and ``+cut=2.5`` one trial.
 =============  =============================================================  ==================
 
-In sign-off's bench build the twelve runs took 6.4 s of simulation together,
-the ``cuts`` run 1.7 s of it.
+In sign-off's bench build at commit ``fb056dc`` the twelve runs took 11.4 s
+of simulation together, the ``cuts`` run 3.4 s of it.
 
 
 Model-check cases
@@ -633,6 +640,10 @@ Not checked
 
 * M7 (a slot return between a header and its result), which is not a case
   of its own. The random runs cover it only by chance.
+* A header that is not a ``write`` classified in the cycle in which a commit
+  brings its lane's ``Eh`` up, with that frame aborted later. The undo flag
+  must stay clear there, and no case builds that cycle, so a fault that sets
+  the flag for such a header alone would pass the bench.
 * Timestamps against the two-cycle band outside case 7 of the ``cuts`` run.
   The reference model allows a spread of three cycles, so the other runs
   would pass frames joined one cycle late. Case 7's traffic parts carry
@@ -831,6 +842,31 @@ An earlier draw left one survivor, and no port or register can see it:
   a read cycle, before a write at that edge can change it. Every frame read
   out is thus the same, and the only difference is the activity of the four
   macros, so the mutant is listed as equivalent.
+
+A one-line fault outside the draws passed every run of the bench before case
+10 of the ``cuts`` run. It turns the last ``&`` of the undo flag's update in
+``llrt_retry_tracker`` into ``|``:
+``undo_valid_q <= (header_class == CLASS_WRITE) & ~frame_abort | ~lane_reload[header_vl_q]``.
+With it, a ``write`` header classified in the cycle of a reload of its lane
+keeps the undo, so that frame's abort gives ``Eh`` back the value from
+before the reload. Case 10 builds exactly that cycle, with the reload from a
+bad ``write`` frame's result, and the replay of that frame is then taken as
+a ``replay``. On a copy of the RTL with the fault, built with Verilator
+5.046 and run with the bench of this case, the ``cuts`` run fails and the
+other eleven runs pass. Trials 10.0 to 10.3 fail on exact figures
+(``A_ACCEPTED`` 0 of 2 for the two-word frames and 1 of 2 for the four-word
+ones, ``A_REPLAYS`` 1 where 0 is expected, vl 2 emitted ``[ ]`` where
+``[ 3401 3402 ]`` is expected). Trials 10.4 to 10.7, whose result is one cycle
+off that header, show the expected deltas and fail only on the reference
+model's running totals, which the first four trials left apart. On the RTL
+all twelve runs pass, and ``signoff run signoff/llrt.toml --only
+lock,design,bench,coverage,mutants -j 8`` at commit ``fb056dc`` passes with
+the same figures as before the case (lines 98.61%, branches 98.52%, mutants
+30 of 30 and 19 of 20, survivor 93). The same fault also keeps the undo of a header that is
+not a ``write`` on a lane that is not reloaded; that changes ``Eh`` only
+when the header's cycle also brings ``Eh`` up after a commit on that lane
+and the frame is then aborted, and no case builds that cycle (see Not
+checked).
 
 
 Four-state reset simulation
